@@ -26,13 +26,8 @@ package puw_pkg;
   endfunction
 
   // Stage lags (first slot of pixel (0,0), counted from the frame's first slot)
-  function automatic int lag_f1(input int search_x);
-    return WIDTH;
-  endfunction
-
-  function automatic int lag_match(input int search_x);
-    return 5 * WIDTH;
-  endfunction
+  localparam int LAG_F1 = WIDTH;
+  localparam int LAG_MATCH = 5 * WIDTH;
 
   function automatic int lag_warp(input int search_x);
     return 5 * WIDTH + warp_lag(search_x) - 1;

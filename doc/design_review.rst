@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the requirements, the SRAM datasheet and
+Liberty, and the sign-off rules, by working concrete cases through it. The
+table keeps each fault that was shown, the fix now in :doc:`spec`, and the
+test or run that covers it. Findings DR-1 to DR-12 come from the review of the
+first plan, SR-1 to SR-5 from a second review of the same plan. Testbench runs
+are named by their ``+test=`` argument (``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Back-to-back frames left no idle slot, so the old frame's last block row
+       and rows 235 to 239 were never processed.
+     - serious
+     - Two frames in flight, each stage counting its own frame from its start.
+     - ``workload``: two full frames back to back, every pixel compared.
+   * - DR-2
+     - A ratio committed at a frame start reached the previous frame's tail.
+     - serious
+     - Two configuration banks selected by the frame tag.
+     - ``workload``: the second frame runs at 5:4 after the first at 4:3; the
+       first frame's last rows are compared with 4:3 results.
+   * - DR-3
+     - Fetching first-frequency rows one row ahead needed twice the slot rate
+       and overwrote phases before their unwrap.
+     - serious
+     - Row r accepted during second-frequency row r+1; a ring of six rows.
+     - ``stalls`` with a frame store that answers as early as it may; an RTL
+       assertion that no ring word is written before its last phase read.
+   * - DR-4
+     - Lane -4 finishes block b+1 in the same slot as lane +4 finishes b.
+     - minor
+     - Two result banks by block parity; the tree reads between columns
+       8b+8+R and 8b+23-R.
+     - RTL assertion in the minimum tree, on in every run.
+   * - DR-5
+     - A frame after a gap, mid-tail or with sof mid-row deadlocked or missed
+       the latency bound.
+     - serious
+     - A new frame starts in the next slot after its first pixel; own slots
+       drain the tail; latency counts from the offer.
+     - ``gaps``: frames 4, 1,000 and 20,000 cycles apart, with a watchdog on
+       each sof pixel.
+   * - DR-6
+     - Behind a synchronizer the register file lost the first transfer after
+       ``hresetn``.
+     - serious
+     - ``hresetn`` used directly, timed as an ``hclk`` input.
+     - ``apply_across``: a write in the first ``hclk`` cycle after
+       ``hresetn`` rises, read back.
+   * - DR-7
+     - ``scan_en`` constant in both modes and never timed; clock-to-clock
+       false paths hid the scan hops.
+     - serious
+     - Only ``test_mode`` held in ``shift``; crossing bounds on the first
+       stages only.
+     - ``signoff run --early`` on the placed database (CI).
+   * - DR-8
+     - An AHB-only reset put reset values into the next frame; a two-write
+       change could straddle a frame start.
+     - serious
+     - APPLY bit, holding set and four-phase handshake.
+     - ``apply_across``: writes across a frame start and an AHB-only reset
+       mid-frame.
+   * - DR-9
+     - No ``func`` budget matches ``rst_n``.
+     - minor
+     - None needed: ``rst_n`` is asynchronous and bounded at its synchronizer.
+     - Sign-off's constrained and crossings checks.
+   * - DR-10
+     - Scan shift drove the macros' enables and corrupted the arrays.
+     - minor
+     - The wrapper holds both enables low while ``test_mode`` is high.
+     - Shift simulation through every chain with the collision assertion on
+       (after scan stitching).
+   * - DR-11
+     - The locked cell ceiling is twice the estimate.
+     - minor
+     - None: intended. Counts are reported against 31,000 at every synthesis.
+     - Cell counts in ``runs/``.
+   * - DR-12
+     - Macro input hold was understated, so 640 pins missed by 0.25 ns.
+     - serious
+     - Macro clock lead of 0.9 to 1.0 ns; about 1,300 hold buffers budgeted.
+     - Hold reports after the clock tree on A_DIN, A_BM and A_ADDR; the
+       hold-buffer area script (after the clock tree).
+   * - SR-1
+     - A new frame's write could find both port-B cycles of its slot reading
+       its word, leaving no free cycle.
+     - serious
+     - The retry follows the first try by 2R+1 slots, so one slot's two
+       port-B words always differ; the write or the column read moves by the
+       swap rule.
+     - Macro collision assertion in every run; ``gaps`` puts the second frame
+       4 cycles after the first.
+   * - SR-2
+     - Scan hops between the ``clk`` and ``hclk`` trees pass hold only if both
+       ports are clocked together, which the chip does not guarantee.
+     - serious
+     - The ``hclk`` flops get a chain of their own.
+     - Chain check script (after stitching).
+   * - SR-3
+     - A core reset near a frame boundary paired the two frequencies from
+       different frames for good.
+     - serious
+     - Frame parity bits ``f2_fid`` and ``f1_fid``; the first frequency is
+       dropped frame by frame until the parities agree.
+     - ``core_reset`` and ``framing`` (an f1 frame with the wrong parity).
+   * - SR-4
+     - After a core reset alone the core ran with reset values while the
+       registers showed the applied ones.
+     - serious
+     - A core reset clears CFG_VALID, sets CORE_RESET and closes both streams
+       until software applies a configuration, which the core takes at once.
+     - ``core_reset``.
+   * - SR-5
+     - The core copied live AHB registers, which could change while sampled.
+     - serious
+     - APPLY copies into a holding set that ``hresetn`` does not clear and that
+       changes only while request and acknowledge are idle.
+     - ``apply_across``: writes while APPLY is pending.

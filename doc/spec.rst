@@ -1,0 +1,456 @@
+Rembang-PUW specification
+=========================
+
+Rembang-PUW is the phase unwrapper of an iToF depth processor. It takes the
+second-frequency subframe of a 320x240 sensor as it streams in, pulls the
+first-frequency subframe from the frame store at its own pace, finds a motion
+vector for every 4x8 block of the first frequency, reads the second frequency's
+phase at that vector, unwraps each pixel over all wrap-count pairs of the
+frequency ratio, and settles each pixel between its two best distances by a
+3x3 vote. One depth pixel (16-bit distance, 8-bit confidence) leaves every two
+cycles of the 120 MHz core clock, which matches the sensor's 60 Mpixel/s
+subframe burst.
+
+The ports, the register map and everything that can be seen from outside are
+in :doc:`interface`. This document gives the function bit for bit, the
+schedule, the memories, the floorplan and the clocking. The reference model
+``model/puw_model.py`` is the executable form of the function below.
+
+Function
+--------
+
+A frame is 320 columns by 240 rows in raster order. Every frame is processed on
+its own with the configuration that was in force when it started. Intensity is
+the top eight bits of the 10-bit amplitude (``I = amp >> 2``). ``P1`` and
+``I1`` belong to the first frequency (frame store), ``P2`` and ``I2`` to the
+second (sensor receiver). A phase of 0 to 4095 is one full cycle.
+
+The ratio register selects M:N = 4:3 or 5:4. The first frequency is M times the
+base frequency and the second N times, so over the unambiguous range the first
+phase wraps M times and the second N times.
+
+Block matching
+~~~~~~~~~~~~~~
+
+Blocks are four rows by eight columns of the first frequency: block (k, b)
+covers rows 4k to 4k+3 and columns 8b to 8b+7. With the search half-range
+R = ``SEARCH_X`` (4, legal from 3 to 6) the vectors are (dy, dx) with dy from
+-2 to 2 and dx from -R to R, and lane number ``l = (dy+2)(2R+1) + (dx+R)``.
+A vector is valid for a block when all of the block, moved by it, lies inside
+the frame. The sum of absolute differences of a valid vector is
+
+.. math::
+
+   SAD(dy, dx) = \sum_{i=0}^{3} \sum_{j=0}^{7} |I1(4k+i, 8b+j) - I2(4k+i+dy, 8b+j+dx)|
+
+which needs 13 bits. The best vector is the valid lane with the smallest
+(SAD, l) pair, so ties go to the lower lane number. The runner-up is the
+smallest of the remaining valid lanes. Every block has at least two valid
+lanes because (0, 0) and its neighbours toward the frame's centre are always
+valid.
+
+One unwrap try
+~~~~~~~~~~~~~~
+
+A try for pixel (r, c) with vector (dy, dx) takes ``p1 = P1(r, c)`` and
+``p2 = P2(r+dy, c+dx)``, which lies inside the frame because the vector is
+valid for the whole block. For every wrap-count pair ``n1`` in 0..M-1, ``n2``
+in 0..N-1, pair number ``j = n1 N + n2``:
+
+.. code-block:: text
+
+   a1 = 4096 n1 + p1        a2 = 4096 n2 + p2
+   e  = |N a1 - M a2|       (residual, 17 bits)
+   s  = (N a1 + M a2) >> 2  (distance, 16 bits)
+
+There are 12 pairs at 4:3 and 20 at 5:4. The best pair has the smallest
+(e, j) and the second pair the next smallest. The try passes when the best
+residual is at most ``RES_THRESH``. Its candidate distances are the best
+pair's ``s`` (A) and the second pair's ``s`` (B).
+
+The distance unit is the unambiguous range divided by 512 M N, so full scale
+is 24,576 at 4:3 and 40,960 at 5:4. For example, at 4:3 a target at 0.3 of
+the range gives ``p1 = 4915`` mod 4096 = 819 with ``n1 = 1`` and
+``p2 = 3686`` with ``n2 = 0``; the pair (1, 0) has ``e = |3 x 4915 - 4 x 3686| = 1``
+and ``s = (14745 + 14744) >> 2 = 7372``, which is 0.3 x 24,576.
+
+Retry
+~~~~~
+
+The first try uses the block's best vector. If it fails, a second try uses the
+runner-up vector. The second try is chosen when it passes, or when it fails
+with a smaller best residual than the first; otherwise the first stays. The
+confidence records whether the chosen try passed and whether it was the
+second.
+
+Vote
+~~~~
+
+Each pixel then picks between A and B. Its up to eight neighbours inside the
+frame each give one value: the three above give their output distance (they
+have voted already), the other five give their candidate A. A neighbour value
+v votes for A when ``|v - A| < |v - B|`` and for B when ``|v - B| < |v - A|``.
+B is taken only when it has more votes than A.
+
+Confidence
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 7
+     - the chosen try passed the residual threshold
+   * - 6
+     - the chosen try used the runner-up vector
+   * - 5
+     - the vote took B
+   * - 4:0
+     - ``Is[7:3]`` of the second-frequency sample that the chosen try read,
+       or 0 when ``Is < AMP_MIN``
+
+Schedule
+--------
+
+The core works in slots of two clock cycles, called cycle A and cycle B. A
+slot fires when the second-frequency pixel is there (or the block runs a slot
+of its own in a frame's tail), the first-frequency pixel that the slot needs is
+there, and the output buffer has room. Otherwise cycle A repeats and nothing
+moves. All pipeline registers load at the end of a firing slot's cycle B, and
+every memory access is tied to cycle A or cycle B of a firing slot, so a stall
+anywhere freezes the whole pipeline in a consistent state.
+
+Each frame owns a slot count (its position P) that starts at 0 in the slot
+that accepts its first pixel and advances in every firing slot. Pixel (r, c)
+of the second frequency arrives at P = 320r + c. Every stage works at a fixed
+lag behind the input and keeps its own row, column and frame tag, started when
+its frame's position reaches the lag:
+
+.. list-table:: Stage lags at R = 4 (slots)
+   :header-rows: 1
+
+   * - Stage
+     - Works on
+     - Lag
+   * - second-frequency write
+     - pixel (r, c)
+     - 0
+   * - first-frequency accept
+     - first-frequency pixel (r, c)
+     - 320 (one row)
+   * - matching
+     - block row k, column c
+     - in row 4k+5, at 1,600 + 1,280k + c
+   * - warp, first try
+     - pixel (r, c)
+     - 1,600 + L with L = R + 15 = 19
+   * - retry read
+     - pixel (r, c)
+     - first try + T, with T = 2R + 1 = 9
+   * - candidates out
+     - pixel (r, c)
+     - 1,600 + L + T + 5 = 1,633
+   * - vote
+     - pixel (r, c)
+     - candidates of (r+1, c+1) out, 1,954
+   * - depth word in the output buffer
+     - pixel (r, c)
+     - vote + 3 = 1,957
+
+The first-frequency row r is accepted while second-frequency row r+1 arrives,
+so the frame store is paced to one pixel per slot. Matching of block row k
+needs second-frequency rows 4k-2 to 4k+5 and runs while row 4k+5 arrives. Row
+241, which the last block row needs, is virtual: the slots still run, and
+vectors that reach outside the frame are not candidates.
+
+Matching
+~~~~~~~~
+
+In each matching slot the window store returns the intensities of all nine
+buffered rows at the arriving column c, and the first-frequency store returns
+the four block rows' intensities at column c+R, which enter a shift register of
+2R+1 columns. Lane (dy, dx) then adds
+``|I1(4k+i, c-dx) - I2(4k+i+dy, c)|`` for i = 0..3, so each lane finishes block
+b at column 8b+7+dx. One column read per slot serves all 45 lanes.
+
+Lanes keep finished sums in two banks by block parity. The minimum tree reads
+bank (b mod 2) in the slot of column 8b+8+R, when lane +R has just finished
+block b. Lane -R overwrites that bank with block b+2 only at column 8b+23-R,
+so the read window is 16-2R slots wide (8 at R = 4, 4 at R = 6). The tree
+takes four slots and writes the best and runner-up lanes into a vector store
+that holds two block rows. An assertion checks that the tree never reads a
+bank entry that its lane has rewritten.
+
+Unwrap and retry
+~~~~~~~~~~~~~~~~
+
+Pixel (r, c) is warped in the slot of row r+5, column c+L. The slot before
+looks up its block's vectors. In cycle A the window's port B reads the column
+c+dx of the best vector and the first-frequency store reads ``p1``. The sample
+then waits T-1 slots in a delay line, so that its residuals are computed in
+cycle A of slot U0+T (U0 is the first-try slot) and loaded into the residual
+registers at the end of that cycle. In cycle B the threshold test of all pairs
+decides whether port B reads the runner-up location in that same cycle. This
+retry decision is one cycle long: from the registered residuals through the
+comparators and their OR to the port-B enable, which the macro registers.
+It carries no multicycle or false-path exception.
+
+Because the retry follows its first try by T = 2R+1 slots and two vectors
+differ by at most 2R columns, the two port-B reads of one slot never address
+the same word. The rest of both tries (best and second pair, distances, the
+choice) is computed in the four following slots.
+
+Vote and output
+~~~~~~~~~~~~~~~
+
+Pixel (r, c) is voted when the candidates of (r+1, c+1) come out, one row and
+one column later. The vote macro holds one row of candidate pairs and one row
+of output distances. In that slot the pixel's row-r neighbours are read before
+the arriving row-r+1 pair overwrites them, the row above is read from the
+output row, and an output distance whose vote has completed is written back.
+The vote and the confidence take three slots. The depth word then enters a
+four-word output buffer.
+
+Latency
+~~~~~~~
+
+At full rate a pixel's depth word enters the output buffer 1,957 slots after
+the pixel, which is 3,914 cycles, and two buffers add about four cycles. The
+specification's bound is 7 x 640 + 32 = 4,512 cycles, counted from the first
+cycle in which ``f2_valid`` offers the pixel, so about 590 cycles of stall can
+be absorbed before the bound is missed. In general the lag is
+1,945 + 3R slots.
+
+Two frames in flight
+~~~~~~~~~~~~~~~~~~~~
+
+A new frame starts in the slot that accepts its first pixel, at any column of
+the previous frame's tail. The controller holds two frame contexts (tag 0 and
+tag 1), each with its position, its row-slot base in the window store, its
+frame parity and its own configuration bank. Each stage follows one frame at a
+time, because a stage's work for one frame spans at most 76,800 consecutive
+slots and the next frame's input cannot start before the previous frame's
+input has ended. After a frame's last pixel the block runs slots of its own
+whenever no pixel is waiting, until the frame's last depth word is out, so the
+tail never waits for the next frame.
+
+The two frames share the memories. The window store's running row count is
+not reset at a frame start, so the new frame's rows take the next row slots,
+which the old tail has released (its last warp reads rows 235 to 239 while the
+new frame writes rows 0 to 4 into the slots of rows 231 to 235). The
+first-frequency ring holds rows j mod 6, and 240 is a multiple of 6, so the
+same holds there. Where the new frame's window write meets a read of the old
+tail on the same word in the same cycle, the write moves to cycle B and the
+column read (if any) to cycle A (see Memories).
+
+Configuration
+~~~~~~~~~~~~~
+
+Software writes RATIO, RES_THRESH and AMP_MIN and then sets APPLY. The
+register file copies the three into a holding set in the same ``hclk`` edge.
+The holding set has no reset and changes only at an APPLY while no request or
+acknowledge is outstanding, so it is stable whenever the core can see a
+request. The request crosses into ``clk`` through a synchronizer. The core
+copies the holding set into the bank of the next frame in that frame's first
+slot, or at once when it holds no configuration, and then raises its
+acknowledge. The handshake is four-phase. A frame that has started keeps its
+own bank to its last pixel, including its tail.
+
+Edges, framing and underrun
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Vectors that reach outside the frame are left out of the minimum tree, and
+the vote ignores neighbours outside the frame. The block counts rows and
+columns itself, so a framing error never moves a pixel. Between frames it
+waits for a pixel with sof and drops others. A first-frequency frame is paired
+with a second-frequency frame by the frame parity bit that both streams carry
+with sof; a first-frequency frame with the wrong parity is dropped whole. A
+missing first-frequency pixel stalls the slot, and nothing is lost.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in the ``clk`` domain, which ``test_mode`` bypasses so that the
+tester holds every register out of reset during shift. A core reset abandons
+the frames in flight and clears the core's configuration, so the streams stay
+closed until software applies one. ``hresetn`` is released synchronously to
+``hclk`` by the system and is used directly, so the register file leaves reset
+in the same cycle as the bus master and a transfer in the first cycle after
+reset is served. An AHB reset clears the registers and a request that the core
+has not yet taken, and leaves the core's configuration and traffic alone.
+
+Memories
+--------
+
+All ten macros are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um,
+signal pins on one long edge on Metal2). Both ports can read and write. Their
+clock-to-output is 6.6 ns at the slow corner, so read data goes straight into
+registers at the macro pins. ``A_DLY`` and ``B_DLY`` are tied high and the
+BIST inputs are inactive. The wrapper holds both memory enables low while
+``test_mode`` is high, so shifting scan data never reads or writes the arrays.
+An assertion checks that the two ports never address one word in one cycle.
+
+Window store
+~~~~~~~~~~~~
+
+Nine row slots hold second-frequency rows: a row's slot is its running row
+number mod 9. The column word at address c (0 to 319) is 180 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word bits
+     - Content
+     - Macro
+   * - 8s+7 : 8s (s = 0..8)
+     - intensity of slot s
+     - 0 and 1 (slots 0 to 7), 2 (slot 8)
+   * - 72+12s+11 : 72+12s
+     - phase of slot s
+     - 2 (slots 0, 1), 3 to 5 (slots 2 to 8)
+
+Macro m holds word bits 32m+31 to 32m. The intensity macros face the lanes.
+
+.. list-table:: Window port use in a slot
+   :header-rows: 1
+
+   * - Port, cycle
+     - Access
+   * - A, cycle A
+     - masked write of the arriving pixel into its slot
+   * - A, cycle B
+     - column read for matching (returns the pixel just written)
+   * - B, cycle A
+     - first-try read of the warp
+   * - B, cycle B
+     - retry read
+   * - swap
+     - when the write's word equals port B's cycle-A word, port A reads in cycle A
+       and writes in cycle B. This happens only between a new frame's head and the
+       previous frame's tail, and the retry spacing keeps both cycles free of
+       collisions.
+
+First-frequency store
+~~~~~~~~~~~~~~~~~~~~~
+
+Six ring slots (row mod 6) over three macros, 38,400 of 49,152 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro, words
+     - Content
+   * - F0, word c
+     - intensities of ring slots 0 to 3 at column c (slot 0 in bits 7:0)
+   * - F0, word 320 + c/2
+     - intensities of slots 4 and 5, even column in bits 15:0, odd in 31:16
+   * - F1, word c
+     - phases of slots 0 (bits 11:0) and 1 (bits 23:12)
+   * - F1, word 320 + c/2
+     - phase of slot 4, even column in bits 11:0, odd in 23:12
+   * - F2
+     - the same for slots 2, 3 and 5
+
+F0 port B reads the low word of the matching column in cycle A, F0 port A the
+high word in cycle A when the block rows include slots 4 or 5, F1 and F2 port B
+read the unwrapper's ``p1`` in cycle A, and port A of every macro writes the
+arriving pixel in cycle B. No slot puts both ports of a macro on one word in
+one cycle.
+
+Vote store
+~~~~~~~~~~
+
+Word c (0 to 319) holds one row of candidate pairs (B in bits 31:16, A in
+15:0). Word 320 + c/2 holds one row of output distances, even column in bits
+15:0 and odd in 31:16 (480 of 512 words). Port B reads the candidate word in
+cycle A and the output word in cycle B, and port A writes an output distance
+in cycle A and the arriving candidates in cycle B.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - lanes
+     - 45
+     - 5 x (2R+1) at R = 4
+   * - window words
+     - 320 of 512, 180 of 192 bits
+     - nine rows x (8 + 12) bits, one word per column
+   * - first-frequency ring
+     - 38,400 of 49,152 bits
+     - six rows x 320 x 20 bits
+   * - vote store
+     - 480 of 512 words
+     - 320 candidate words, 160 output words
+   * - latency
+     - about 3,918 of 4,512 cycles
+     - 2 x (1,945 + 3R) slots plus the buffers
+   * - retry spacing
+     - 9 slots
+     - more than 2R, so one slot's port-B words differ
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wide side horizontal, sized for a starting
+utilization of 52%, taken as synthesized standard-cell area plus macro area
+over core area less the keep-out. The southwest corner (a quarter of the
+width by a third of the height) belongs to the chip's calibration fuse bank:
+it gets a hard placement blockage and routing blockages on Metal1 to Metal4.
+
+Metal5 is the only signal layer above the macros and runs east-west, so no
+signal crosses a macro north-south. The macros therefore stand in four
+unrotated rows with straight vertical channels between them: window macros 3
+to 5 (phase) in row N1 at the top and 0 to 2 (intensity) in row N2 below it,
+both with pins facing south; the first-frequency macros and the vote macro in
+rows S2 and S1 east of the keep-out, with pins facing north. The main band
+between N2 and S2 holds the logic from west to east in data-flow order: input
+and control, lanes, tree, warp and unwrap, vote and output. The
+second-frequency stream and ``clk`` enter on the west edge, the frame store and
+AHB ports on the north edge in the gaps of row N1, the depth output leaves on
+the east edge, and the test ports sit on the south edge east of the keep-out.
+
+The grid uses Metal5 straps (which cross the macros and reach their Metal4
+supply pins) and TopMetal1 stripes, with the block's supply pins on TopMetal1.
+TopMetal2 belongs to the chip.
+
+Clocks and test
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+   * - ``hclk``
+     - 16.667 ns (60 MHz), asynchronous to ``clk``
+     - 40 ns, from the same tester source as ``clk``
+
+Every crossing goes through a two-flop synchronizer (or is qualified by one)
+and is bounded at the synchronizer's first stage with a maximum delay and a
+hold false path, never by a clock group. In ``shift`` only ``test_mode`` is
+held (at 1), and ``scan_en`` is timed as an input.
+
+The macro clock pins hang on the trunk of the ``clk`` tree ahead of the leaf
+levels, so that they are clocked 0.9 to 1.0 ns before the registers at the
+slow corner. The macros ask up to 1.09 ns of hold on their data and mask pins
+at the slow corner, which the early macro clock takes; what remains at the
+fast corner is repaired with buffers because the cell list has no delay cells.
+
+Full scan uses eight chains stitched by placement. The ``hclk`` flops form one
+chain of their own and the ``clk`` flops are shared among the other seven,
+balanced to within one flop, so no chain hops between the two clock trees
+(their ports are clocked through separate chip-level networks). No chain ends
+on a synchronizer's first stage, and there are no lockup latches because the
+cell list allows no latch but the clock gates.
