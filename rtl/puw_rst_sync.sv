@@ -17,8 +17,9 @@ module puw_rst_sync (
   );
 
   // The tester drives reset straight through while test_mode is high, so
-  // that every register stays out of reset during shift. An AND-OR rather
-  // than a multiplexer keeps the reset net free of glitches.
-  assign rst_core_n = (release_n | test_mode) & rst_n;
+  // that every register stays out of reset during shift. In functional mode
+  // only the synchronizer's output reaches the core, which the crossing check
+  // requires; rst_n still asserts at once through the synchronizer's own reset.
+  assign rst_core_n = test_mode ? rst_n : release_n;
 
 endmodule
