@@ -178,7 +178,7 @@ Depth output
 One word per pixel in raster order. ``depth_ready`` may stay low for any
 time; the block then stops taking input once its four-word buffer is full.
 Without stalls, pixel (r, c) leaves at most 4,512 cycles after the first cycle
-in which ``f2_valid`` offered it (about 3,920 cycles at ``SEARCH_X`` = 4), and
+in which ``f2_valid`` offered it (about 3,913 cycles at ``SEARCH_X`` = 3), and
 the output keeps one pixel every two cycles. A frame's last pixels leave
 without waiting for the next frame.
 

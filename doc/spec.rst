@@ -34,7 +34,7 @@ Block matching
 
 Blocks are four rows by eight columns of the first frequency: block (k, b)
 covers rows 4k to 4k+3 and columns 8b to 8b+7. With the search half-range
-R = ``SEARCH_X`` (4, legal from 3 to 6) the vectors are (dy, dx) with dy from
+R = ``SEARCH_X`` (3, legal from 3 to 6) the vectors are (dy, dx) with dy from
 -2 to 2 and dx from -R to R, and lane number ``l = (dy+2)(2R+1) + (dx+R)``.
 A vector is valid for a block when all of the block, moved by it, lies inside
 the frame. The sum of absolute differences of a valid vector is
@@ -113,7 +113,10 @@ Confidence
 Schedule
 --------
 
-The core works in slots of two clock cycles, called cycle A and cycle B. A
+The core works in slots of two clock cycles, called cycle A and cycle B.
+Second-frequency pixels pass through a two-word input buffer, whose ready is
+never high in two cycles running, and first-frequency pixels through a
+four-word buffer. A
 slot fires when the second-frequency pixel is there (or the block runs a slot
 of its own in a frame's tail), the first-frequency pixel that the slot needs is
 there, and the output buffer has room. Otherwise cycle A repeats and nothing
@@ -127,7 +130,7 @@ of the second frequency arrives at P = 320r + c. Every stage works at a fixed
 lag behind the input and keeps its own row, column and frame tag, started when
 its frame's position reaches the lag:
 
-.. list-table:: Stage lags at R = 4 (slots)
+.. list-table:: Stage lags at R = 3 (slots)
    :header-rows: 1
 
    * - Stage
@@ -144,19 +147,19 @@ its frame's position reaches the lag:
      - in row 4k+5, at 1,600 + 1,280k + c
    * - warp, first try
      - pixel (r, c)
-     - 1,600 + L with L = R + 15 = 19
+     - 1,600 + L with L = R + 15 = 18
    * - retry read
      - pixel (r, c)
-     - first try + T, with T = 2R + 1 = 9
+     - first try + T, with T = 2R + 1 = 7
    * - candidates out
      - pixel (r, c)
-     - 1,600 + L + T + 5 = 1,633
+     - 1,600 + L + T + 5 = 1,630
    * - vote
      - pixel (r, c)
-     - candidates of (r+1, c+1) out, 1,954
+     - candidates of (r+1, c+1) out, 1,951
    * - depth word in the output buffer
      - pixel (r, c)
-     - vote + 3 = 1,957
+     - vote + 3 = 1,954
 
 The first-frequency row r is accepted while second-frequency row r+1 arrives,
 so the frame store is paced to one pixel per slot. Matching of block row k
@@ -167,20 +170,27 @@ vectors that reach outside the frame are not candidates.
 Matching
 ~~~~~~~~
 
-In each matching slot the window store returns the intensities of all nine
-buffered rows at the arriving column c, and the first-frequency store returns
-the four block rows' intensities at column c+R, which enter a shift register of
-2R+1 columns. Lane (dy, dx) then adds
-``|I1(4k+i, c-dx) - I2(4k+i+dy, c)|`` for i = 0..3, so each lane finishes block
-b at column 8b+7+dx. One column read per slot serves all 45 lanes.
+The matching steps of block row k run R+1 slots ahead of row 4k+5's pixels.
+In step j the first-frequency store returns the four block rows' intensities
+at column j, which enter a shift register of 2R+1 columns, and the window store
+returns the intensities of all nine buffered rows at column j-R, which has
+arrived by then. Lane (dy, dx) then adds
+``|I1(4k+i, c-dx) - I2(4k+i+dy, c)|`` for i = 0..3 and c = j-R, so each lane
+finishes block b at column 8b+7+dx. One column read per slot serves all 35
+lanes.
 
 Lanes keep finished sums in two banks by block parity. The minimum tree reads
 bank (b mod 2) in the slot of column 8b+8+R, when lane +R has just finished
 block b. Lane -R overwrites that bank with block b+2 only at column 8b+23-R,
-so the read window is 16-2R slots wide (8 at R = 4, 4 at R = 6). The tree
+so the read window is 16-2R slots wide (10 at R = 3, 4 at R = 6). The tree
 takes four slots and writes the best and runner-up lanes into a vector store
-that holds two block rows. An assertion checks that the tree never reads a
+of one block row. Block (k+1, b) replaces block (k, b) about 310 slots after
+the warp's last read of it, and the warp's first read of it comes in the slot
+after the write. An assertion in the lanes checks that the tree never reads a
 bank entry that its lane has rewritten.
+
+The search range sets the area: the lanes and the tree are about 60% of the
+logic, and every step of R adds about 8,000 cells (see ``runs/``).
 
 Unwrap and retry
 ~~~~~~~~~~~~~~~~
@@ -201,24 +211,35 @@ differ by at most 2R columns, the two port-B reads of one slot never address
 the same word. The rest of both tries (best and second pair, distances, the
 choice) is computed in the four following slots.
 
+Off the retry path the pair order is found by a table, not by a comparator
+tree. With ``x = N p1 - M p2`` the residual of pair j is
+``|4096 (h + k_j) + low|``, where ``h`` and ``low`` are the upper and lower
+bits of x and ``k_j`` is a constant of the pair, so the order of all pairs
+depends only on ``h`` and on whether ``low`` lies above or below 2048. The
+128-entry table is built at elaboration. The retry path itself keeps the
+registered residuals of all pairs and their threshold comparators, as the
+requirements ask.
+
 Vote and output
 ~~~~~~~~~~~~~~~
 
 Pixel (r, c) is voted when the candidates of (r+1, c+1) come out, one row and
-one column later. The vote macro holds one row of candidate pairs and one row
+one column later. The vote macro holds one row of candidate words and one row
 of output distances. In that slot the pixel's row-r neighbours are read before
-the arriving row-r+1 pair overwrites them, the row above is read from the
-output row, and an output distance whose vote has completed is written back.
-The vote and the confidence take three slots. The depth word then enters a
-four-word output buffer.
+the arriving row-r+1 word overwrites them, the row above is read from the
+output row, and an output distance whose vote completed in the slot before is
+written back from a register. The pixel's own candidate word is read one slot
+before its vote. The vote and the confidence take three slots. The depth word
+then enters the output buffer (three words and the output register, whose
+enable is the only logic that ``depth_ready`` reaches).
 
 Latency
 ~~~~~~~
 
-At full rate a pixel's depth word enters the output buffer 1,957 slots after
-the pixel, which is 3,914 cycles, and two buffers add about four cycles. The
+At full rate a pixel's depth word enters the output buffer 1,954 slots after
+the pixel, which is 3,908 cycles, and the two buffers add about five cycles. The
 specification's bound is 7 x 640 + 32 = 4,512 cycles, counted from the first
-cycle in which ``f2_valid`` offers the pixel, so about 590 cycles of stall can
+cycle in which ``f2_valid`` offers the pixel, so about 600 cycles of stall can
 be absorbed before the bound is missed. In general the lag is
 1,945 + 3R slots.
 
@@ -362,9 +383,13 @@ one cycle.
 Vote store
 ~~~~~~~~~~
 
-Word c (0 to 319) holds one row of candidate pairs (B in bits 31:16, A in
-15:0). Word 320 + c/2 holds one row of output distances, even column in bits
-15:0 and odd in 31:16 (480 of 512 words). Port B reads the candidate word in
+Word c (0 to 319) holds one row of candidate words: A in bits 15:0, the
+upper six bits of B in 21:16, the passed and retried flags in 22 and 23, and
+the sample intensity in 31:24. A and B of one try always share their lower
+ten bits, because ``s = 1024 (N n1 + M n2) + ((N p1 + M p2) >> 2)``, so B is
+rebuilt from A; an assertion checks this. Word 320 + c/2 holds one row of
+output distances, even column in bits 15:0 and odd in 31:16 (480 of 512
+words). Port B reads the candidate word in
 cycle A and the output word in cycle B, and port A writes an output distance
 in cycle A and the arriving candidates in cycle B.
 
@@ -378,8 +403,8 @@ Sizes and margins
      - Figure
      - Derivation
    * - lanes
-     - 45
-     - 5 x (2R+1) at R = 4
+     - 35
+     - 5 x (2R+1) at R = 3
    * - window words
      - 320 of 512, 180 of 192 bits
      - nine rows x (8 + 12) bits, one word per column
@@ -390,7 +415,7 @@ Sizes and margins
      - 480 of 512 words
      - 320 candidate words, 160 output words
    * - latency
-     - about 3,918 of 4,512 cycles
+     - 3,913 of 4,512 cycles (``workload`` run)
      - 2 x (1,945 + 3R) slots plus the buffers
    * - retry spacing
      - 9 slots

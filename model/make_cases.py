@@ -151,7 +151,7 @@ def statistics(result):
 def main():
     parser = argparse.ArgumentParser(description="Write the scene and expected-output files.")
     parser.add_argument("--out", default=Path(__file__).resolve().parent.parent / "tests" / "cases", type=Path)
-    parser.add_argument("--search-x", type=int, default=4, choices=range(3, 7))
+    parser.add_argument("--search-x", type=int, default=3, choices=range(3, 7))
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
 

@@ -39,7 +39,7 @@ def smallest_two(values, axis):
     return first, second
 
 
-def match_blocks(i1, i2, search_x=4):
+def match_blocks(i1, i2, search_x=3):
     height, width = i1.shape
     block_rows = height // BLOCK_HEIGHT
     block_columns = width // BLOCK_WIDTH
@@ -136,7 +136,7 @@ def vote(dist_a, dist_b):
     return dist, votes_b > votes_a, votes_a, votes_b
 
 
-def run_frame(f1_phase, f1_amp, f2_phase, f2_amp, ratio, res_thresh, amp_min, search_x=4):
+def run_frame(f1_phase, f1_amp, f2_phase, f2_amp, ratio, res_thresh, amp_min, search_x=3):
     f1_phase, f1_amp, f2_phase, f2_amp = (np.asarray(x, dtype=np.int64)
                                           for x in (f1_phase, f1_amp, f2_phase, f2_amp))
     i1 = f1_amp >> 2
@@ -168,7 +168,7 @@ def run_frame(f1_phase, f1_amp, f2_phase, f2_amp, ratio, res_thresh, amp_min, se
                 search_x=search_x)
 
 
-def process_frame(f1_phase, f1_amp, f2_phase, f2_amp, ratio, res_thresh, amp_min, search_x=4):
+def process_frame(f1_phase, f1_amp, f2_phase, f2_amp, ratio, res_thresh, amp_min, search_x=3):
     result = run_frame(f1_phase, f1_amp, f2_phase, f2_amp, ratio, res_thresh, amp_min, search_x)
     return result["dist"], result["conf"]
 

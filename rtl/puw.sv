@@ -5,7 +5,7 @@
 // pairs, and settles each pixel between its two best distances by a 3x3 vote.
 
 module puw #(
-  parameter int SEARCH_X = 4
+  parameter int SEARCH_X = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
