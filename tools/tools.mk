@@ -1,0 +1,54 @@
+# Tool choice: synthesis, layout, simulation and equivalence
+
+SYNTH_EXE := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+SIM_EXE := poppy
+EQUIV_EXE := eqcheck
+
+# The flow scripts run the layout tool in place of OpenROAD
+OPENROAD_EXE := $(PNR_EXE)
+
+# Synthesis
+$(SYNTH_NETLIST) &: $(SYNTH)/inputs.sha256
+	$(if $(RTL_FILES),,$(error no RTL files in rtl/))
+	rm -rf $(SYNTH)/hints
+	SYNTH_OUT=$(SYNTH) \
+	SEARCH_X=$(SEARCH_X) \
+	RTL_FILES="$(RTL_FILES)" \
+	SYNTH_SDC="$(FUNC_SDC)" \
+	SLOW_LIB=$(SLOW_LIB) \
+	SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
+	TECH_LEF=$(TECH_LEF) \
+	CELL_LEF=$(CELL_LEF) \
+	SRAM_LEF=$(SRAM_LEF) \
+	DONT_USE_LIST=$(CELLS)/dont_use.txt \
+	$(SYNTH_EXE) --run-record $(SYNTH)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH)/synth.log
+
+# Equivalence of the synthesized netlist with the RTL
+# The checker refuses inputs reached through a symbolic link or lying in its working folder,
+# so it runs in the real folder with copies of its inputs one level below.
+$(SYNTH)/equiv/report.json: $(SYNTH_NETLIST)
+	rm -rf $(SYNTH)/equiv
+	mkdir -p $(SYNTH)/equiv/in
+	cp -r $(SYNTH)/puw.v $(SYNTH)/reference.v $(SYNTH)/reference.v.boxes $(SYNTH)/hints $(SYNTH)/equiv/in/
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/puw.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: puw"; \
+	  echo "verilog_design2_top: puw"; \
+	  echo "liberty_files: ['$(SLOW_LIB)', '$(SRAM_SLOW_LIB)']"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, hresetn: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  sed -n 's/^# the job needs //p' $(SYNTH)/hints/hints.lec; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(SYNTH)/equiv/job.yaml
+	cd "$$(realpath $(SYNTH)/equiv)" && $(EQUIV_EXE) --config job.yaml | tail -n 3
