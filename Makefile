@@ -1,0 +1,78 @@
+# Rembang-PUW build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+SEARCH_X ?= 3
+
+# Kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_FAST_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# Sources and constraints
+RTL_FILES ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/func.sdc constraints/func_test_off.sdc
+SHIFT_SDC := constraints/shift.sdc
+FLOW_SDC := $(BUILD)/constraints/flow.sdc
+
+# Results
+CELLS := $(BUILD)/cells
+SYNTH := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH)/puw.v $(SYNTH)/counts.txt
+
+.PHONY: all cells synth equiv check-cells flow early cases test clean FORCE
+all: synth
+
+# $(call content_stamp,FILES,WORDS) rewrites the target only when the files' content or the words change
+content_stamp = mkdir -p $(@D) && { sha256sum $(1) </dev/null && echo "$(2)"; } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Cell list
+cells: $(CELLS)/allowed.txt
+
+$(CELLS)/allowed.txt $(CELLS)/dont_use.txt &: scripts/cell_list.tcl $(SLOW_LIB) $(SRAM_SLOW_LIB)
+	tclsh scripts/cell_list.tcl $(CELLS) $(SLOW_LIB) $(SRAM_SLOW_LIB)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH)/inputs.sha256: $(CELLS)/dont_use.txt FORCE
+	@$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELLS)/dont_use.txt $(SLOW_LIB) $(SRAM_SLOW_LIB),SEARCH_X=$(SEARCH_X))
+
+equiv: $(SYNTH)/equiv/report.json
+
+check-cells: $(CELLS)/allowed.txt $(SYNTH)/puw.v
+	tclsh scripts/cell_list.tcl check $(SYNTH)/puw.v $(CELLS)/allowed.txt
+
+# Layout, defined in flow/flow.mk
+flow: place
+
+# The flow times the functional mode with the test inputs free
+$(FLOW_SDC): constraints/func.sdc constraints/flow_scan.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+# Constraints against the limits, on the synthesized netlist
+early: $(SYNTH)/puw.v
+	signoff run signoff/puw.toml --early $(SYNTH)/puw.v --out $(BUILD)/signoff/puw.early
+
+# Test inputs from the reference model
+cases:
+	python3 model/make_cases.py
+
+test:
+	@echo "test: no testbench runs are defined yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(CELLS) $(SYNTH) $(FLOW_SDC) $(BUILD)/signoff/puw.early
