@@ -1,0 +1,95 @@
+# Keep-out, macro rows and scan flops
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set site_width [expr {round(0.48 * $dbu)}]
+set row_height [expr {round(3.78 * $dbu)}]
+set halo [expr {40 * $dbu}]
+
+# Fuse keep-out, rounded out to whole sites and rows
+set keepout_x [expr {[$core xMin] + int(ceil(([$die dx] / 4.0 - [$core xMin]) / $site_width)) * $site_width}]
+set keepout_y [expr {[$core yMin] + int(ceil(([$die dy] / 3.0 - [$core yMin]) / $row_height)) * $row_height}]
+odb::dbBlockage_create $block [$die xMin] [$die yMin] $keepout_x $keepout_y
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] $keepout_x $keepout_y
+}
+
+# Rows give way to the keep-out
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keepout_y || [$box xMin] >= $keepout_x} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set sites [expr {([$box xMax] - $keepout_x) / $site_width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $keepout_x $y $orient HORIZONTAL $sites $site_width
+}
+
+# Macros by name
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend macro_names [$inst getName]
+  }
+}
+set macro_names [lsort -dictionary $macro_names]
+set window [lsearch -all -inline -glob $macro_names *win_store*]
+set first [lsearch -all -inline -glob $macro_names *f1_store*]
+set vote [lsearch -all -inline -glob $macro_names *vote*]
+if {[llength $window] != 6 || [llength $first] != 3 || [llength $vote] != 1} {
+  utl::error FLW 701 "Expected 6 window, 3 first-frequency and 1 vote macro, found $macro_names"
+}
+
+# Row and column places
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_width [$sram getWidth]
+set macro_height [$sram getHeight]
+
+set west_x [$core xMin]
+set east_x [expr {$west_x + ([$core xMax] - $macro_width - $west_x) / $site_width * $site_width}]
+set middle_x [expr {$west_x + ($east_x - $west_x) / 2 / $site_width * $site_width}]
+if {$middle_x < $keepout_x + $halo} {
+  utl::error FLW 702 "South macro rows reach into the keep-out"
+}
+
+# Channels of two halos and 40 um of cells
+set channel [expr {120 * $dbu}]
+
+set north1_y [expr {[$core yMin] + ([$core yMax] - $macro_height - [$core yMin]) / $row_height * $row_height}]
+set north2_y [expr {[$core yMin] + ($north1_y - $channel - $macro_height - [$core yMin]) / $row_height * $row_height}]
+set south1_y [$core yMin]
+set south2_y [expr {[$core yMin] + int(ceil(double($macro_height + $channel) / $row_height)) * $row_height}]
+
+# Phase macros on top, intensity macros facing the lanes; both rows face south.
+# The first-frequency and vote rows sit east of the keep-out, under the middle
+# and east columns, and face north, so each gap runs straight through its pair.
+set places [list \
+  [lindex $window 3] $west_x $north1_y R0 \
+  [lindex $window 4] $middle_x $north1_y R0 \
+  [lindex $window 5] $east_x $north1_y R0 \
+  [lindex $window 0] $west_x $north2_y R0 \
+  [lindex $window 1] $middle_x $north2_y R0 \
+  [lindex $window 2] $east_x $north2_y R0 \
+  [lindex $first 0] $middle_x $south2_y MX \
+  [lindex $vote 0] $east_x $south2_y MX \
+  [lindex $first 1] $middle_x $south1_y MX \
+  [lindex $first 2] $east_x $south1_y MX]
+
+foreach {name x y orient} $places {
+  place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -orientation $orient -exact
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
+
+source [file join [file dirname [info script]] scan_swap.tcl]

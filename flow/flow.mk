@@ -1,0 +1,88 @@
+# Layout stages, each from the saved database of the one before
+
+LAYOUT_DIR ?= $(BUILD)/flow
+LAYOUT_NETLIST ?= $(SYNTH)/puw.v
+LAYOUT_SDC ?= $(FLOW_SDC)
+LAYOUT_DONT_USE ?= $(CELLS)/dont_use.txt
+LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/puw/base
+LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	DONT_USE_LIST=$(abspath $(LAYOUT_DONT_USE))
+
+# $(call layout_def,STAGE) writes the stage's database as DEF for the open tools
+layout_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb DEF_FILE=$(LAYOUT_RESULTS)/$(1).def \
+	$(PNR_EXE) -exit -no_init -threads 4 flow/write_def.tcl
+
+.PHONY: floorplan place cts route final check-floorplan layout-picture
+
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+place: $(LAYOUT_RESULTS)/3_place.odb
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(LAYOUT_RESULTS)/6_final.odb
+
+# Floorplan: outline, keep-out, macros, scan flops, grid
+$(LAYOUT_DIR)/floorplan.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE) FORCE
+	$(call content_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE) flow/config.mk flow/outline.tcl flow/tracks.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth do-floorplan
+	$(call layout_def,2_floorplan)
+
+# Placement: scan chains, pins, timing-driven global and detailed placement
+$(LAYOUT_DIR)/place.sha256: $(LAYOUT_RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_chains.tcl flow/pins.tcl flow/check_design.tcl)
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_DIR)/place.sha256
+	$(LAYOUT_FLOW) do-place
+	$(call layout_def,3_place)
+
+# Clock tree
+$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$(LAYOUT_RESULTS)/3_place.odb flow/config.mk)
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_DIR)/cts.sha256
+	$(LAYOUT_FLOW) do-cts
+	$(call layout_def,4_cts)
+
+# Routing
+$(LAYOUT_DIR)/route.sha256: $(LAYOUT_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$(LAYOUT_RESULTS)/4_cts.odb flow/config.mk)
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_DIR)/route.sha256
+	$(LAYOUT_FLOW) do-route
+	$(call layout_def,5_route)
+
+# Fill, reports and GDS
+$(LAYOUT_DIR)/final.sha256: $(LAYOUT_RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb flow/config.mk)
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_DIR)/final.sha256
+	$(LAYOUT_FLOW) do-final
+	$(call layout_def,6_final)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
+	LEF_FILES="$(LAYOUT_LEFS)" \
+	PLACED_DEF=$(LAYOUT_RESULTS)/3_place.def \
+	SYNTH_NETLIST=$(LAYOUT_NETLIST) \
+	FLOW_CONFIG=flow/config.mk \
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+layout-picture: $(LAYOUT_RESULTS)/3_place.odb
+	LEF_FILES="$(LAYOUT_LEFS)" \
+	LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def \
+	PICTURE=$(LAYOUT_DIR)/place.png \
+	QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init scripts/layout_picture.tcl
