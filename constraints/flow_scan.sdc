@@ -9,3 +9,7 @@ set_input_delay {*}$bus -min 0.0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
 # Likewise, scan_en launched against hclk is timed into the hclk tree only.
 set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# Sign-off holds test_mode in both modes (0 in func, 1 in shift), so the flow holds it at the
+# functional value; the reset bypass and the macro enables are then timed as in func.
+set_case_analysis 0 [get_ports test_mode]

@@ -21,7 +21,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb DEF_FILE=$(LAYOUT_RESULTS)/$(1).def \
 	$(PNR_EXE) -exit -no_init -threads 4 flow/write_def.tcl
 
-.PHONY: floorplan place cts route final check-floorplan layout-picture
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad layout-picture
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
@@ -86,3 +86,11 @@ layout-picture: $(LAYOUT_RESULTS)/3_place.odb
 	PICTURE=$(LAYOUT_DIR)/place.png \
 	QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init scripts/layout_picture.tcl
+
+# The same check on a layout that misses every target
+check-floorplan-bad:
+	LEF_FILES="$(LAYOUT_LEFS)" \
+	PLACED_DEF=tests/cases/bad_floorplan.def \
+	SYNTH_NETLIST=tests/cases/bad_floorplan.v \
+	FLOW_CONFIG=flow/config.mk \
+	openroad -exit -no_init scripts/check_floorplan.tcl
