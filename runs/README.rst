@@ -1,0 +1,49 @@
+Runs
+====
+
+One row for each run that decided something. Figures are the slow corner
+(1.08 V, 125 C) unless a column says otherwise; placement timing uses ideal
+clocks and estimated wires. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 9 9 9 12 8 15
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - S1
+     - 9dcd8c1
+     - synthesis, SEARCH_X 3, 4 and 6
+     -
+     -
+     -
+     -
+     -
+     - 627,361 / 730,459 / 946,313
+   * - P1
+     - 14feb87
+     - detailed placement
+     - -0.40
+     - -10.91
+     - -0.44
+     - not run
+     - not run
+     - 627,467 synthesized
+   * - P2
+     - e41b64f
+     - detailed placement, global route
+     - 0.00
+     - 0.00
+     - -0.48
+     - 2 tracks on 2 edges
+     - not run
+     - 627,467 synthesized
+
+Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``.
