@@ -33,6 +33,7 @@ module puw_out (
   word_t      incoming;
   word_t      entry_q [ENTRIES];
   word_t      port_q;
+  word_t      oldest;
   logic       port_valid_q;
   logic [1:0] read_ptr_q;
   logic [1:0] write_ptr_q;
@@ -54,6 +55,15 @@ module puw_out (
   assign move = (count_q != 2'd0) & (~port_valid_q | depth_ready);
 
   assign next_count = count_q + {1'b0, push} - {1'b0, move};
+
+  // The pointer never reaches 3; naming the entries keeps that value defined
+  always_comb begin
+    case (read_ptr_q)
+      2'd1: oldest = entry_q[1];
+      2'd2: oldest = entry_q[2];
+      default: oldest = entry_q[0];
+    endcase
+  end
   assign next_port_valid = move | (port_valid_q & ~depth_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,7 +84,7 @@ module puw_out (
         write_ptr_q <= (write_ptr_q == LAST_ENTRY) ? 2'd0 : write_ptr_q + 2'd1;
       end
       if (move) begin
-        port_q <= entry_q[read_ptr_q];
+        port_q <= oldest;
         read_ptr_q <= (read_ptr_q == LAST_ENTRY) ? 2'd0 : read_ptr_q + 2'd1;
       end
       port_valid_q <= next_port_valid;
