@@ -24,31 +24,55 @@ $(SYNTH_NETLIST) &: $(SYNTH)/inputs.sha256
 	DONT_USE_LIST=$(CELLS)/dont_use.txt \
 	$(SYNTH_EXE) --run-record $(SYNTH)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH)/synth.log
 
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence with the RTL
 # The checker refuses inputs reached through a symbolic link or lying in its working folder,
-# so it runs in the real folder with copies of its inputs one level below.
+# so each check runs in the real folder with copies of its inputs one level below.
+# The reference holds x where a unique case matches nothing or a read can pass an array's
+# end, and synthesis may build any value there, so its x counts as don't care.
+define equiv_job
+{ echo "input_paths:"; \
+  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+  echo "  - ['in/puw.v', 'in/reference.v.boxes']"; \
+  echo "verilog_design1_top: puw"; \
+  echo "verilog_design2_top: puw"; \
+  echo "liberty_files: ['$(SLOW_LIB)', '$(SRAM_SLOW_LIB)']"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [clk, hclk]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "reset: {rst_n: 0, hresetn: 0}"; \
+  echo "reset_cycles: 4"; \
+  sed -n 's/^# the job needs //p' $(1)/in/hints/hints.lec; \
+  echo "hints: ['in/hints']"; \
+  echo "threads: 4"; \
+  echo "budget_wall_s: 600"; \
+  echo "report_json: report.json"; \
+  echo "log_file: equiv.log"; } > $(1)/job.yaml
+endef
+
+equiv_run = cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml | tail -n 3
+
+# Synthesized netlist
 $(SYNTH)/equiv/report.json: $(SYNTH_NETLIST)
 	rm -rf $(SYNTH)/equiv
 	mkdir -p $(SYNTH)/equiv/in
 	cp -r $(SYNTH)/puw.v $(SYNTH)/reference.v $(SYNTH)/reference.v.boxes $(SYNTH)/hints $(SYNTH)/equiv/in/
-	{ echo "input_paths:"; \
-	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-	  echo "  - ['in/puw.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: puw"; \
-	  echo "verilog_design2_top: puw"; \
-	  echo "liberty_files: ['$(SLOW_LIB)', '$(SRAM_SLOW_LIB)']"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [clk, hclk]"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {rst_n: 0, hresetn: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  sed -n 's/^# the job needs //p' $(SYNTH)/hints/hints.lec; \
-	  echo "hints: ['in/hints']"; \
-	  echo "threads: 4"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: equiv.log"; } > $(SYNTH)/equiv/job.yaml
-	cd "$$(realpath $(SYNTH)/equiv)" && $(EQUIV_EXE) --config job.yaml | tail -n 3
+	$(call equiv_job,$(SYNTH)/equiv)
+	$(call equiv_run,$(SYNTH)/equiv)
+
+# Placed netlist, with scan_en held low and the scan outputs left out of both sides
+$(EQUIV_PLACE)/report.json: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_PLACE)
+	mkdir -p $(EQUIV_PLACE)/in
+	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb \
+	NETLIST_FILE=$(EQUIV_PLACE)/in/puw.v \
+	$(PNR_EXE) -exit -no_init -threads 4 tools/place_netlist.tcl
+	$(SYNTH_EXE) ref --top puw -G SEARCH_X=$(SEARCH_X) \
+	  --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --remove-port scan_out \
+	  -o $(EQUIV_PLACE)/in/reference.v $(RTL_FILES)
+	cp -r $(SYNTH)/hints $(EQUIV_PLACE)/in/
+	$(call equiv_job,$(EQUIV_PLACE))
+	$(call equiv_run,$(EQUIV_PLACE))
