@@ -27,8 +27,9 @@ FLOW_SDC := $(BUILD)/constraints/flow.sdc
 CELLS := $(BUILD)/cells
 SYNTH := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH)/puw.v $(SYNTH)/counts.txt
+EQUIV_PLACE := $(BUILD)/equiv-place
 
-.PHONY: all cells synth equiv check-cells flow early cases test clean FORCE
+.PHONY: all cells synth equiv equiv-place check-cells flow early cases test clean FORCE
 all: synth
 
 # $(call content_stamp,FILES,WORDS) rewrites the target only when the files' content or the words change
@@ -51,6 +52,10 @@ $(SYNTH)/inputs.sha256: $(CELLS)/dont_use.txt FORCE
 
 equiv: $(SYNTH)/equiv/report.json
 
+equiv-place: $(EQUIV_PLACE)/report.json
+
+$(EQUIV_PLACE)/report.json: $(LAYOUT_RESULTS)/3_place.odb
+
 check-cells: $(CELLS)/allowed.txt $(SYNTH)/puw.v
 	tclsh scripts/cell_list.tcl check $(SYNTH)/puw.v $(CELLS)/allowed.txt
 
@@ -70,9 +75,9 @@ early: $(SYNTH)/puw.v
 cases:
 	python3 model/make_cases.py
 
+# The checks of every landing (CI)
 test:
-	@echo "test: no testbench runs are defined yet" >&2
-	@exit 1
+	BUILD=$(BUILD) scripts/run_checks.sh
 
 clean:
 	rm -rf $(CELLS) $(SYNTH) $(FLOW_SDC) $(BUILD)/signoff/puw.early
