@@ -37,6 +37,7 @@ content_stamp = mkdir -p $(@D) && { sha256sum $(1) </dev/null && echo "$(2)"; } 
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # Cell list
 cells: $(CELLS)/allowed.txt

@@ -331,11 +331,11 @@ module puw_vote #(
   end
 
   // Low bits of the candidates agree
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
                    !(slot_b && cand_valid) || (cand_a[9:0] == cand_b[9:0]));
 
   // Arrivals one row below the read pointer
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
                    !(slot_b && cand_valid && read_active && cand_tag == read_tag && read_row != 9'(LAST_ROW)) ||
                    (cand_row == read_row + 9'd1 && cand_col == read_col));
 

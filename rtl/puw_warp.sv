@@ -237,7 +237,7 @@ module puw_warp #(
   assign best_reach = signed'(11'(col)) + 11'(lane_dx(vec_best));
   assign runner_reach = signed'(11'(col)) + 11'(lane_dx(vec_runner));
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
                    !(slot_b && active) ||
                    (best_reach >= 11'sd0 && best_reach < 11'sd320 &&
                     runner_reach >= 11'sd0 && runner_reach < 11'sd320));

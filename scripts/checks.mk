@@ -1,0 +1,103 @@
+# The project's own checks beside sign-off, each with a bad input that it must reject
+
+include tools/checks_tools.mk
+
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
+
+.PHONY: checks checks-bad check-xprop check-xprop-bad check-shift check-shift-bad \
+	check-hold-buffers check-hold-buffers-bad check-retry check-retry-bad
+
+checks: check-xprop check-shift check-hold-buffers check-retry
+checks-bad: check-xprop-bad check-shift-bad check-hold-buffers-bad check-retry-bad
+
+# Four-state RTL run, no control output unknown after the resets
+XPROP_TB := tb/puw_tb_pkg.sv tb/puw_xprop_tb.sv
+
+check-xprop:
+	mkdir -p $(CHECKS)
+	$(call rtl_sim,puw_xprop_tb,$(RTL_FILES) $(SRAM_MODELS) $(XPROP_TB),$(CELL_MODELS)) 2>&1 | tee $(CHECKS)/xprop.log
+	grep -q '^XPROP PASS' $(CHECKS)/xprop.log
+
+# The same run on a copy of the RTL in which f2_ready's register has no reset
+XPROP_BAD := $(CHECKS)/xprop-bad
+
+check-xprop-bad:
+	rm -rf $(XPROP_BAD)
+	mkdir -p $(XPROP_BAD)
+	cp -r rtl $(XPROP_BAD)/
+	patch -d $(XPROP_BAD) -p1 < tests/cases/bad_xprop_reset.patch
+	! $(call rtl_sim,puw_xprop_tb,$(addprefix $(XPROP_BAD)/,$(RTL_FILES)) $(SRAM_MODELS) $(XPROP_TB),$(CELL_MODELS)) 2>&1 | tee $(XPROP_BAD)/xprop.log
+	grep -q '^XPROP FAIL' $(XPROP_BAD)/xprop.log
+
+# Scan shift through every chain of a layout netlist, the placed one unless
+# SHIFT_NETLIST names another (the routed 6_final.v, for example)
+SHIFT_NETLIST ?= $(CHECKS)/shift/3_place.v
+SHIFT_TB := tb/puw_shift_macro_watch.sv tb/puw_shift_tb.sv
+
+$(CHECKS)/shift/3_place.v: $(LAYOUT_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) NETLIST=$@ \
+	openroad -exit -no_init scripts/def_netlist.tcl
+
+check-shift: $(SHIFT_NETLIST)
+	mkdir -p $(CHECKS)/shift
+	LEF_FILES="$(LAYOUT_LEFS)" NETLIST=$(SHIFT_NETLIST) CHAINS_FILE=$(CHECKS)/shift/chains.f \
+	openroad -exit -no_init scripts/scan_chains.tcl
+	$(call netlist_sim,puw_shift_tb,$(SHIFT_NETLIST) $(SRAM_MODELS) $(SHIFT_TB),$(CELL_MODELS),$(CHECKS)/shift/chains.f) 2>&1 | tee $(CHECKS)/shift/shift.log
+	grep -q '^SHIFT PASS' $(CHECKS)/shift/shift.log
+
+# The placed netlist with a flop's scan enable tied low and a macro enabled in shift
+SHIFT_BAD := $(CHECKS)/shift-bad
+
+check-shift-bad: $(LAYOUT_RESULTS)/3_place.odb
+	rm -rf $(SHIFT_BAD)
+	mkdir -p $(SHIFT_BAD)
+	LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) NETLIST=$(SHIFT_BAD)/bad.v \
+	openroad -exit -no_init tests/cases/bad_scan_shift.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" NETLIST=$(SHIFT_BAD)/bad.v CHAINS_FILE=$(SHIFT_BAD)/chains.f \
+	openroad -exit -no_init scripts/scan_chains.tcl
+	! $(call netlist_sim,puw_shift_tb,$(SHIFT_BAD)/bad.v $(SRAM_MODELS) $(SHIFT_TB),$(CELL_MODELS),$(SHIFT_BAD)/chains.f) 2>&1 | tee $(SHIFT_BAD)/shift.log
+	grep -q '^SHIFT FAIL' $(SHIFT_BAD)/shift.log
+
+# Hold-repair buffers under 8% of the standard-cell area
+HOLD_DEF ?= $(PLACED_DEF)
+
+check-hold-buffers:
+	mkdir -p $(CHECKS)
+	LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(HOLD_DEF) \
+	openroad -exit -no_init scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS)/hold-buffers.log
+	grep -q '^Hold buffers: PASS' $(CHECKS)/hold-buffers.log
+
+check-hold-buffers-bad:
+	mkdir -p $(CHECKS)
+	! LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=tests/cases/bad_hold_buffers.def \
+	openroad -exit -no_init scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS)/hold-buffers-bad.log
+	grep -q '^Hold buffers: FAIL' $(CHECKS)/hold-buffers-bad.log
+
+# Retry decision in one clk cycle with no exception, at the slow corner.
+# Clocks are ideal before the tree and propagated after it, and RETRY_SPEF
+# takes extracted parasitics in place of the placement estimate.
+RETRY_DEF ?= $(PLACED_DEF)
+RETRY_SPEF ?=
+RETRY_PROPAGATED ?= $(if $(filter %/3_place.def,$(RETRY_DEF)),0,1)
+RETRY_CHECK = LEF_FILES="$(LAYOUT_LEFS)" \
+	LIB_FILES="$(SLOW_LIB) $(SRAM_SLOW_LIB)" \
+	LAYOUT_DEF=$(RETRY_DEF) \
+	SPEF_FILE=$(RETRY_SPEF) \
+	RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	PROPAGATED_CLOCKS=$(RETRY_PROPAGATED) \
+	openroad -exit -no_init -threads 4 scripts/retry_path.tcl
+
+check-retry:
+	mkdir -p $(CHECKS)
+	SDC_FILES="$(FUNC_SDC)" $(RETRY_CHECK) 2>&1 | tee $(CHECKS)/retry.log
+	grep -q '^Retry path: PASS' $(CHECKS)/retry.log
+
+check-retry-bad:
+	mkdir -p $(CHECKS)
+	! SDC_FILES="$(FUNC_SDC) tests/cases/bad_retry_exceptions.sdc" $(RETRY_CHECK) 2>&1 | tee $(CHECKS)/retry-bad.log
+	grep -q '^Retry path: FAIL' $(CHECKS)/retry-bad.log
