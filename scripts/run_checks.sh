@@ -62,6 +62,10 @@ check floorplan-rejects-bad rejects make --no-print-directory check-floorplan-ba
 # Equivalence of the placed netlist with the RTL
 check equivalence make --no-print-directory equiv-place
 
+# Own checks: four-state reset, scan shift, hold buffers, retry path, and their bad inputs
+check own-checks make --no-print-directory checks
+check own-checks-reject-bad make --no-print-directory checks-bad
+
 # Constraints and taps on the placed layout
 check early signoff_verdict "$BUILD/ci/early.log" run signoff/puw.toml \
   --early "$BUILD/flow/results/ihp-sg13g2/puw/base/3_place.def" --out "$BUILD/signoff/ci-early"
