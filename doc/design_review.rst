@@ -63,7 +63,8 @@ are named by their ``+test=`` argument (``tb/README.rst``).
      - serious
      - Only ``test_mode`` held in ``shift``; crossing bounds on the first
        stages only.
-     - ``signoff run --early`` on the placed database (CI).
+     - ``signoff run --early`` on the placed layout in CI (sdc, constrained
+       and exceptions pass).
    * - DR-8
      - An AHB-only reset put reset values into the next frame; a two-write
        change could straddle a frame start.
@@ -80,8 +81,9 @@ are named by their ``+test=`` argument (``tb/README.rst``).
      - Scan shift drove the macros' enables and corrupted the arrays.
      - minor
      - The wrapper holds both enables low while ``test_mode`` is high.
-     - Shift simulation through every chain with the collision assertion on
-       (after scan stitching).
+     - ``make check-shift``: a pattern through all eight chains on the
+       placed netlist, with every macro enable watched and the collision
+       assertion on.
    * - DR-11
      - The locked cell ceiling is twice the estimate.
      - minor
@@ -91,8 +93,8 @@ are named by their ``+test=`` argument (``tb/README.rst``).
      - Macro input hold was understated, so 640 pins missed by 0.25 ns.
      - serious
      - Macro clock lead of 0.9 to 1.0 ns; about 1,300 hold buffers budgeted.
-     - Hold reports after the clock tree on A_DIN, A_BM and A_ADDR; the
-       hold-buffer area script (after the clock tree).
+     - Hold reports after the clock tree on A_DIN, A_BM and A_ADDR, and
+       ``make check-hold-buffers`` (after the clock tree).
    * - SR-1
      - A new frame's write could find both port-B cycles of its slot reading
        its word, leaving no free cycle.
@@ -107,7 +109,8 @@ are named by their ``+test=`` argument (``tb/README.rst``).
        ports are clocked together, which the chip does not guarantee.
      - serious
      - The ``hclk`` flops get a chain of their own.
-     - Chain check script (after stitching).
+     - ``make check-floorplan`` (chain count and balance) and
+       ``make check-shift`` (chain 7 holds the 99 ``hclk`` flops).
    * - SR-3
      - A core reset near a frame boundary paired the two frequencies from
        different frames for good.

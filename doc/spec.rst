@@ -203,8 +203,11 @@ cycle A of slot U0+T (U0 is the first-try slot) and loaded into the residual
 registers at the end of that cycle. In cycle B the threshold test of all pairs
 decides whether port B reads the runner-up location in that same cycle. This
 retry decision is one cycle long: from the registered residuals through the
-comparators and their OR to the port-B enable, which the macro registers.
-It carries no multicycle or false-path exception.
+comparators and their OR to the port-B enable of the six window macros, which
+the macros register. The runner-up address itself is computed in the slot
+before and waits in a register, so only the enable depends on the decision.
+The path carries no multicycle or false-path exception, and
+``make check-retry`` reports it.
 
 Because the retry follows its first try by T = 2R+1 slots and two vectors
 differ by at most 2R columns, the two port-B reads of one slot never address
@@ -429,6 +432,17 @@ utilization of 52%, taken as synthesized standard-cell area plus macro area
 over core area less the keep-out. The southwest corner (a quarter of the
 width by a third of the height) belongs to the chip's calibration fuse bank:
 it gets a hard placement blockage and routing blockages on Metal1 to Metal4.
+
+The outline follows from the synthesized area. With 627,467 um2 of
+standard cells and 1,506,501 um2 of macros at ``SEARCH_X`` = 3, the free core
+must hold 2,133,968 / 0.52 = 4,103,785 um2. The core sits 7.68 um (16 sites)
+and 7.56 um (two rows) inside the die, and the die is widened one site at a
+time, with its height rounded to whole rows, until the core less the keep-out
+is that large. That gives a die of 2610.24 x 1738.80 um (4.54 mm2) and a
+keep-out of 652.56 x 579.60 um at the southwest corner. The four macro rows
+then leave 120 um for each channel (two 40 um halos and 40 um of cells) and
+600 um for the main band, and the gaps between macros in a row are about
+269 um wide. The outline is fixed at RTL freeze.
 
 Metal5 is the only signal layer above the macros and runs east-west, so no
 signal crosses a macro north-south. The macros therefore stand in four
