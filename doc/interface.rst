@@ -267,8 +267,11 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released inside through a two-flop
-synchronizer, so the core leaves reset two to three ``clk`` edges after
-``rst_n`` rises. While the core is in reset, ``f2_ready``, ``f1_ready`` and
+synchronizer, so the core leaves reset at the second rising ``clk`` edge
+after ``rst_n`` rises. A pending APPLY then passes the core's own request
+synchronizer, so ``f2_ready`` and ``f1_ready`` are 0 at the first five rising
+``clk`` edges after ``rst_n`` rises, even when software wrote APPLY during
+the reset. While the core is in reset, ``f2_ready``, ``f1_ready`` and
 ``depth_valid`` are 0, and register accesses complete as usual.
 
 A core reset alone abandons the frames in flight (their remaining pixels never

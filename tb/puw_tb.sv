@@ -164,6 +164,16 @@ module puw_tb;
   end
 
   // The first edges come before the reset has acted.
+  // Edges since rst_n rose: the core's reset synchronizer and the copy of a
+  // pending configuration keep both readies low at the first five of them.
+  int edges_since_release = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && edges_since_release < 5 && (f2_ready || f1_ready))
+      fail($sformatf("ready at edge %0d after rst_n rose", edges_since_release + 1));
+    edges_since_release = !rst_n ? 0 : (edges_since_release < 100 ? edges_since_release + 1 : 100);
+  end
+
   always @(posedge clk) begin
     if (cycle >= 2) begin
       if ((!rst_n || no_configuration) && (f2_ready || f1_ready))
@@ -557,7 +567,7 @@ module puw_tb;
   endtask
 
   // Register file: reset values, every RW register, W1C, IRQ_EN, errors and
-  // back-to-back transfers
+  // back-to-back transfers, then one uniform frame
   task automatic test_ahb();
     logic [11:0] address [4];
     logic [31:0] mask [4];
@@ -683,6 +693,27 @@ module puw_tb;
     ahb.release_reset();
     if (ahb.responses[0].data != 0)
       fail("RATIO not at its reset value after the bus reset");
+
+    // APPLY with no configuration again, and a second APPLY in the transfer
+    // right after the first read of CTRL that shows it done. The uniform frame
+    // then takes the second, on the RES_THRESH and AMP_MIN boundaries.
+    configure(CFGC, 1);
+    ahb.apply_when_clear(100, 1);
+    expect_status(APPLY_PENDING | CFG_VALID);
+    void'(send_frame(FLAT, CFGC, 0, 1, 4));
+    wait_drained();
+
+    // APPLY pending across a core reset: the core takes it at once after
+    // release, and neither ready rises at the first five clk edges
+    #(period_ns * 0.37);
+    rst_n = 0;
+    no_configuration = 1;
+    ahb.write(REG_CTRL, 1);
+    expect_status(APPLY_PENDING, APPLY_PENDING | CFG_VALID);
+    no_configuration = 0;
+    #(period_ns * 0.19);
+    rst_n = 1;
+    ahb.wait_for(REG_STATUS, APPLY_PENDING | CFG_VALID, CFG_VALID, 20, "the APPLY pending across a core reset");
   endtask
 
   initial begin

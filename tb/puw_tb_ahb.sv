@@ -228,6 +228,47 @@ module puw_tb_ahb (
     fail($sformatf("%s: register 0x%03h still 0x%08h after %0d reads", what, address, data, reads));
   endtask
 
+  // Poll CTRL with back-to-back reads and write APPLY in the transfer right
+  // after the first read of 0. The master takes that decision from hrdata
+  // within the read's data phase, which a real master would not do, so that
+  // the write comes in the first cycle in which the request may be repeated.
+  task automatic apply_when_clear(int reads, bit aligned = 0);
+    request_t poll;
+    request_t apply;
+    int polls;
+
+    poll = '{transfer: 1, select: 1, writing: 0, address: REG_CTRL, size: WORD, data: 0, error: 0};
+    apply = '{transfer: 1, select: 1, writing: 1, address: REG_CTRL, size: WORD, data: 1, error: 0};
+    if (!aligned) begin
+      @(posedge hclk);
+      #1;
+    end
+    drive_address(poll);
+    polls = 0;
+    do begin
+      @(posedge hclk);
+      #1;
+      polls++;
+      if (!hreadyout || hresp)
+        fail("CTRL poll: expected OKAY with no wait state");
+      if (polls == reads && hrdata[0]) begin
+        fail($sformatf("CTRL.APPLY still reads 1 after %0d back-to-back reads", reads));
+        drive_idle();
+        return;
+      end
+    end while (hrdata[0]);
+
+    drive_address(apply);
+    @(posedge hclk);
+    #1;
+    hwdata = apply.data;
+    drive_idle();
+    @(posedge hclk);
+    #1;
+    if (!sampled_ready || sampled_error)
+      fail("APPLY after the poll: expected OKAY with no wait state");
+  endtask
+
   // bus reset
   task automatic assert_reset();
     @(posedge hclk);

@@ -12,9 +12,16 @@ package puw_tb_pkg;
   // scenes and configurations
   localparam int S43 = 0;
   localparam int S54 = 1;
+  localparam int FLAT = 2;
   localparam int JUNK = -1;
   localparam int CFGA = 0;
   localparam int CFGB = 1;
+  localparam int CFGC = 2;
+
+  // Uniform scene: the same word on every pixel of each stream
+  localparam logic [11:0] FLAT_PHASE_FIRST = 12'd0;
+  localparam logic [11:0] FLAT_PHASE_SECOND = 12'd4092;
+  localparam logic [9:0] FLAT_AMP = 10'h2A8;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -100,32 +107,77 @@ package puw_tb_pkg;
   endfunction
 
   function automatic logic [21:0] input_word(int scene, bit second, int index);
+    if (scene == FLAT)
+      return {second ? FLAT_PHASE_SECOND : FLAT_PHASE_FIRST, FLAT_AMP};
     if (scene == S43)
       return second ? s43_f2[index][21:0] : s43_f1[index][21:0];
     return second ? s54_f2[index][21:0] : s54_f1[index][21:0];
   endfunction
 
   function automatic logic [23:0] expected_word(int scene, int config_set, int index);
+    if (scene == FLAT)
+      return flat_word(config_set);
     if (scene == S43)
       return config_set == CFGA ? s43_cfga[index][23:0] : s43_cfgb[index][23:0];
     return config_set == CFGA ? s54_cfga[index][23:0] : s54_cfgb[index][23:0];
   endfunction
 
   function automatic string scene_name(int scene, int config_set);
-    return $sformatf("%s_%s", scene == S43 ? "s43" : "s54", config_set == CFGA ? "cfga" : "cfgb");
+    string names [3] = '{"s43", "s54", "flat"};
+    string settings [3] = '{"cfga", "cfgb", "cfgc"};
+    return $sformatf("%s_%s", names[scene], settings[config_set]);
   endfunction
 
   // register values of each setting
   function automatic logic [31:0] ratio_value(int config_set);
-    return config_set == CFGA ? 32'd0 : 32'd1;
+    return config_set == CFGB ? 32'd1 : 32'd0;
   endfunction
 
   function automatic logic [31:0] threshold_value(int config_set);
-    return config_set == CFGA ? 32'd256 : 32'd200;
+    logic [31:0] values [3] = '{32'd256, 32'd200, 32'd4080};
+    return values[config_set];
   endfunction
 
   function automatic logic [31:0] amp_min_value(int config_set);
-    return config_set == CFGA ? 32'd16 : 32'd24;
+    logic [31:0] values [3] = '{32'd16, 32'd24, 32'd170};
+    return values[config_set];
+  endfunction
+
+  // Depth word of the uniform scene. Every try reads the same two phases, so
+  // a retry never wins, and every neighbour votes for A.
+  function automatic logic [23:0] flat_word(int config_set);
+    int first_multiple;
+    int second_multiple;
+    int intensity;
+    longint residual;
+    longint best_residual;
+    longint best_distance;
+    bit passed;
+    logic [4:0] level;
+
+    first_multiple = ratio_value(config_set) ? 5 : 4;
+    second_multiple = ratio_value(config_set) ? 4 : 3;
+    best_residual = -1;
+    best_distance = 0;
+    for (int n1 = 0; n1 < first_multiple; n1++)
+      for (int n2 = 0; n2 < second_multiple; n2++) begin
+        longint a1;
+        longint a2;
+        a1 = 4096 * n1 + FLAT_PHASE_FIRST;
+        a2 = 4096 * n2 + FLAT_PHASE_SECOND;
+        residual = second_multiple * a1 - first_multiple * a2;
+        if (residual < 0)
+          residual = -residual;
+        if (best_residual < 0 || residual < best_residual) begin
+          best_residual = residual;
+          best_distance = (second_multiple * a1 + first_multiple * a2) >> 2;
+        end
+      end
+
+    passed = best_residual <= longint'(threshold_value(config_set));
+    intensity = int'(FLAT_AMP >> 2);
+    level = intensity < int'(amp_min_value(config_set)) ? 5'd0 : 5'(intensity >> 3);
+    return {16'(best_distance), passed, 2'b00, level};
   endfunction
 
   task automatic load_scenes();
