@@ -43,3 +43,24 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_design.tcl
+
+# Clock tree
+# CTS_ARGS replaces the flow's other tree settings. Clusters of eight keep the
+# tree within the cells' fanout limit.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+# Repair runs in the POST_CTS_TCL hook, once the constraints are read against
+# the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold repair keeps 0.1 ns in hand, which the extracted wires take up at the
+# fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+# Fill without decap cells, which break the kit's rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Final reports
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/scripts/clock_lead.tcl

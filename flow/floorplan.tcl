@@ -17,6 +17,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
   odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] $keepout_x $keepout_y
 }
 
+# Wires on Metal2 to Metal4 crowd round the keep-out's corner, so the placer
+# keeps cells 15 um off its edges where it can.
+set keepout_halo [expr {15 * $dbu}]
+set soft_halo [odb::dbBlockage_create $block [$die xMin] [$die yMin] \
+  [expr {$keepout_x + $keepout_halo}] [expr {$keepout_y + $keepout_halo}]]
+$soft_halo setSoft
+
 # Rows give way to the keep-out
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -48,29 +48,28 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_DIR)/place.sha256
 	$(LAYOUT_FLOW) do-place
 	$(call layout_def,3_place)
 
-# Clock tree
+# Clock tree: register trees, macro branch, root delays, repair
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_RESULTS)/3_place.odb FORCE
-	$(call content_stamp,$(LAYOUT_RESULTS)/3_place.odb flow/config.mk)
+	$(call content_stamp,$(LAYOUT_RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_arrival.tcl scripts/clock_lead.tcl)
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_DIR)/cts.sha256
 	$(LAYOUT_FLOW) do-cts
 	$(call layout_def,4_cts)
 
-# Routing
+# Routing: global route, repair, antennas, detailed route, fill
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$(LAYOUT_RESULTS)/4_cts.odb flow/config.mk)
+	$(call content_stamp,$(LAYOUT_RESULTS)/4_cts.odb flow/config.mk flow/route_layers.tcl)
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_DIR)/route.sha256
 	$(LAYOUT_FLOW) do-route
 	$(call layout_def,5_route)
 
-# Fill, reports and GDS
+# Extraction, reports, DEF and GDS
 $(LAYOUT_DIR)/final.sha256: $(LAYOUT_RESULTS)/5_route.odb FORCE
-	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb flow/config.mk)
+	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb flow/config.mk flow/clock_arrival.tcl scripts/clock_lead.tcl)
 
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_DIR)/final.sha256
-	$(LAYOUT_FLOW) do-final
-	$(call layout_def,6_final)
+	$(LAYOUT_FLOW) do-final do-gds
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
