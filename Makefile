@@ -29,7 +29,7 @@ SYNTH := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH)/puw.v $(SYNTH)/counts.txt
 EQUIV_PLACE := $(BUILD)/equiv-place
 
-.PHONY: all cells synth equiv equiv-place check-cells flow early cases test clean FORCE
+.PHONY: all cells synth equiv equiv-place check-cells flow early cases test signoff clean FORCE
 all: synth
 
 # $(call content_stamp,FILES,WORDS) rewrites the target only when the files' content or the words change
@@ -67,6 +67,18 @@ flow: place
 $(FLOW_SDC): constraints/func.sdc constraints/flow_scan.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
+
+# Whole sign-off: the layout to GDS, the sign-off command, then our own checks on the routed layout
+FINAL := $(LAYOUT_RESULTS)/6_final
+
+signoff: $(FINAL).odb
+	status=0; \
+	signoff run signoff/puw.toml --out $(BUILD)/signoff/puw || status=1; \
+	tclsh scripts/cell_list.tcl check $(FINAL).v $(CELLS)/allowed.txt || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory checks SHIFT_NETLIST=$(FINAL).v HOLD_DEF=$(FINAL).def \
+	  RETRY_DEF=$(FINAL).def RETRY_SPEF=$(FINAL).spef || status=1; \
+	exit $$status
 
 # Constraints against the limits, on the synthesized netlist
 early: $(SYNTH)/puw.v

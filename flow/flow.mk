@@ -72,9 +72,11 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_DIR)/final.sha256
 	$(LAYOUT_FLOW) do-final do-gds
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
+FLOORPLAN_STAGE ?= 3_place
+
+check-floorplan: $(LAYOUT_RESULTS)/$(FLOORPLAN_STAGE).odb
 	LEF_FILES="$(LAYOUT_LEFS)" \
-	PLACED_DEF=$(LAYOUT_RESULTS)/3_place.def \
+	PLACED_DEF=$(LAYOUT_RESULTS)/$(FLOORPLAN_STAGE).def \
 	SYNTH_NETLIST=$(LAYOUT_NETLIST) \
 	FLOW_CONFIG=flow/config.mk \
 	openroad -exit -no_init scripts/check_floorplan.tcl

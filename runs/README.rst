@@ -46,4 +46,24 @@ clocks and estimated wires. Each run has a record beside this file.
      - not run
      - 627,467 synthesized
 
-Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``.
+   * - C2
+     - before c1ad18c
+     - routed, GDS
+     - +1.114 (sign-off)
+     - 0.00
+     - +0.057 (sign-off)
+     - 2 tracks
+     - 0
+     - not recorded
+   * - C3
+     - c1ad18c
+     - routed, GDS
+     - +0.939 (sign-off)
+     - 0.00
+     - +0.059 (shift, fast)
+     - 0
+     - 0 (router)
+     - 772,640
+
+Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
+``c1-c3-clock-tree-and-route.rst``.
