@@ -77,7 +77,7 @@ proc delay_tree_root {block port_net shortfall name} {
   set count 0
   while {$shortfall - $added > $stage / 2} {
     set buffer [odb::dbInst_create $block $master "${name}_$count"]
-    set net [odb::dbNet_create $block "${name}_$count"]
+    set net [odb::dbNet_create $block "${name}_net_$count"]
     $net setSigType CLOCK
     foreach iterm $loads {
       $iterm disconnect
