@@ -433,16 +433,42 @@ over core area less the keep-out. The southwest corner (a quarter of the
 width by a third of the height) belongs to the chip's calibration fuse bank:
 it gets a hard placement blockage and routing blockages on Metal1 to Metal4.
 
-The outline follows from the synthesized area. With 627,467 um2 of
-standard cells and 1,506,501 um2 of macros at ``SEARCH_X`` = 3, the free core
-must hold 2,133,968 / 0.52 = 4,103,785 um2. The core sits 7.68 um (16 sites)
+The outline follows from the synthesized area. With 626,995 um2 of
+standard cells (the netlist at RTL freeze) and 1,506,501 um2 of macros at
+``SEARCH_X`` = 3, the free core must hold 2,133,496 / 0.52 = 4,102,877 um2. The core sits 7.68 um (16 sites)
 and 7.56 um (two rows) inside the die, and the die is widened one site at a
 time, with its height rounded to whole rows, until the core less the keep-out
-is that large. That gives a die of 2610.24 x 1738.80 um (4.54 mm2) and a
-keep-out of 652.56 x 579.60 um at the southwest corner. The four macro rows
+is that large. That gives the die of the table below (4.54 mm2). The four macro rows
 then leave 120 um for each channel (two 40 um halos and 40 um of cells) and
 600 um for the main band, and the gaps between macros in a row are about
 269 um wide. The outline is fixed at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen, and with it the outline. After freeze an RTL change needs
+a reason from a report, a review or a failing test, and the outline below stays
+as it is (the floorplan script takes it as given and only reports the
+utilization that the netlist then gives).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+   * - die
+     - 0, 0
+     - 2609.76, 1738.80
+   * - core
+     - 7.68, 7.56
+     - 2602.08, 1731.24
+   * - keep-out (cells and Metal1 to Metal4)
+     - 0, 0
+     - 652.80, 582.12
+
+The keep-out is a quarter of the width by a third of the height (652.44 by
+579.60 um), rounded up to the placement sites and rows.
 
 Metal5 is the only signal layer above the macros and runs east-west, so no
 signal crosses a macro north-south. The macros therefore stand in four
