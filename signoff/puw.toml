@@ -17,6 +17,12 @@ sdc = ["constraints/func.sdc", "constraints/func_test_off.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Decks
+# Over 10,000 cells the kit's extra rules take most of an hour on one core
+# each; they are left out here, as a release of this size leaves them out.
+[decks]
+extra_rules = false
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
