@@ -65,5 +65,15 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0 (router)
      - 772,640
 
+   * - SO1
+     - 1cf6dd9
+     - whole sign-off, stopped in DRC
+     - slack PASS
+     - slack PASS
+     - slack PASS
+     - 0
+     - not finished
+     - as C3
+
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
-``c1-c3-clock-tree-and-route.rst``.
+``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``.
