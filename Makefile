@@ -71,11 +71,15 @@ $(FLOW_SDC): constraints/func.sdc constraints/flow_scan.sdc
 # Whole sign-off: the layout to GDS, the sign-off command, then our own checks on the routed layout
 FINAL := $(LAYOUT_RESULTS)/6_final
 
+# The floorplan targets are read from the routed layout, because the final
+# report removes the keep-out's routing blockages before the GDS is written.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL).odb
 	status=0; \
-	signoff run signoff/puw.toml --out $(BUILD)/signoff/puw || status=1; \
+	signoff run signoff/puw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw || status=1; \
 	tclsh scripts/cell_list.tcl check $(FINAL).v $(CELLS)/allowed.txt || status=1; \
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=5_route || status=1; \
 	$(MAKE) --no-print-directory checks SHIFT_NETLIST=$(FINAL).v HOLD_DEF=$(FINAL).def \
 	  RETRY_DEF=$(FINAL).def RETRY_SPEF=$(FINAL).spef || status=1; \
 	exit $$status

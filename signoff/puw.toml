@@ -44,6 +44,27 @@ scheme = "qualified"
 from = ["u_regs.hold_ratio_q", "u_regs.hold_res_thresh_q", "u_regs.hold_amp_min_q"]
 reason = "holding set, copied by the core only after the apply request has passed its synchronizer"
 
+# Ports that the function leaves unused
+[[allow]]
+what = "constant_output"
+names = ["hrdata[17]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "no register of the map has these bits, so reads return 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["f1_amp[0]", "f1_amp[1]", "f2_amp[0]", "f2_amp[1]"]
+reason = "the block uses the amplitude's upper eight bits as intensity"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike; htrans[1] alone tells a transfer from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has writable bits above bit 16"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
