@@ -24,7 +24,7 @@ layout, timing and deck check passed. Report lines, as printed:
    PASS  lvs          10 of 10 items passed, 1135 s
    PASS  drc          3 of 3 items passed, 1187 s
    ERROR record       0 of 1 items passed, 0 s
-   SIGNOFF FAIL puw (not signed off): 26 passed; failed: rtl, structure, record; open: mutants
+   SIGNOFF FAIL puw (not signed off): 26 passed; failed: rtl, structure, record; open: mutants; not applicable: frozen, rebuilt, levels, faults
 
 Figures: setup slack +0.939 ns and hold slack +0.085 ns over both modes and
 all corners, 41,739 synthesized cells, 772,790 um2 of cells after layout on a
