@@ -75,5 +75,27 @@ clocks and estimated wires. Each run has a record beside this file.
      - not finished
      - as C3
 
+   * - SO2
+     - ce10681
+     - whole sign-off
+     - +0.939
+     - 0.00
+     - +0.085
+     - 0
+     - 0
+     - 772,790
+   * - SO3
+     - 3023aac
+     - whole sign-off, recorded (OPEN: mutants)
+     - +0.939
+     - 0.00
+     - +0.085
+     - 0
+     - 0
+     - 772,793
+
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
-``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``.
+``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
+``so2-second-signoff.rst``, ``so3-third-signoff.rst``.
+``signoff.csv`` holds SO3's figures, which sign-off's record check compares
+with later runs.
