@@ -93,8 +93,10 @@ are named by their ``+test=`` argument (``tb/README.rst``).
      - Macro input hold was understated, so 640 pins missed by 0.25 ns.
      - serious
      - Macro clock lead of 0.9 to 1.0 ns; about 1,300 hold buffers budgeted.
-     - Hold reports after the clock tree on A_DIN, A_BM and A_ADDR, and
-       ``make check-hold-buffers`` (after the clock tree).
+     - The flow's lead and macro-hold report after the tree and in the final
+       report (``scripts/clock_lead.tcl``: lead 0.92 to 1.00 ns slow, worst
+       hold +0.45 ns on A_DIN), and ``make check-hold-buffers`` (85 buffers,
+       0.08%).
    * - SR-1
      - A new frame's write could find both port-B cycles of its slot reading
        its word, leaving no free cycle.

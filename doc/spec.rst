@@ -507,11 +507,19 @@ and is bounded at the synchronizer's first stage with a maximum delay and a
 hold false path, never by a clock group. In ``shift`` only ``test_mode`` is
 held (at 1), and ``scan_en`` is timed as an input.
 
-The macro clock pins hang on the trunk of the ``clk`` tree ahead of the leaf
-levels, so that they are clocked 0.9 to 1.0 ns before the registers at the
-slow corner. The macros ask up to 1.09 ns of hold on their data and mask pins
-at the slow corner, which the early macro clock takes; what remains at the
-fast corner is repaired with buffers because the cell list has no delay cells.
+The macros are clocked 0.9 to 1.0 ns before the registers at the slow
+corner. The macros ask up to 1.09 ns of hold on their data and mask pins at
+the slow corner, which the early macro clock takes; what remains at the fast
+corner is repaired with buffers, because the cell list has no delay cells.
+The tree builder does not honour latencies on pins, so the flow builds it in
+three steps: the twenty macro clock pins are taken off ``clk`` before the
+register trees are built, they are then hung on a branch of their own behind
+a buffer at the ``clk`` port, and delay stages between each clock port and
+its register tree set the lead. ``hclk`` gets stages of its own so that its
+registers line up with those of ``clk``. In the routed block the lead is 0.92
+to 1.00 ns at the slow corner and 0.36 to 0.40 ns at the fast corner, and hold
+repair needed 85 buffers (0.08% of the cell area) instead of the 1,300
+budgeted, at the cost of about 2.1 ns of register clock latency.
 
 Full scan uses eight chains stitched by placement. The ``hclk`` flops form one
 chain of their own and the ``clk`` flops are shared among the other seven,
