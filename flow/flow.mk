@@ -21,7 +21,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb DEF_FILE=$(LAYOUT_RESULTS)/$(1).def \
 	$(PNR_EXE) -exit -no_init -threads 4 flow/write_def.tcl
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad layout-picture
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad layout-picture handoff
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
@@ -95,3 +95,25 @@ check-floorplan-bad:
 	SYNTH_NETLIST=tests/cases/bad_floorplan.v \
 	FLOW_CONFIG=flow/config.mk \
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Hand-off views: GDS, LEF, a Liberty model for each corner, netlist, SPEF and constraints
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+# The timing models come from a copy of the final layout whose constraints
+# drop set_driving_cell: those lines name the slow library, which a fast-corner
+# session lacks, and the port driver would otherwise count into every arc.
+handoff: $(LAYOUT_RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_handoff.odb
+	cp $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_RESULTS)/6_handoff.spef
+	grep -v '^set_driving_cell' $(LAYOUT_RESULTS)/6_final.sdc > $(LAYOUT_RESULTS)/6_handoff.sdc
+	for corner in slow fast; do \
+	  $(LAYOUT_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_handoff CORNERS=$$corner || exit 1; \
+	  cp $(LAYOUT_RESULTS)/puw_$$corner.lib $(HANDOFF_DIR)/; \
+	done
+	tclsh flow/handoff_lef.tcl $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/puw.lef $(HANDOFF_DIR)/puw.lef
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/puw.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/puw.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/puw.spef
+	cp constraints/func.sdc constraints/func_test_off.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp scripts/cell_list.tcl $(HANDOFF_DIR)/
