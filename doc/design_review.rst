@@ -41,7 +41,9 @@ are named by their ``+test=`` argument (``tb/README.rst``).
      - minor
      - Two result banks by block parity; the tree reads between columns
        8b+8+R and 8b+23-R.
-     - RTL assertion in the minimum tree, on in every run.
+     - RTL assertion in the lanes (``puw_match``), on in every bench run at
+       the chosen ``SEARCH_X`` of 3. A bench build at 6 has not been run,
+       because the expected outputs are generated for 3.
    * - DR-5
      - A frame after a gap, mid-tail or with sof mid-row deadlocked or missed
        the latency bound.
