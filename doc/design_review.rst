@@ -89,7 +89,8 @@ are named by their ``+test=`` argument (``tb/README.rst``).
    * - DR-11
      - The locked cell ceiling is twice the estimate.
      - minor
-     - None: intended. Counts are reported against 31,000 at every synthesis.
+     - None: intended. Counts are reported against the planned size, about
+       42,000 after trial synthesis (first estimate 31,000).
      - Cell counts in ``runs/``.
    * - DR-12
      - Macro input hold was understated, so 640 pins missed by 0.25 ns.

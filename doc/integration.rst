@@ -93,7 +93,8 @@ is high. There are no lockup latches.
 Known limits
 ------------
 
-The block is larger than planned: 41,739 synthesized cells against an
-estimate of 31,000, at the smallest legal search range (``SEARCH_X`` = 3).
+The block has 41,739 synthesized cells at the smallest legal search range
+(``SEARCH_X`` = 3). The first estimate was 31,000 cells, and trial synthesis
+put the planned size at about 42,000.
 The mutant check of the testbench is open (``signoff/pending``), so the block
 is not signed off.

@@ -190,7 +190,9 @@ after the write. An assertion in the lanes checks that the tree never reads a
 bank entry that its lane has rewritten.
 
 The search range sets the area: the lanes and the tree are about 60% of the
-logic, and every step of R adds about 8,000 cells (see ``runs/``).
+logic, and every step of R adds about 8,000 cells (see ``runs/``). The first
+estimate of the block was 31,000 cells. Trial synthesis gave 41,744 at R = 3,
+so the planned size is about 42,000, inside the ceiling of 62,000.
 
 Unwrap and retry
 ~~~~~~~~~~~~~~~~

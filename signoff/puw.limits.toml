@@ -5,8 +5,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size: about 31,000 standard cells; this is a ceiling of twice that,
-# since synthesis settings alone move the count by half.
+# Planned size: about 31,000 standard cells. Trial synthesis gave 41,744 at the
+# smallest search range (SEARCH_X 3), so the planned size is about 42,000; the
+# ceiling stays at 62,000, which that count keeps well inside.
 cells = 62000
 
 [limits]
@@ -99,3 +100,9 @@ max = 2000
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 4512
+
+# Outline fixed at RTL freeze: 2609.76 x 1738.80 um (1.5:1), from 52% starting
+# utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 4537851
