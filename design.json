@@ -69,7 +69,8 @@
       "+test=stalls +seed=1",
       "+test=framing",
       "+test=core_reset",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=short_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -140,7 +140,10 @@ Streams
 All three streams are valid/ready: a word transfers in a ``clk`` cycle in
 which valid and ready are both 1. The block's ready outputs are registered and
 never depend on valid in the same cycle. Once the block raises
-``depth_valid``, the word holds until it is taken.
+``depth_valid``, the word holds until it is taken. While ``depth_valid`` is
+low, ``depth_dist``, ``depth_conf``, ``depth_sof`` and ``depth_eol`` keep the
+last word taken, and read 0 from the start of a core reset until the next word
+is offered.
 
 Second frequency
 ~~~~~~~~~~~~~~~~
@@ -246,6 +249,14 @@ Writes to read-only bits are ignored with OKAY, and unused bits read 0.
      - bits 15:0, frames completed
 
 ``irq`` is the OR of ``STATUS[5:2] & IRQ_EN[5:2]``, registered in ``hclk``.
+``hrdata`` is 0 in every ``hclk`` cycle that is not the data phase of an
+OKAY read, including both cycles of an ERROR response.
+
+FRAME_DONE is set, and FRAME_COUNT counts the frame, once the core has formed
+the frame's last depth word, one cycle before that word can first be offered
+on ``depth_valid``. A core reset that begins before the word is first offered
+drops the word and the event together. One that begins later may still drop
+the event, because the core's side of the event handshake is cleared with it.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -268,7 +279,7 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released inside through a two-flop
 synchronizer, so the core leaves reset at the second rising ``clk`` edge
-after ``rst_n`` rises. A pending APPLY then passes the core's own request
+after ``rst_n`` rises. Any low pulse of 1 ns or more resets the core. A pending APPLY then passes the core's own request
 synchronizer, so ``f2_ready`` and ``f1_ready`` are 0 at the first five rising
 ``clk`` edges after ``rst_n`` rises, even when software wrote APPLY during
 the reset. While the core is in reset, ``f2_ready``, ``f1_ready`` and
@@ -278,6 +289,13 @@ A core reset alone abandons the frames in flight (their remaining pixels never
 leave), clears CFG_VALID and sets CORE_RESET. After it the core waits for an
 APPLY, then for a second-frequency sof pixel (dropping the rest of the
 interrupted frame), and pairs the first frequency by parity as above.
+
+While ``test_mode`` is high, ``rst_n`` reaches the core's registers directly,
+without the synchronizer. The core is then in reset exactly while ``rst_n`` is
+low, so a pulse of 1 ns or more between two ``clk`` edges resets it, and it
+leaves reset as ``rst_n`` rises. The SRAMs are idle while ``test_mode`` is
+high, so depth words formed from their reads are undefined, while the streams'
+handshakes, the registers and the events work as in normal operation.
 
 ``hresetn`` is used directly, so a transfer whose address phase falls in the
 first ``hclk`` cycle after ``hresetn`` rises is served. An AHB reset alone

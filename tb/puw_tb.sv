@@ -157,6 +157,9 @@ module puw_tb;
   bit f2_ready_before = 0;
   bit depth_held = 0;
   logic [25:0] depth_word_held = 0;
+  logic [25:0] depth_word_taken = 0;
+  int resets_begun = 0;
+  int resets_seen = 0;
   longint last_progress = 0;
 
   always @(posedge clk) begin
@@ -174,7 +177,15 @@ module puw_tb;
     edges_since_release = !rst_n ? 0 : (edges_since_release < 100 ? edges_since_release + 1 : 100);
   end
 
+  // A core reset clears the depth word at once, even a pulse between two edges.
+  always @(negedge rst_n)
+    resets_begun++;
+
   always @(posedge clk) begin
+    if (resets_seen != resets_begun) begin
+      depth_word_taken = 0;
+      resets_seen = resets_begun;
+    end
     if (cycle >= 2) begin
       if ((!rst_n || no_configuration) && (f2_ready || f1_ready))
         fail($sformatf("f2_ready %0b f1_ready %0b while the core is in reset or holds no configuration",
@@ -185,10 +196,17 @@ module puw_tb;
         fail("f2_ready high in two cycles in a row");
       if (rst_n && depth_held && (!depth_valid || {depth_dist, depth_conf, depth_sof, depth_eol} != depth_word_held))
         fail("depth word changed or withdrawn before it was taken");
+      if (!depth_valid && {depth_dist, depth_conf, depth_sof, depth_eol} != depth_word_taken)
+        fail($sformatf("depth outputs 0x%07h with depth_valid low, expected the last word taken 0x%07h",
+                       {depth_dist, depth_conf, depth_sof, depth_eol}, depth_word_taken));
     end
     f2_ready_before = rst_n && f2_ready;
     depth_held = rst_n && depth_valid && !depth_ready;
     depth_word_held = {depth_dist, depth_conf, depth_sof, depth_eol};
+    if (!rst_n)
+      depth_word_taken = 0;
+    else if (depth_valid && depth_ready)
+      depth_word_taken = {depth_dist, depth_conf, depth_sof, depth_eol};
 
     // watchdogs
     if ((f2_valid && f2_ready) || (f1_valid && f1_ready) || (depth_valid && depth_ready) || (f2.idle() && depth.idle()))
@@ -373,16 +391,21 @@ module puw_tb;
     wait_drained();
   endtask
 
-  // Frames after gaps of 4 and 1,000 cycles, both inside the previous tail
+  // Frames after gaps of 4 and 1,000 cycles, both inside the previous tail.
+  // Before the third, stray pixels follow the second frame's last pixel at
+  // once and outlast its tail, so they are dropped both in the tail's own
+  // slots and after it.
   task automatic test_gaps();
     configure(CFGA, 1);
     wait_configured();
     f2.sof_limit = 2 * WIDTH;
     void'(send_frame(S43, CFGA, 0, 1));
     void'(send_frame(S54, CFGA, 1, 4));
+    f2.push(junk_job(3_000, 1));
     void'(send_frame(S43, CFGA, 0, 1_000, 24));
     wait_drained();
     ahb.expect_read(REG_FRAME_COUNT, 2);
+    expect_status(CFG_VALID | F2_FRAMING | FRAME_DONE);
   endtask
 
   // Random and long stalls on all three streams
@@ -480,13 +503,14 @@ module puw_tb;
     expect_irq(0);
   endtask
 
-  // Assert rst_n alone, between clk edges, in a cycle in which f2_ready is
-  // high, and see the outputs fall at once.
-  task automatic core_reset_now();
+  // Assert rst_n alone, between clk edges, in a cycle in which f2_ready has
+  // the given level, so in either cycle of a slot, and see the outputs fall at
+  // once.
+  task automatic core_reset_now(bit ready_level = 1);
     do begin
       @(posedge clk);
       #(period_ns * 0.37);
-    end while (!f2_ready);
+    end while (f2_ready != ready_level);
     rst_n = 0;
     no_configuration = 1;
     #(period_ns * 0.1);
@@ -507,8 +531,8 @@ module puw_tb;
     ahb.run(1);
   endtask
 
-  // Core reset alone, first while two frames are in flight and then in a
-  // frame that follows a finished one
+  // Core reset alone, first while two frames are in flight and then, in the
+  // other cycle of a slot, in a frame that follows a finished one
   task automatic test_core_reset();
     int second;
     int third;
@@ -553,7 +577,7 @@ module puw_tb;
     // A second reset after a finished frame must not count as one.
     fourth = send_frame(S43, CFGB, 1, 1);
     wait_input(fourth, 100 * WIDTH + 123);
-    core_reset_now();
+    core_reset_now(0);
     void'(send_frame(S54, CFGA, 0, 1, 40));
     repeat (10)
       @(posedge hclk);
@@ -564,6 +588,61 @@ module puw_tb;
     configure(CFGA, 1);
     wait_drained();
     ahb.expect_read(REG_FRAME_COUNT, 1);
+  endtask
+
+  // Core reset by a pulse between two clk edges, with test_mode high so that
+  // rst_n acts directly. A second frame repeats the first, so its last word
+  // would be offered as many cycles after its last input as the first one's.
+  // The pulse comes in the cycle before that: the word and FRAME_DONE must
+  // both be dropped.
+  task automatic test_short_reset();
+    int second;
+    longint tail;
+    longint offer;
+
+    configure(CFGA, 1);
+    wait_configured();
+    void'(send_frame(S43, CFGA, 0, 1));
+    wait_drained();
+    tail = depth.last_word_cycle - f2.last_transfer;
+    repeat (20)
+      @(posedge hclk);
+    ahb.expect_read(REG_FRAME_COUNT, 1);
+    expect_status(CFG_VALID | FRAME_DONE);
+    ahb.write(REG_STATUS, FRAME_DONE);
+
+    second = send_frame(S43, CFGA, 1, 1);
+    while (f2.done_tag < second)
+      @(posedge clk);
+    offer = f2.last_transfer + tail;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.2);
+    end while (cycle < offer - 1);
+    test_mode = 1;
+    #(period_ns * 0.1);
+    rst_n = 0;
+    no_configuration = 1;
+    depth.flush();
+    #(period_ns * 0.3);
+    rst_n = 1;
+    repeat (3)
+      @(posedge clk);
+    #(period_ns * 0.2);
+    test_mode = 0;
+
+    repeat (20)
+      @(posedge hclk);
+    expect_status(CORE_RESET);
+    ahb.expect_read(REG_FRAME_COUNT, 1);
+
+    // The core runs again after an APPLY.
+    ahb.write(REG_STATUS, CORE_RESET);
+    no_configuration = 0;
+    ahb.write(REG_CTRL, 1);
+    wait_configured();
+    void'(send_frame(S43, CFGA, 0, 1, 24));
+    wait_drained();
   endtask
 
   // Register file: reset values, every RW register, W1C, IRQ_EN, errors and
@@ -737,6 +816,7 @@ module puw_tb;
       "framing": test_framing();
       "core_reset": test_core_reset();
       "ahb": test_ahb();
+      "short_reset": test_short_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -90,6 +90,17 @@ module puw_tb_ahb (
     sampled_error = hresp;
   end
 
+  // hrdata reads 0 outside the data phase of an OKAY read, checked at every edge
+  bit read_data_phase = 0;
+
+  always @(posedge hclk) begin
+    if (!read_data_phase && hrdata != 0)
+      fail($sformatf("hrdata 0x%08h outside a read's data phase", hrdata));
+    if (hreadyout)
+      read_data_phase = hresetn && hsel && htrans[1] && !hwrite && hsize == WORD && haddr[1:0] == 2'b00 &&
+                        haddr <= REG_FRAME_COUNT;
+  end
+
   // The master drives 1 ns after the hclk edge. At the edge itself the
   // simulator may show a new address to the slave in the same edge.
   task automatic drive_address(request_t request);

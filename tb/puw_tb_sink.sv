@@ -22,6 +22,7 @@ module puw_tb_sink (
   frame_t frames[$];
   int index = 0;
   int frames_done = 0;
+  longint last_word_cycle = 0;
 
   // back-pressure
   int stall_percent = 0;
@@ -130,6 +131,7 @@ module puw_tb_sink (
 
     index++;
     if (index == PIXELS) begin
+      last_word_cycle = cycle;
       void'(frames.pop_front());
       frames_done++;
       index = 0;
