@@ -136,3 +136,11 @@ are named by their ``+test=`` argument (``tb/README.rst``).
      - APPLY copies into a holding set that ``hresetn`` does not clear and that
        changes only while request and acknowledge are idle.
      - ``apply_across``: writes while APPLY is pending.
+
+Known blemishes
+---------------
+
+The frozen RTL keeps one unused input. ``puw_unwrap`` has a ``slot_b_d`` port
+that nothing inside reads, behind a lint waiver. Synthesis removes it, so it
+costs no cell, and it is to be removed at the next RTL change that has a
+reason of its own.
