@@ -518,10 +518,24 @@ three steps: the twenty macro clock pins are taken off ``clk`` before the
 register trees are built, they are then hung on a branch of their own behind
 a buffer at the ``clk`` port, and delay stages between each clock port and
 its register tree set the lead. ``hclk`` gets stages of its own so that its
-registers line up with those of ``clk``. In the routed block the lead is 0.92
+registers line up with those of ``clk``. The shift mode times the paths
+between the two trees with hold, because the tester drives both clocks from one
+source, and the synchronizers' first stages have only 0.10 to 0.14 ns of hold
+slack there at the fast corner. Without the 0.65 ns of ``hclk`` stages (fast
+corner), the paths from ``hclk`` into the ``clk`` synchronizers would miss hold
+by about 0.5 ns and need repair. In the routed block the lead is 0.92
 to 1.00 ns at the slow corner and 0.36 to 0.40 ns at the fast corner, and hold
 repair needed 85 buffers (0.08% of the cell area) instead of the 1,300
 budgeted, at the cost of about 2.1 ns of register clock latency.
+
+The lead must stay between 0.60 and 2.40 ns at the slow corner, and the
+flow's lead report stops the flow outside that window. Hold sets the lower
+edge. At a lead of up to 1.00 ns the macros' input pins keep 0.45 ns of hold
+slack at the slow corner and 0.15 ns at the fast corner, where the lead is
+about 0.38 of the slow one, so the slow lead may fall by 0.40 ns. The reads
+set the upper edge. The port-B read enable (the retry decision) and address
+and the port-A pins keep 1.49 ns of setup slack into the macros at a lead of
+0.92 ns, and every nanosecond of lead comes off that slack.
 
 Full scan uses eight chains stitched by placement. The ``hclk`` flops form one
 chain of their own and the ``clk`` flops are shared among the other seven,

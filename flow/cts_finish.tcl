@@ -122,8 +122,10 @@ proc delay_tree_root {block port_net shortfall name} {
 }
 
 # Register tree delays
-# clk waits for the macro lead, and hclk follows clk so that the scan hops
-# between the two trees need no more hold repair than those within a tree.
+# clk waits for the macro lead, and hclk follows clk. The shift mode times the
+# synchronizers' first stages between the two trees with hold, because the
+# tester drives both clocks from one source. Without the hclk stages those
+# paths would miss hold by about 0.5 ns at the fast corner.
 # The routed macro branch comes out about 0.1 ns faster than its estimate
 # here, so we aim at 0.85 ns for a lead of 0.95 ns after extraction.
 set macro_lead 0.85

@@ -21,7 +21,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb DEF_FILE=$(LAYOUT_RESULTS)/$(1).def \
 	$(PNR_EXE) -exit -no_init -threads 4 flow/write_def.tcl
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad layout-picture handoff
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad check-lead-bad layout-picture handoff
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
@@ -70,6 +70,20 @@ $(LAYOUT_DIR)/final.sha256: $(LAYOUT_RESULTS)/5_route.odb FORCE
 
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_DIR)/final.sha256
 	$(LAYOUT_FLOW) do-final do-gds
+
+# The final report's lead check on the routed layout with a window that the
+# lead misses, in a scratch variant, which must stop
+LEAD_BAD := $(LAYOUT_DIR)/results/ihp-sg13g2/puw/lead_bad
+
+check-lead-bad: $(LAYOUT_RESULTS)/6_final.odb
+	rm -rf $(LEAD_BAD) $(LAYOUT_DIR)/logs/ihp-sg13g2/puw/lead_bad $(LAYOUT_DIR)/reports/ihp-sg13g2/puw/lead_bad
+	mkdir -p $(LEAD_BAD)
+	cp $(LAYOUT_RESULTS)/6_1_fill.odb $(LAYOUT_RESULTS)/6_1_fill.sdc $(LEAD_BAD)/
+	if $(LAYOUT_FLOW) FLOW_VARIANT=lead_bad MACRO_LEAD_MIN=1.50 do-6_report > $(LAYOUT_DIR)/lead_bad.log 2>&1; then \
+	  echo "the lead check passed a lead outside its window"; exit 1; \
+	fi
+	grep -h "window 1.50 to 2.40 ns: FAIL" $(LAYOUT_DIR)/logs/ihp-sg13g2/puw/lead_bad/6_report.log
+	rm -rf $(LEAD_BAD)
 
 # Floorplan and scan targets on the placed design
 FLOORPLAN_STAGE ?= 3_place

@@ -15,8 +15,10 @@ tree builder ignores latencies set on pins, so the flow takes the twenty
 macro clock pins off ``clk`` before the tree, builds the register trees, then
 hangs the macro pins on a branch of their own at the ``clk`` port and puts
 delay stages between each clock port and its register tree. ``hclk`` gets
-its own stages so that its registers line up with ``clk``'s, which keeps the
-scan hops between the two trees short of hold repair in ``shift``.
+its own stages so that its registers line up with ``clk``'s. At the time of
+these runs we gave the reason as the scan hops between the two trees; since
+SR-2 no chain crosses between them, and the reason that holds is the hold of
+the synchronizers' first stages in ``shift``, which SO4 records.
 
 C1 stacked the delay buffers without legalizing them, which read a lead of
 1.054 to 1.075 ns (0.40 to 0.42 ns fast) after repair. C2 legalized each
