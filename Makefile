@@ -38,6 +38,7 @@ content_stamp = mkdir -p $(@D) && { sha256sum $(1) </dev/null && echo "$(2)"; } 
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # Cell list
 cells: $(CELLS)/allowed.txt
@@ -80,6 +81,7 @@ signoff: $(FINAL).odb
 	signoff run signoff/puw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw || status=1; \
 	tclsh scripts/cell_list.tcl check $(FINAL).v $(CELLS)/allowed.txt || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=5_route || status=1; \
+	$(MAKE) --no-print-directory check-lead-bad || status=1; \
 	$(MAKE) --no-print-directory checks SHIFT_NETLIST=$(FINAL).v HOLD_DEF=$(FINAL).def \
 	  RETRY_DEF=$(FINAL).def RETRY_SPEF=$(FINAL).spef || status=1; \
 	exit $$status

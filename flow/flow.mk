@@ -117,6 +117,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # drop set_driving_cell: those lines name the slow library, which a fast-corner
 # session lacks, and the port driver would otherwise count into every arc.
 handoff: $(LAYOUT_RESULTS)/6_final.odb
+	$(if $(HANDOFF_RUN),,$(error HANDOFF_RUN names the run that the views come from, for example HANDOFF_RUN=SO4))
 	mkdir -p $(HANDOFF_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_handoff.odb
 	cp $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_RESULTS)/6_handoff.spef
@@ -129,5 +130,8 @@ handoff: $(LAYOUT_RESULTS)/6_final.odb
 	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/puw.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/puw.v
 	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/puw.spef
-	cp constraints/func.sdc constraints/func_test_off.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	rm -f $(HANDOFF_DIR)/*.sdc
+	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/puw_func.sdc func $(FUNC_SDC)
+	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/puw_shift.sdc shift $(SHIFT_SDC)
 	cp scripts/cell_list.tcl $(HANDOFF_DIR)/
+	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RUN)

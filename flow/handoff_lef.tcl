@@ -28,6 +28,9 @@ set in [open $in_lef]
 set lines [split [read $in] "\n"]
 close $in
 set freed {Metal1 Metal2 Metal3 Metal4}
+# The filler cells in the row above the keep-out have Metal1 rails that reach
+# half their width (0.22 um) below the row's edge, so Metal1 opens that much less.
+set rail_overhang 0.22
 set out [open $out_lef w]
 set in_obs 0
 set layer {}
@@ -40,8 +43,12 @@ foreach line $lines {
   } elseif {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
   } elseif {$in_obs && [lsearch -exact $freed $layer] >= 0 &&
             [regexp {^(\s*)RECT\s+0 0 (\S+) (\S+) ;} $line -> indent width height]} {
+    set top $keepout_y
+    if {$layer eq "Metal1"} {
+      set top [expr {$keepout_y - $rail_overhang}]
+    }
     puts $out "${indent}RECT  $keepout_x 0 $width $height ;"
-    puts $out "${indent}RECT  0 $keepout_y $keepout_x $height ;"
+    puts $out "${indent}RECT  0 $top $keepout_x $height ;"
     incr opened
     continue
   }

@@ -14,6 +14,7 @@ set lead_max [expr {[info exists ::env(MACRO_LEAD_MAX)] ? $::env(MACRO_LEAD_MAX)
 foreach corner {slow fast} {
   set registers [register_arrival clk $corner]
   puts [format "Macro clock lead, %s corner, clk registers at %.3f ns" $corner $registers]
+  puts [format "  hclk registers at %.3f ns" [register_arrival hclk $corner]]
   set leads {}
   foreach macro $macros {
     set line [format "  %-40s" [get_full_name $macro]]

@@ -1,0 +1,66 @@
+# Read-backs of the hand-off views with open tools, and their manifest
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+READBACK := $(BUILD)/handoff-readback
+ROUTED_DEF := $(LAYOUT_RESULTS)/6_final.def
+PYTHON_EXE ?= python3
+
+LEF_READBACK = TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	ROUTED_DEF=$(ROUTED_DEF) \
+	PIN_SCRIPT=flow/pins.tcl \
+	FLOW_CONFIG=flow/config.mk \
+	openroad -exit -no_init scripts/readback_lef.tcl
+
+# $(call liberty_readback,CORNER,KIT_LIB) reads one timing model in a session of its own
+liberty_readback = CORNER=$(1) \
+	LIB_FILE=$(HANDOFF_DIR)/puw_$(1).lib \
+	KIT_LIB=$(2) \
+	NETLIST=$(HANDOFF_DIR)/puw.v \
+	FUNC_SDC=$(HANDOFF_DIR)/puw_func.sdc \
+	SHIFT_SDC=$(HANDOFF_DIR)/puw_shift.sdc \
+	SIGNOFF_CONFIG=signoff/puw.toml \
+	SCRATCH=$(READBACK) \
+	$(3) sta -no_init -exit scripts/readback_liberty.tcl
+
+# $(call sdc_readback,NAME,SDC files) writes the constraints back out as OpenSTA reads them
+sdc_readback = LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" NETLIST=$(HANDOFF_DIR)/puw.v SDC="$(2)" \
+	OUT=$(READBACK)/$(1).sdc sta -no_init -exit scripts/readback_sdc.tcl
+
+# $(call sdc_compare,MODE): the hand-off copy must read exactly as our constraints do
+sdc_compare = if cmp $(READBACK)/ours_$(1).sdc $(READBACK)/handoff_$(1).sdc; then \
+	  echo "PASS sdc_$(1): the hand-off constraints read as ours do with ideal clocks"; \
+	else echo "FAIL sdc_$(1): the hand-off constraints read differently from ours"; false; fi
+
+.PHONY: handoff-readback handoff-readback-bad
+
+# Every read-back runs, and the target fails if any of them fails. The fast
+# model is also held against the slow one's clock-to-output figures.
+handoff-readback:
+	mkdir -p $(READBACK)
+	status=0; \
+	BLOCK_LEF=$(HANDOFF_DIR)/puw.lef $(LEF_READBACK) > $(READBACK)/lef.txt 2>&1 || status=1; \
+	$(call liberty_readback,slow,$(SLOW_LIB)) > $(READBACK)/liberty_slow.txt 2>&1 || status=1; \
+	$(call liberty_readback,fast,$(FAST_LIB),SLOW_FIGURES=$(READBACK)/liberty_slow.txt) > $(READBACK)/liberty_fast.txt 2>&1 || status=1; \
+	$(PYTHON_EXE) scripts/readback_gds.py --gds $(HANDOFF_DIR)/puw.gds --lef $(HANDOFF_DIR)/puw.lef \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(READBACK)/gds.txt 2>&1 || status=1; \
+	LEF_FILES="$(LAYOUT_LEFS)" ROUTED_DEF=$(ROUTED_DEF) NETLIST=$(HANDOFF_DIR)/puw.v \
+	  openroad -exit -no_init -threads 4 scripts/readback_netlist.tcl > $(READBACK)/netlist.txt 2>&1 || status=1; \
+	{ $(call sdc_readback,ours_func,$(FUNC_SDC)) && $(call sdc_readback,handoff_func,$(HANDOFF_DIR)/puw_func.sdc) && \
+	  $(call sdc_compare,func); } > $(READBACK)/sdc_func.txt 2>&1 || status=1; \
+	{ $(call sdc_readback,ours_shift,$(SHIFT_SDC)) && $(call sdc_readback,handoff_shift,$(HANDOFF_DIR)/puw_shift.sdc) && \
+	  $(call sdc_compare,shift); } > $(READBACK)/sdc_shift.txt 2>&1 || status=1; \
+	for name in lef liberty_slow liberty_fast gds netlist sdc_func sdc_shift; do \
+	  grep -H -E '^FAIL|^Error|read-back|^PASS sdc' $(READBACK)/$$name.txt || echo "$(READBACK)/$$name.txt: no verdict"; \
+	done; \
+	exit $$status
+
+# The LEF read-back on a copy with clk on the east edge and the keep-out closed,
+# and the constraint writer on a file that still needs the sign-off procedures
+handoff-readback-bad:
+	mkdir -p $(READBACK)
+	tclsh tests/cases/bad_handoff_lef.tcl $(HANDOFF_DIR)/puw.lef $(READBACK)/bad_puw.lef
+	! BLOCK_LEF=$(READBACK)/bad_puw.lef $(LEF_READBACK) > $(READBACK)/lef_bad.txt 2>&1
+	grep '^FAIL pin_clk:' $(READBACK)/lef_bad.txt
+	grep '^FAIL keepout:' $(READBACK)/lef_bad.txt
+	! tclsh scripts/handoff_sdc.tcl $(READBACK)/bad.sdc func tests/cases/bad_handoff_constraints.sdc 2> $(READBACK)/sdc_bad.txt
+	grep 'still needs the sign-off procedures' $(READBACK)/sdc_bad.txt

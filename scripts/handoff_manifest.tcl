@@ -1,0 +1,94 @@
+# Manifest of the hand-off folder
+#   tclsh scripts/handoff_manifest.tcl HANDOFF_DIR RUN_NAME
+
+lassign $argv handoff_dir run_name
+if {$handoff_dir eq "" || $run_name eq ""} {
+  puts stderr "usage: tclsh scripts/handoff_manifest.tcl HANDOFF_DIR RUN_NAME"
+  exit 1
+}
+set root [file dirname [file dirname [file normalize [info script]]]]
+
+# Corner of a timing model from its own header
+proc model_corner {file} {
+  set found [dict create]
+  set channel [open $file]
+  for {set count 0} {$count < 400 && [gets $channel line] >= 0} {incr count} {
+    if {[regexp {^\s*nom_(voltage|temperature)\s*:\s*(-?[0-9.]+)} $line -> key value]} {
+      dict set found $key [format %g $value]
+    }
+  }
+  close $channel
+  if {[dict size $found] != 2} {
+    error "no nominal voltage and temperature in $file"
+  }
+  return "[dict get $found voltage] V, [dict get $found temperature] C"
+}
+
+# Corner of the kit's SRAM view that the flow reads with each model
+proc sram_corner {corner} {
+  set channel [open [file join $::root flow config.mk]]
+  set text [read $channel]
+  close $channel
+  set key [string toupper $corner]
+  if {![regexp "ADDITIONAL_${key}_LIBS\\s*=\\s*\\S*_(\\d+)p(\\d+)V_(m?)(\\d+)C\\.lib" $text -> volts decimals minus degrees]} {
+    error "no $corner SRAM view in flow/config.mk"
+  }
+  return "$volts.$decimals V, [expr {$minus eq "m" ? "-" : ""}]$degrees C"
+}
+
+set views [list \
+  puw.gds "layout, with the kit's SRAM and standard-cell layouts merged" "" \
+  puw.lef "abstract: pins and obstructions, the fuse keep-out open on Metal1 to Metal4" "" \
+  puw_slow.lib "timing model from the routed layout and its parasitics" slow \
+  puw_fast.lib "timing model from the routed layout and its parasitics" fast \
+  puw.v "routed netlist, without fill and antenna cells" "" \
+  puw.spef "parasitics of the routed layout" "one extraction, read at both corners" \
+  puw_func.sdc "stand-alone constraints of the functional mode" "" \
+  puw_shift.sdc "stand-alone constraints of the scan shift mode" "" \
+  cell_list.tcl "derives the approved cell list from the installed Liberty and checks a netlist against it" ""]
+
+# Every listed view present, and nothing else
+set listed [lmap {name content corner} $views {set name}]
+set present [lmap path [glob -nocomplain -type f -directory $handoff_dir *] {file tail $path}]
+set missing [lmap name $listed {expr {$name in $present ? [continue] : $name}}]
+set unknown [lmap name $present {expr {$name in $listed || $name eq "MANIFEST.rst" ? [continue] : $name}}]
+if {[llength $missing] > 0 || [llength $unknown] > 0} {
+  foreach name [lsort $missing] {
+    puts stderr "missing view: [file join $handoff_dir $name]"
+  }
+  foreach name [lsort $unknown] {
+    puts stderr "not a hand-off view: [file join $handoff_dir $name]"
+  }
+  exit 1
+}
+
+set commit [exec git -C $root describe --always --dirty]
+
+set rows {}
+foreach {name content corner} $views {
+  set path [file join $handoff_dir $name]
+  if {$corner in {slow fast}} {
+    set corner "$corner, [model_corner $path] (SRAM view [sram_corner $corner])"
+  }
+  set digest [lindex [exec sha256sum $path] 0]
+  lappend rows [list $name $content $corner [file size $path] $digest]
+}
+
+set channel [open [file join $handoff_dir MANIFEST.rst] w]
+puts $channel "Hand-off views of puw"
+puts $channel "====================="
+puts $channel ""
+puts $channel "Built from commit ``$commit`` in run $run_name."
+puts $channel ""
+puts $channel ".. list-table::"
+puts $channel "   :header-rows: 1"
+puts $channel ""
+foreach row [linsert $rows 0 {File Content Corner "Size (bytes)" SHA-256}] {
+  lassign $row name content corner size digest
+  puts $channel "   * - [expr {[string match *.* $name] ? "``$name``" : $name}]"
+  foreach cell [list $content $corner $size $digest] {
+    puts $channel [expr {$cell eq "" ? "     -" : "     - $cell"}]
+  }
+}
+close $channel
+puts "Wrote [file join $handoff_dir MANIFEST.rst]: [llength $rows] views, commit $commit, run $run_name"
