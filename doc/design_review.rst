@@ -42,8 +42,9 @@ are named by their ``+test=`` argument (``tb/README.rst``).
      - Two result banks by block parity; the tree reads between columns
        8b+8+R and 8b+23-R.
      - RTL assertion in the lanes (``puw_match``), on in every bench run at
-       the chosen ``SEARCH_X`` of 3. A bench build at 6 has not been run,
-       because the expected outputs are generated for 3.
+       the chosen ``SEARCH_X`` of 3, and ``make check-search-x6``: the
+       ``workload`` and ``gaps`` runs at 6 against the model's outputs for 6
+       (both pass, latency 3,931 cycles).
    * - DR-5
      - A frame after a gap, mid-tail or with sof mid-row deadlocked or missed
        the latency bound.

@@ -8,7 +8,7 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: checks checks-bad check-xprop check-xprop-bad check-shift check-shift-bad \
+.PHONY: checks checks-bad check-xprop check-xprop-bad check-shift check-shift-bad check-search-x6 \
 	check-hold-buffers check-hold-buffers-bad check-retry check-retry-bad
 
 checks: check-xprop check-shift check-hold-buffers check-retry
@@ -101,3 +101,23 @@ check-retry-bad:
 	mkdir -p $(CHECKS)
 	! SDC_FILES="$(FUNC_SDC) tests/cases/bad_retry_exceptions.sdc" $(RETRY_CHECK) 2>&1 | tee $(CHECKS)/retry-bad.log
 	grep -q '^Retry path: FAIL' $(CHECKS)/retry-bad.log
+
+# The testbench at the widest search range, SEARCH_X = 6, so that the lanes'
+# bank assertion runs there too. A copy of the sources takes the wider range
+# and the expected outputs that the model gives for it.
+WIDE := $(BUILD)/search-x6
+
+check-search-x6:
+	rm -rf $(WIDE)
+	mkdir -p $(WIDE)/build/tb/obj
+	cp -r rtl tb model tests $(WIDE)/
+	sed -i 's/parameter int SEARCH_X = 3/parameter int SEARCH_X = 6/' $(WIDE)/rtl/puw.sv
+	grep -q 'parameter int SEARCH_X = 6' $(WIDE)/rtl/puw.sv
+	cd $(WIDE) && python3 model/make_cases.py --search-x 6 > make_cases.log
+	cd $(WIDE) && verilator --binary --timing -Wno-fatal -j 4 -Mdir build/tb/obj -f tb/puw_tb.f > build.log 2>&1
+	cd $(WIDE) && for test in workload gaps; do \
+	  build/tb/obj/Vpuw_tb +test=$$test +period_ns=8.333 > $$test.log 2>&1; \
+	  { grep -q '^BENCH PASS' $$test.log && ! grep -q 'BENCH FAIL\|%Error' $$test.log; } || \
+	    { echo "$$test failed at SEARCH_X 6"; exit 1; }; \
+	  grep -H 'FIGURE latency_max_cycles\|BENCH PASS' $$test.log; \
+	done
