@@ -6,7 +6,10 @@ Liberty, and the sign-off rules, by working concrete cases through it. The
 table keeps each fault that was shown, the fix now in :doc:`spec`, and the
 test or run that covers it. Findings DR-1 to DR-12 come from the review of the
 first plan, SR-1 to SR-5 from a second review of the same plan. Testbench runs
-are named by their ``+test=`` argument (``tb/README.rst``).
+are named by their ``+test=`` argument (``tb/README.rst``). Every test and
+check named here passed in the release build SO4 (``runs/so4-release.rst``),
+which also gives the figures quoted, except ``make check-search-x6``, which
+passed on the same sources outside that build.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +101,8 @@ are named by their ``+test=`` argument (``tb/README.rst``).
      - serious
      - Macro clock lead of 0.9 to 1.0 ns; about 1,300 hold buffers budgeted.
      - The flow's lead and macro-hold report after the tree and in the final
-       report (``scripts/clock_lead.tcl``: lead 0.92 to 1.00 ns slow, worst
+       report, which stops the flow outside a lead of 0.60 to 2.40 ns
+       (``scripts/clock_lead.tcl``: lead 0.92 to 1.00 ns slow, worst
        hold +0.45 ns on A_DIN), and ``make check-hold-buffers`` (85 buffers,
        0.08%).
    * - SR-1

@@ -3,15 +3,17 @@ Integration notes
 
 The depth processor carries one Rembang-PUW. This page is for the chip team
 that places it: what the hand-off contains, how the block is clocked, reset,
-powered and tested, and what it expects from its neighbours. The ports and
+powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
-:doc:`spec`.
+:doc:`spec`. Figures come from the release run SO4 (``runs/``).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the routed
-layout.
+``make handoff HANDOFF_RUN=SO4`` writes the views of one build into
+``build/handoff``, with a ``MANIFEST.rst`` that gives each file's corner, size
+and SHA-256, and the commit and run that made them. ``make handoff-readback``
+then reads every view back with open tools only (``runs/so4-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -21,80 +23,146 @@ layout.
    * - ``puw.gds``
      - the block's layout, with the kit's SRAMs merged
    * - ``puw.lef``
-     - the abstract: pins, and obstructions on every layer the block uses,
-       with the fuse keep-out left open on Metal1 to Metal4
+     - the abstract: pins, and obstructions on Metal1 to Metal5 and
+       TopMetal1, with the fuse keep-out left open on Metal1 to Metal4
    * - ``puw_slow.lib``, ``puw_fast.lib``
-     - timing models at 1.08 V, 125 C and 1.32 V, -40 C, from the routed
-       layout with its extracted parasitics
+     - timing models at 1.08 V, 125 C and 1.32 V, -40 C (the SRAMs' fast
+       view is at -55 C), from the routed layout with its extracted
+       parasitics
    * - ``puw.v``, ``puw.spef``
-     - the routed netlist and its parasitics (the flow's extraction)
-   * - ``func.sdc``, ``func_test_off.sdc``, ``shift.sdc``
-     - the block's constraints for the functional and the scan shift mode
+     - the routed netlist (no filler or antenna cells) and its parasitics
+   * - ``puw_func.sdc``, ``puw_shift.sdc``
+     - the block's constraints for the functional and the scan shift mode,
+       as plain SDC
    * - ``cell_list.tcl``
      - the script that derives the approved cell list from the installed
        Liberty and checks a netlist against it
 
 The timing models are written from constraints without the ports' driving
 cell, so the chip's own drivers count once. Each corner is written in a
-session of its own.
+session of its own, so the fast model carries only fast-corner delays.
+
+Port budgets
+------------
+
+The block's own constraints count every port budget from the mean clock
+arrival at its registers, not from the clock port. The hand-off SDC files
+write the same budgets against the clock ports with ideal clocks, which is
+how they read before the clock tree exists, and they read back exactly as
+our constraints do then. The mean register arrival after the clock port, as
+sign-off measures it, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk`` registers
+     - 2.006 ns
+     - 0.883 ns
+   * - ``hclk`` registers
+     - 2.086 ns
+     - 0.881 ns
+   * - SRAM clock pins, lead on the ``clk`` registers (flow report)
+     - 0.924 to 1.000 ns
+     - 0.338 to 0.379 ns
+
+So an input budget of 3.3 ns on ``f2_*`` means that the data may arrive 3.3 ns
+after the block's registers are clocked, which at the slow corner is
+3.3 + 2.006 = 5.306 ns after the edge at the ``clk`` pin. The Liberty models
+already contain this insertion delay, so a chip that times the block by its
+models needs no adjustment. A chip that budgets from the SDC files alone must
+add the table's arrival to each input delay and subtract it from each output
+delay at that corner.
 
 Outline and keep-out
 --------------------
 
-The block is 2609.76 x 1738.80 um. Its southwest corner, from (0, 0) to
-(652.80, 582.12) um, belongs to the chip's calibration fuse bank: the block
-has no cells there and no shapes on Metal1 to Metal4, and its abstract leaves
-that corner open on those layers. The block's grid crosses the corner on
-Metal5 and TopMetal1, so the fuse bank must route below Metal5 there.
+The block is 2609.76 x 1738.80 um. Its southwest corner belongs to the chip's
+calibration fuse bank. The fuse keep-out is the corner's quarter of the width
+by a third of the height, from (0, 0) to (652.44, 579.60) um. The block has no
+cells there and no shapes on Metal1 to Metal4, and its abstract leaves the
+corner open on those layers up to (652.80, 582.12) um, the site grid's
+rounding of the keep-out. On Metal1 the opening ends at 581.90 um, because
+the filler cells of the row above reach 0.22 um below it with their rails.
+The block's grid crosses the corner on Metal5 and TopMetal1, so the fuse bank
+must route below Metal5 there.
 
 Pins sit on the edges that face their neighbours: the second-frequency
-stream and ``clk`` on the west edge (the receiver abuts), the frame store,
-the AHB-Lite port and ``irq`` on the north edge, the depth output on the east
-edge, and the test ports on the south edge east of the keep-out.
+stream, ``clk`` and ``rst_n`` on the west edge (the receiver abuts), the frame
+store, the AHB-Lite port, ``hclk`` and ``irq`` on the north edge, the depth
+output on the east edge, and the test ports on the south edge east of the
+keep-out.
 
 Power
 -----
 
 Signals use Metal1 to Metal5. The block's supply pins (VDD, VSS) are
-TopMetal1 stripes across the whole block; the chip connects them from
+TopMetal1 stripes across the whole block, and the chip connects them from
 TopMetal2, which the block leaves free. The static drop inside the block is
-0.09% of the supply when it is fed at all of its TopMetal1 pins (SO3), so
-nearly all of the 3% budget is left for the chip's grid.
+0.09% of the supply when it is fed at all of its TopMetal1 pins (SO4), so the
+chip's grid, bumps and package may take up to 2.9% of the 3% limit. Power on
+the sustained workload is 83 mW at the typical corner.
 
-Clocks and resets
+What the chip provides
+----------------------
+
+- Two clock networks, one to ``clk`` (120 MHz) and one to ``hclk`` (60 MHz),
+  asynchronous to each other in normal operation. In scan test both come
+  from one tester source at 25 MHz. The shift mode times the paths between
+  the two trees (the synchronizers' first stages) as if both pins were
+  clocked together, and leaves them 0.10 ns of hold slack at the fast corner.
+  A chip that skews the two pins further in test must keep the capture
+  pulses of the two clocks apart.
+- ``rst_n``, which may be asserted at any time for 1 ns or more and is
+  released inside the block through a synchronizer. ``hresetn`` must be
+  released in step with ``hclk``, as AHB-Lite asks.
+- Metal fill and the density rules at chip level. The block carries filler
+  cells and no fill. The kit's density deck reads its global densities as
+  Activ 28%, Metal1 24%, Metal2 to Metal4 17 to 19%, Metal5 7% and TopMetal1
+  6%, below the minimums of 35% (25% on TopMetal1), so fill must be added
+  over the block on the chip's merged layout (``runs/so4-release.rst``).
+  The kit's extra DRC rules did not finish on the block within two hours and
+  are not run. The deck's other tables found no violation.
+- The fuse bank's own routing below Metal5 inside the keep-out.
+- Frame parity on both pixel streams. The receiver and the frame store must
+  give the two subframes of one frame the same ``f2_fid`` and ``f1_fid``, so
+  that the block can pair them again after a core reset.
+
+Software sequence
 -----------------
 
-``clk`` (120 MHz) and ``hclk`` (60 MHz) are asynchronous in normal operation.
-Inside, the macros are clocked about 1 ns ahead of the registers, and the
-mean clock arrival at the registers is about 2.1 ns after the port at the
-slow corner; the port budgets count from that mean arrival, so the timing
-models already include it.
+After power-up, after a core reset and after an AHB reset:
 
-``rst_n`` may be asserted at any time and is released inside through a
-synchronizer. ``hresetn`` must be released in step with ``hclk``, as
-AHB-Lite asks; the register file uses it directly. After every core reset
-software must set APPLY again (STATUS.CORE_RESET and ``irq`` tell it so).
+1. Read STATUS. CORE_RESET is set after a core reset alone. Write it back to
+   clear it.
+2. Write RATIO, RES_THRESH and AMP_MIN. An AHB reset returns them to their
+   reset values, and a core reset alone leaves them as they were.
+3. Write APPLY (CTRL bit 0). The core holds no configuration after power-up
+   or a core reset, so it takes the set at once, and CFG_VALID rises. Until
+   then ``f2_ready`` and ``f1_ready`` stay low.
+4. Set IRQ_EN for the events that software wants on ``irq``.
 
-Both pixel streams carry a frame parity bit with their sof (``f2_fid``,
-``f1_fid``). The receiver and the frame store must give the two subframes of
-one frame the same parity, so that the block can pair them again after a
-core reset.
+An AHB reset alone leaves the core's configuration and the traffic alone, so
+after it only steps 2 and 4 are needed before the next change of settings.
+A new configuration is applied with APPLY at any time, and the core takes it
+at the next frame start.
 
 Scan
 ----
 
-Scan shift runs at 25 MHz with ``test_mode`` at 1, from one tester source for
-both clocks. There are eight chains from ``scan_in[i]`` to ``scan_out[i]``:
-chains 0 to 6 hold the 5,336 ``clk`` flops (762 or 763 each) and chain 7 the
-99 ``hclk`` flops, so no chain crosses between the two clock trees, which the
-chip feeds through separate networks. The SRAMs are idle while ``test_mode``
-is high. There are no lockup latches.
+Scan shift runs at 25 MHz with ``test_mode`` at 1 and ``scan_en`` at 1, from
+one tester source for both clocks. While ``test_mode`` is high, ``rst_n``
+reaches the registers directly and the SRAMs are idle. There are eight
+chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold the 5,336
+``clk`` flops (762 or 763 each) and chain 7 the 99 ``hclk`` flops, so no
+chain crosses between the two clock trees. There are no lockup latches.
 
 Known limits
 ------------
 
 The block has 41,739 synthesized cells at the smallest legal search range
 (``SEARCH_X`` = 3). The first estimate was 31,000 cells, and trial synthesis
-put the planned size at about 42,000.
-The mutant check of the testbench is open (``signoff/pending``), so the block
-is not signed off.
+put the planned size at about 42,000. The mutant check of the testbench is
+open (``signoff/pending``), so the block is not signed off.
