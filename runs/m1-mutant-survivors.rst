@@ -117,7 +117,8 @@ Findings
 --------
 
 Survivors 0, 21, 22, 26 and 29 are findings about the frozen RTL: by the
-reasons above no legal input makes them visible at a port. They are two
+reasons above, which are our analysis of the RTL and not a proof, no legal
+input makes them visible at a port. They are two
 redundant comparisons (0 and 22), a capture of data that no output uses (21),
 a stale register that is overwritten before it is read (26) and a condition
 that an invariant of the slot control makes redundant (29). Sign-off's own
