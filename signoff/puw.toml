@@ -3,6 +3,10 @@
 include = "signoff/puw.limits.toml"
 design = "design.json"
 
+# About 42,000 cells. The RTL-to-netlist proof takes about three minutes,
+# which the stock time-out cut off.
+patience = 3
+
 [files]
 synth = "build/synth/puw.v"
 def = "build/flow/results/ihp-sg13g2/puw/base/6_final.def"
