@@ -64,3 +64,11 @@ handoff-readback-bad:
 	grep '^FAIL keepout:' $(READBACK)/lef_bad.txt
 	! tclsh scripts/handoff_sdc.tcl $(READBACK)/bad.sdc func tests/cases/bad_handoff_constraints.sdc 2> $(READBACK)/sdc_bad.txt
 	grep 'still needs the sign-off procedures' $(READBACK)/sdc_bad.txt
+
+# The kit's extra DRC rules on the hand-off GDS. Sign-off leaves them out at
+# this size, and they run for hours in one process, so start them in the background.
+EXTRA_DRC_THREADS ?= 8
+
+.PHONY: extra-drc
+extra-drc:
+	scripts/extra_drc.sh $(HANDOFF_DIR)/puw.gds $(BUILD)/extra-drc $(EXTRA_DRC_THREADS)
