@@ -126,3 +126,6 @@ analysis decided none of them within its time, and we ran no proof of our
 own, so they stay survivors. The check stays open at 25 of 30 against 26 in
 ``signoff/pending``. In control logic, where the bar is met, 91
 (``mcol_en`` never reset) and 101 (the same change as 26) survive as well.
+
+M2 (``m2-mutant-proofs.rst``) then gave sign-off's proofs of all seven
+survivors more time. None of them ended, so every outcome above stands.
