@@ -94,17 +94,18 @@ Why more time does not help
 ---------------------------
 
 The proof first pairs the registers of the two copies in its miter (register
-and signal correspondence), and then proves the rest by induction. That first
-step pairs few registers on this design. On the miter of the unchanged design
-against itself, it leaves 8,528 of the 10,870 registers unpaired. On mutant
-29's miter it leaves 10,587, and still 10,587 with a conflict limit of 5,000
-instead of 100. The induction that follows must then cover nearly the whole
-state of both copies (about 10,600 registers and 230,000 gates), and it did
-not end in 900 s for any survivor. Each survivor's proof is therefore limited
-by the size of the state it has to cover, not by its time. Survivors 0 and 26
-also need invariants that span a block row or a whole frame (the left-edge
-mask of the minimum tree, and the rewrite of every column by row 0 about
-1,950 slots after a reset).
+and signal correspondence), and then proves the rest by induction. Where every
+pair is proved equal, the miter's output becomes a constant and no register is
+left. On this design that first step pairs few registers. On the miter of the
+unchanged design against itself, 8,528 of its 10,870 registers remain after
+it. On mutant 29's miter 10,587 remain, and still 10,587 with a conflict limit
+of 5,000 instead of 100. The induction that follows must then cover nearly the
+whole state of both copies (about 10,600 registers and 230,000 gates), and it
+did not end in 900 s for any survivor. Each survivor's proof is therefore
+limited by the size of the state it has to cover, not by its time. By our
+analysis, survivors 0 and 26 would also need invariants that span a block row
+or a whole frame (the left-edge mask of the minimum tree, and the rewrite of
+every column by row 0 about 1,950 slots after a reset).
 
 .. code-block:: text
 
@@ -141,7 +142,8 @@ frozen RTL that rest on our analysis, not on a proof.
 
 CI ran green with patience 3 on commit 7a6bbff in 582 s (12 checks), with
 the 900 s proofs running beside it. Its sign-off part reached the end of the
-mutant check 344 s into the run.
+mutant check 344 s into the run. The testbench is unchanged, and its runs
+took 21.5 s of RTL simulation together in SO5 (limit 40 s).
 
 Not run or not decided
 ----------------------
@@ -149,5 +151,5 @@ Not run or not decided
 - A proof of the survivors by other means than sign-off's proof. The 900 s
   runs above are sign-off's own commands with more CPU time, and the
   conflict-limit run is a diagnosis of its first step, not a proof.
-- Why the correspondence step leaves registers of two identical copies
-  unpaired was not traced further.
+- Why the correspondence step does not pair the registers of two identical
+  copies was not traced further.
