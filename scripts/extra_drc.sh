@@ -22,6 +22,8 @@ for f in "$gds" "$deck"; do
 done
 
 mkdir -p "$out"
+# KLayout takes a relative report path from the GDS's folder
+out=$(realpath "$out")
 rm -f "$out/maximal.log" "$out/maximal.lyrdb" "$out/maximal.klayout.log"
 cmd="klayout -b -r '$deck' -rd input='$(realpath "$gds")' -rd topcell=puw \
 -rd report='$out/maximal.lyrdb' -rd log='$out/maximal.klayout.log' \
@@ -47,6 +49,11 @@ total=$(grep -c ' Rule .*error(s)' "$out/maximal.log" || true)
 found=$(awk '/ Rule .*error\(s\)/ && $(NF-1) != 0' "$out/maximal.log" | wc -l)
 if [ "$status" -ne 0 ] || ! grep -q 'Number of DRC errors for maximum rule set' "$out/maximal.log"; then
   echo "extra_drc: FAIL: the deck did not end (exit $status) after $total rules" >&2
+  exit 1
+fi
+# KLayout exits 0 even when it cannot write the report
+if grep -q 'ERROR' "$out/maximal.log" || [ ! -s "$out/maximal.lyrdb" ]; then
+  echo "extra_drc: FAIL: the deck ended after $total rules, but wrote no report or printed an error" >&2
   exit 1
 fi
 echo "extra_drc: the deck ended: $total rules, $found with violations"
