@@ -7,9 +7,10 @@ table keeps each fault that was shown, the fix now in :doc:`spec`, and the
 test or run that covers it. Findings DR-1 to DR-12 come from the review of the
 first plan, SR-1 to SR-5 from a second review of the same plan. Testbench runs
 are named by their ``+test=`` argument (``tb/README.rst``). Every test and
-check named here passed in the release build SO4 (``runs/so4-release.rst``),
-which also gives the figures quoted, except ``make check-search-x6``, which
-passed on the same sources outside that build.
+check named here passed in the release builds SO4 and SO5
+(``runs/so4-release.rst``, ``runs/so5-release.rst``), which also give the
+figures quoted, except ``make check-search-x6``, which passed on the same
+sources outside those builds.
 
 .. list-table::
    :header-rows: 1

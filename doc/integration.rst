@@ -5,15 +5,16 @@ The depth processor carries one Rembang-PUW. This page is for the chip team
 that places it: what the hand-off contains, how the block is clocked, reset,
 powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
-:doc:`spec`. Figures come from the release run SO4 (``runs/``).
+:doc:`spec`. Figures come from the release run SO5 (``runs/``), which
+reproduced the layout and figures of SO4.
 
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=SO4`` writes the views of one build into
+``make handoff HANDOFF_RUN=SO5`` writes the views of one build into
 ``build/handoff``, with a ``MANIFEST.rst`` that gives each file's corner, size
 and SHA-256, and the commit and run that made them. ``make handoff-readback``
-then reads every view back with open tools only (``runs/so4-release.rst``).
+then reads every view back with open tools only (``runs/so5-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +102,7 @@ Power
 Signals use Metal1 to Metal5. The block's supply pins (VDD, VSS) are
 TopMetal1 stripes across the whole block, and the chip connects them from
 TopMetal2, which the block leaves free. The static drop inside the block is
-0.09% of the supply when it is fed at all of its TopMetal1 pins (SO4), so the
+0.09% of the supply when it is fed at all of its TopMetal1 pins (SO5), so the
 chip's grid, bumps and package may take up to 2.9% of the 3% limit. Power on
 the sustained workload is 83 mW at the typical corner.
 
@@ -123,8 +124,10 @@ What the chip provides
   Activ 28%, Metal1 24%, Metal2 to Metal4 17 to 19%, Metal5 7% and TopMetal1
   6%, below the minimums of 35% (25% on TopMetal1), so fill must be added
   over the block on the chip's merged layout (``runs/so4-release.rst``).
-  The kit's extra DRC rules did not finish on the block within two hours and
-  are not run. The deck's other tables found no violation.
+  The kit's extra DRC rules ran on the block once. They found four markers of
+  M2.c1 (Metal2 endcap enclosure of Via1) in the row-decoder cell of the
+  kit's SRAM, so 40 places over the ten macros, and nothing else
+  (``runs/so5-release.rst``). The deck's other tables found no violation.
 - The fuse bank's own routing below Metal5 inside the keep-out.
 - Frame parity on both pixel streams. The receiver and the frame store must
   give the two subframes of one frame the same ``f2_fid`` and ``f1_fid``, so

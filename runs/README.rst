@@ -112,11 +112,31 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 772,793
 
+   * - M2
+     - 0d6d178
+     - mutant proofs with more time: 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+   * - SO5
+     - 7a6bbff
+     - release build from a fresh clone, recorded (OPEN: mutants)
+     - +0.939
+     - 0.00
+     - +0.085
+     - 0
+     - 0
+     - 772,793
+
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
 ``so2-second-signoff.rst``, ``so3-third-signoff.rst``,
-``m1-mutant-survivors.rst``, ``so4-release.rst``.
-``signoff.csv`` holds SO4's figures, which equal SO3's and which sign-off's
-record check compares with later runs. ``final.png`` is the routed layout of
-SO4, drawn by ``scripts/layout_picture.tcl`` and scaled to 700 pixels, and
-``place.png`` the placement of P2.
+``m1-mutant-survivors.rst``, ``so4-release.rst``, ``m2-mutant-proofs.rst``,
+``so5-release.rst``. ``signoff.csv`` holds SO5's figures, which equal SO3's
+and SO4's and which sign-off's record check compares with later runs.
+``final.png`` is the routed layout of SO4, which SO5 reproduced, drawn by
+``scripts/layout_picture.tcl`` and scaled to 700 pixels, and ``place.png``
+the placement of P2.
