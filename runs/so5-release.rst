@@ -191,6 +191,14 @@ not in our routing, so the fix belongs to the next job, and no waiver is
 written for them. A second run of the deck with the corrected script was
 started at 03:29 to write the report itself.
 
+Release 1.0 still builds
+------------------------
+
+A fresh clone at tag ``v1.0`` (commit b294b86) ran ``make final`` with an
+empty build folder in 202 s. Its routed DEF and netlist are identical to
+SO5's byte for byte, and ``strmcmp`` finds no difference between the two GDS
+files. The sign-off command was not run on that build.
+
 Not run or not checked
 ----------------------
 
