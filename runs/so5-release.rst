@@ -152,10 +152,11 @@ also ran the SO5 build and the proofs of M2 for part of that time. All
 The deck could not write its report database, because KLayout took the
 script's relative report path from the GDS's folder. It still exited 0, and
 the script took that as a finished run. The script now passes absolute paths
-and fails without a report. The places below therefore come from the report
-of the SO4 run of the same deck on the same GDS, which was stopped after two
-hours (``so4-release.rst``) and which held exactly these four markers of
-M2.c1. ``scripts/drc_markers.py`` placed them in the block.
+and fails without a report. A second run with the corrected script, on the
+same GDS, ended after 2 h 35 min (9,323 s) with the same four markers of
+M2.c1 and nothing else, and wrote its report. ``scripts/drc_markers.py``
+placed that report's markers in the block. They are also the four markers
+that the stopped SO4 run (``so4-release.rst``) had reported.
 
 M2.c1 is the Metal2 endcap enclosure of Via1 (0.05 um). All four markers lie
 in the kit's SRAM layout, in its row-decoder cell ``RM_IHPSG13_2P_ROWDEC7``,
@@ -188,8 +189,7 @@ macro as a black box. Their lower-left corners in the block are:
 
 These are findings on the block's layout. They lie inside the kit's macro and
 not in our routing, so the fix belongs to the next job, and no waiver is
-written for them. A second run of the deck with the corrected script was
-started at 03:29 to write the report itself.
+written for them.
 
 Release 1.0 still builds
 ------------------------
