@@ -9,6 +9,16 @@ EQUIV_EXE := eqcheck
 OPENROAD_EXE := $(PNR_EXE)
 
 # Synthesis
+synth_env = SEARCH_X=$(SEARCH_X) \
+	RTL_FILES="$(RTL_FILES)" \
+	SYNTH_SDC="$(FUNC_SDC)" \
+	SLOW_LIB=$(SLOW_LIB) \
+	SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
+	TECH_LEF=$(TECH_LEF) \
+	CELL_LEF=$(CELL_LEF) \
+	SRAM_LEF=$(SRAM_LEF) \
+	DONT_USE_LIST=$(CELLS)/dont_use.txt
+
 $(SYNTH_NETLIST) &: $(SYNTH)/inputs.sha256
 	$(if $(RTL_FILES),,$(error no RTL files in rtl/))
 	rm -rf $(SYNTH)/hints
@@ -23,6 +33,19 @@ $(SYNTH_NETLIST) &: $(SYNTH)/inputs.sha256
 	SRAM_LEF=$(SRAM_LEF) \
 	DONT_USE_LIST=$(CELLS)/dont_use.txt \
 	$(SYNTH_EXE) --run-record $(SYNTH)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH)/synth.log
+
+# Trial synthesis with the units kept apart, for the area of each unit
+UNITS := $(BUILD)/units
+
+.PHONY: units
+units: $(UNITS)/table.rst
+
+$(UNITS)/table.rst: $(SYNTH)/inputs.sha256 tools/synth_units.tcl tools/unit_table.py
+	rm -rf $(UNITS)
+	mkdir -p $(UNITS)
+	SYNTH_OUT=$(UNITS) $(synth_env) $(SYNTH_EXE) tools/synth_units.tcl > $(UNITS)/synth.log 2>&1
+	grep 'FLOW-040' $(UNITS)/synth.log
+	python3 tools/unit_table.py $(UNITS)/cell_usage.txt "Standard cells by unit, SEARCH_X = $(SEARCH_X)" > $@
 
 # Equivalence with the RTL
 # The checker refuses inputs reached through a symbolic link or lying in its working folder,
