@@ -120,9 +120,13 @@ four-word buffer. A
 slot fires when the second-frequency pixel is there (or the block runs a slot
 of its own in a frame's tail), the first-frequency pixel that the slot needs is
 there, and the output buffer has room. Otherwise cycle A repeats and nothing
-moves. All pipeline registers load at the end of a firing slot's cycle B, and
-every memory access is tied to cycle A or cycle B of a firing slot, so a stall
-anywhere freezes the whole pipeline in a consistent state.
+moves. Cycle B always follows cycle A directly, so a stall falls only
+between slots, never between the two cycles of one. Pipeline registers load
+at the end of a firing slot's cycle B, except the lanes' running sums and the
+first half of the tree's group registers, which also load at the end of
+cycle A (see Matching). Every memory access is tied to cycle A or cycle B of a
+firing slot, so a stall anywhere freezes the whole pipeline in a consistent
+state.
 
 Each frame owns a slot count (its position P) that starts at 0 in the slot
 that accepts its first pixel and advances in every firing slot. Pixel (r, c)
@@ -179,20 +183,119 @@ arrived by then. Lane (dy, dx) then adds
 finishes block b at column 8b+7+dx. One column read per slot serves all 35
 lanes.
 
+A lane adds the four rows of a column over the two cycles of its slot: rows 0
+and 1 of the block (i = 0, 1) in cycle A and rows 2 and 3 in cycle B. The
+matcher chooses the halves once for all lanes. In cycle A it presents window
+rows 4k-2 to 4k+3 and the lower half of each first-frequency column, in
+cycle B window rows 4k to 4k+5 and the upper halves, so a lane reads two
+8-bit pixels from each side in each cycle. The select is the registered
+slot phase. At the first column of a block (c - dx = 8b) the lane starts
+from zero in cycle A. At the last (c - dx = 8b+7) it writes the finished
+sum into bank (b mod 2) at the end of cycle B. A bank is therefore written
+only at the end of a cycle B.
+
 Lanes keep finished sums in two banks by block parity. The minimum tree reads
 bank (b mod 2) in the slot of column 8b+8+R, when lane +R has just finished
-block b. Lane -R overwrites that bank with block b+2 only at column 8b+23-R,
-so the read window is 16-2R slots wide (10 at R = 3, 4 at R = 6). The tree
-takes four slots and writes the best and runner-up lanes into a vector store
-of one block row. Block (k+1, b) replaces block (k, b) about 310 slots after
-the warp's last read of it, and the warp's first read of it comes in the slot
-after the write. An assertion in the lanes checks that the tree never reads a
-bank entry that its lane has rewritten.
+block b. It reads the bank in two halves of whole groups of four lanes: groups
+0 to G-1 in cycle A and groups G to the last in cycle B, with G half the
+number of groups rounded up. One stage of two merge levels serves both
+halves, and its results load into the group registers at the end of the
+cycle that read them. Lane -R overwrites bank (b mod 2) with block b+2 only
+at the end of cycle B of the slot of column 8b+23-R, so the read window is
+16-2R slots wide (10 at R = 3, 4 at R = 6), and both halves of one read see
+the same bank contents. Above the groups the tree merges two levels per
+slot as before. It takes four slots in all and writes the best and runner-up
+lanes into a vector store of one block row. Block (k+1, b) replaces block
+(k, b) about 310 slots after the warp's last read of it, and the warp's first
+read of it comes in the slot after the write. An assertion in the lanes
+checks that the tree never reads a bank entry that its lane has rewritten.
 
-The search range sets the area: the lanes and the tree are about 60% of the
-logic, and every step of R adds about 8,000 cells (see ``runs/``). The first
-estimate of the block was 31,000 cells. Trial synthesis gave 41,744 at R = 3,
-so the planned size is about 42,000, inside the ceiling of 62,000.
+Let ``t`` be the slot in which pixel (4k+5, c) of the second frequency
+arrives. The column is read in ``t``, rotated into block order in ``t+1``,
+and added by the lanes in ``t+2``:
+
+.. list-table:: One matching column, c = j - R
+   :header-rows: 1
+
+   * - Slot
+     - Cycle A
+     - Cycle B
+   * - t
+     - pixel (4k+5, c) written into the window (port A); first-frequency
+       column j read (port B of F0)
+     - window column c read (port A); the read data and the step's position
+       load at the end
+   * - t+1
+     -
+     - window rows rotated and loaded, first-frequency column j shifted in,
+       lane controls (run, first, last, bank) loaded
+   * - t+2
+     - lanes add rows 0 and 1 of column c; if c = 8b+8+R the tree reads
+       groups 0 to G-1 of bank (b mod 2)
+     - lanes add rows 2 and 3; a lane at its last column writes its bank; if
+       c = 8b+8+R the tree reads groups G onward
+   * - t+3
+     -
+     - tree levels 3 and 4 load
+   * - t+4
+     -
+     - tree levels 5 and 6 load
+   * - t+5
+     -
+     - the vector store is written (with level 7 at R = 6)
+
+The figures of one block at the two ends of the legal range:
+
+.. list-table:: Lanes and tree for block b
+   :header-rows: 1
+
+   * - Item
+     - R = 3
+     - R = 6
+   * - lanes, groups, G
+     - 35, 9, 5
+     - 65, 17, 9
+   * - lanes read in cycle A
+     - 0 to 19 (dy = -2 and -1, dy = 0 with dx up to +2)
+     - 0 to 35 (dy = -2 and -1, dy = 0 with dx up to +3)
+   * - lanes read in cycle B
+     - 20 to 34 (dy = 0 with dx = +3, dy = 1 and 2)
+     - 36 to 64
+   * - lanes finish block b, at column
+     - 8b+4 (dx = -3) to 8b+10 (dx = +3)
+     - 8b+1 (dx = -6) to 8b+13 (dx = +6)
+   * - tree reads bank (b mod 2), at column
+     - 8b+11
+     - 8b+14
+   * - lane -R writes block b+2 into it, at column
+     - 8b+20
+     - 8b+17
+   * - slots left for the read
+     - 10
+     - 4
+
+Stalls between slots hold every lane and the tree where they are, because
+the lanes step only in cycle A and cycle B of a firing slot and the tree's
+registers load only in a firing slot with a block to read. A core reset in
+either cycle of a slot clears the running sums, the banks and the tree's
+registers. The matching of the next frame starts about 1,600 slots after
+that frame's first pixel, and every block that the tree uses begins with a first
+column, so no partial sum survives a reset.
+
+At the frame's first block column the vectors with dx < 0 read window columns
+left of 0, which the matcher skips, so those lanes never see a first column
+for block 0 and their sums are stale; the tree gives them the largest key,
+because they reach outside the frame. At the last block column (b = 39) the
+lanes with dx > 0 would need columns past 319 and never finish; the tree
+reads that block at column 320+R, in the first slots of the next row, and
+gives them the largest key too. The bank assertion allows for both.
+
+The search range sets the area: the lanes, the matcher and the tree are about
+two thirds of the logic. Release 1.1 synthesized to 41,739 cells at R = 3,
+over the first estimate of 31,000. Adding two rows per cycle in the lanes and
+reading the banks in two halves brought that to 33,996 cells at R = 3
+(39,470 at 4 and 51,335 at 6), so R stays 3 and the planned size is about
+34,000 cells (see ``runs/``).
 
 Unwrap and retry
 ~~~~~~~~~~~~~~~~
@@ -435,15 +538,48 @@ over core area less the keep-out. The southwest corner (a quarter of the
 width by a third of the height) belongs to the chip's calibration fuse bank:
 it gets a hard placement blockage and routing blockages on Metal1 to Metal4.
 
-The outline follows from the synthesized area. With 626,995 um2 of
-standard cells (the netlist at RTL freeze) and 1,506,501 um2 of macros at
-``SEARCH_X`` = 3, the free core must hold 2,133,496 / 0.52 = 4,102,877 um2. The core sits 7.68 um (16 sites)
-and 7.56 um (two rows) inside the die, and the die is widened one site at a
-time, with its height rounded to whole rows, until the core less the keep-out
-is that large. That gives the die of the table below (4.54 mm2). The four macro rows
-then leave 120 um for each channel (two 40 um halos and 40 um of cells) and
-600 um for the main band, and the gaps between macros in a row are about
-269 um wide. The outline is fixed at RTL freeze.
+The outline follows from the synthesized area. With 555,736 um2 of
+standard cells (the release 2.0 netlist) and 1,506,501 um2 of macros at
+``SEARCH_X`` = 3, the free core must hold 2,062,237 / 0.52 = 3,965,841 um2.
+The core sits 7.68 um (16 sites) and 7.56 um (two rows) inside the die, and
+the die is widened one site at a time, with its height rounded to whole rows,
+until the core less the keep-out is that large. That gives a die of
+2566.08 x 1712.34 um (4.39 mm2), against 2609.76 x 1738.80 um (4.54 mm2) for
+release 1.1, whose netlist had 626,995 um2 of cells. The macros are 73% of
+the placed area, so 11% fewer cell area gives only 3.2% less die.
+
+The smaller die keeps the floorplan of 1.1, because the data flow has not
+changed: the six window macros still face the lanes from the north, the
+first-frequency and vote macros still face the main band from the south, and
+the window read still enters the band through the two gaps of row N2. At the
+new width the gaps between macros in a row are 247 um (167 um between the
+halos). The four macro rows leave 120 um for each channel (two 40 um halos
+and 40 um of cells) and about 575 um for the main band. The lanes now take 16
+bits from each side in each cycle instead of 32, so the fan-out from the
+matcher's column registers to the 35 lanes has 160 wires in place of 288;
+the read data of the window macros (72 intensity and 108 phase bits) crosses
+the gaps as before, into registers at the macro pins.
+
+.. list-table:: Outline of each release
+   :header-rows: 1
+
+   * - Item
+     - 1.1
+     - 2.0
+   * - standard cells at RTL freeze
+     - 41,739 cells, 626,995 um2
+     - 33,996 cells, 555,736 um2
+   * - die (um)
+     - 2609.76 x 1738.80
+     - 2566.08 x 1712.34
+   * - die area (um2)
+     - 4,537,851
+     - 4,394,001
+   * - starting utilization
+     - 52.00%
+     - 51.92%
+
+The outline is fixed at RTL freeze.
 
 RTL freeze
 ~~~~~~~~~~
@@ -461,16 +597,16 @@ utilization that the netlist then gives).
      - Upper right (um)
    * - die
      - 0, 0
-     - 2609.76, 1738.80
+     - 2566.08, 1712.34
    * - core
      - 7.68, 7.56
-     - 2602.08, 1731.24
+     - 2558.40, 1704.78
    * - keep-out (cells and Metal1 to Metal4)
      - 0, 0
-     - 652.80, 582.12
+     - 641.76, 570.78
 
-The keep-out is a quarter of the width by a third of the height (652.44 by
-579.60 um), rounded up to the placement sites and rows.
+The keep-out is a quarter of the width by a third of the height (641.52 by
+570.78 um), rounded up to the placement sites and rows.
 
 Metal5 is the only signal layer above the macros and runs east-west, so no
 signal crosses a macro north-south. The macros therefore stand in four
