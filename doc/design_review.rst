@@ -5,12 +5,16 @@ The plan was reviewed against the requirements, the SRAM datasheet and
 Liberty, and the sign-off rules, by working concrete cases through it. The
 table keeps each fault that was shown, the fix now in :doc:`spec`, and the
 test or run that covers it. Findings DR-1 to DR-12 come from the review of the
-first plan, SR-1 to SR-5 from a second review of the same plan. Testbench runs
-are named by their ``+test=`` argument (``tb/README.rst``). Every test and
-check named here passed in the release builds SO4 and SO5
-(``runs/so4-release.rst``, ``runs/so5-release.rst``), which also give the
-figures quoted, except ``make check-search-x6``, which passed on the same
-sources outside those builds.
+first plan, SR-1 to SR-5 from a second review of the same plan, and RV-1 to
+RV-5 from the review of release 2.0's amended plan (lanes and tree in two
+halves, smaller outline), which worked the schedule at R = 3 and 6, stalls
+and resets inside a slot, the frame's edge columns, the downstream retry and
+vote timing and the new floorplan. Testbench runs are named by their
+``+test=`` argument (``tb/README.rst``). Every test and check named for DR-1
+to SR-5 passed in the release builds SO4 and SO5 (``runs/so4-release.rst``,
+``runs/so5-release.rst``), which also give the figures quoted, except
+``make check-search-x6``, which passed on the same sources outside those
+builds. The RV rows name the run that covers them.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +99,8 @@ sources outside those builds.
      - The locked cell ceiling is twice the estimate.
      - minor
      - None: intended. Counts are reported against the planned size, about
-       42,000 after trial synthesis (first estimate 31,000).
+       42,000 in release 1.x and about 34,000 in 2.0 (first estimate
+       31,000).
      - Cell counts in ``runs/``.
    * - DR-12
      - Macro input hold was understated, so 640 pins missed by 0.25 ns.
@@ -143,10 +148,59 @@ sources outside those builds.
        changes only while request and acknowledge are idle.
      - ``apply_across``: writes while APPLY is pending.
 
+   * - RV-1
+     - Release 2.0 moves the die after 1.1's RTL freeze, so the outline, LEF
+       and limits that integration holds for 1.1 no longer fit the block.
+     - serious
+     - No change of the outline, with this reason: each release has its own
+       RTL freeze, and 2.0 is a block of its own with a new outline and new
+       views. The 2.0 netlist fills 1.1's outline to only 50.3%, below the
+       52% target. 1.1's commit still builds 1.1's layout, and the locked
+       die-area goal stays as the ceiling beside 2.0's own goal.
+     - Sign-off's ``goals`` (both die-area goals), ``make check-floorplan``
+       (``outline_frozen``), and ``make final`` on a fresh clone of 1.1's
+       commit, which gave SO5's layout again (``runs/so6-release.rst``).
+   * - RV-2
+     - The plan said that the tree's first-half group registers "also" load at
+       the end of cycle A, which reads as loading in both cycles, so lanes 0
+       to 19 (with the zero vector, lane 17) would be overwritten by the
+       second half. It also left out the retry residuals, which load at the
+       end of cycle A.
+     - minor
+     - The schedule now lists the registers that load at the end of cycle A,
+       of both cycles and of cycle B, and when macro read data is taken. The
+       RTL loads each group register in one cycle only.
+     - Every bench run compares every pixel with the model. In the two test
+       scenes the best vector lies in lanes 0 to 19 in 505 and 2,022 of 2,400
+       blocks and in lanes 20 to 34 in the rest, and best and runner-up fall
+       in different halves in 737 and 299 blocks (counted with the model).
+   * - RV-3
+     - The plan said the tree's registers load only in a slot that reads a
+       bank, which would freeze levels 3 to 6 and the vector store between
+       reads and hand the warp an earlier block's vectors.
+     - minor
+     - Wording: group registers load in the slot that reads a bank, the
+       levels above and the store in the slots after it, all only in firing
+       slots.
+     - ``stalls``: random stalls on every stream, every pixel compared.
+   * - RV-4
+     - Sizes and margins gave a retry spacing of 9 slots (the value at R = 4),
+       against T = 2R + 1 = 7 everywhere else.
+     - minor
+     - The table now gives T = 7 slots.
+     - ``workload``: latency 3,913 cycles, which holds T = 7.
+   * - RV-5
+     - The plan put the matching steps R + 1 slots ahead of row 4k+5's
+       pixels, which would pair every lane with the wrong first-frequency
+       column.
+     - minor
+     - Wording: R slots ahead; the first-frequency read of step j falls in
+       the slot of pixel (4k+5, j-R).
+     - Every bench run (each vector's SAD decides the outputs), and ``make
+       check-search-x6`` at R = 6.
+
 Known blemishes
 ---------------
 
-The frozen RTL keeps one unused input. ``puw_unwrap`` has a ``slot_b_d`` port
-that nothing inside reads, behind a lint waiver. Synthesis removes it, so it
-costs no cell, and it is to be removed at the next RTL change that has a
-reason of its own.
+The 1.x RTL kept one unused input, the ``slot_b_d`` port of ``puw_unwrap``.
+It was removed with the RTL change of release 2.0.

@@ -121,12 +121,16 @@ slot fires when the second-frequency pixel is there (or the block runs a slot
 of its own in a frame's tail), the first-frequency pixel that the slot needs is
 there, and the output buffer has room. Otherwise cycle A repeats and nothing
 moves. Cycle B always follows cycle A directly, so a stall falls only
-between slots, never between the two cycles of one. Pipeline registers load
-at the end of a firing slot's cycle B, except the lanes' running sums and the
-first half of the tree's group registers, which also load at the end of
-cycle A (see Matching). Every memory access is tied to cycle A or cycle B of a
-firing slot, so a stall anywhere freezes the whole pipeline in a consistent
-state.
+between slots, never between the two cycles of one. Most pipeline registers
+load at the end of a firing slot's cycle B. A few load at the end of its
+cycle A instead: the tree's group registers of the first half and the
+residual registers of the retry path. The lanes' running sums load at the
+end of both cycles. A macro takes a request at the end of the cycle that
+presents it and its read data is registered at the macro pins one cycle
+later, so data requested in cycle A is taken at the end of cycle B, and data
+requested in cycle B at the end of the following cycle, whether that cycle
+fires or not. Every memory access is tied to cycle A or cycle B of a firing
+slot, so a stall anywhere freezes the whole pipeline in a consistent state.
 
 Each frame owns a slot count (its position P) that starts at 0 in the slot
 that accepts its first pixel and advances in every firing slot. Pixel (r, c)
@@ -174,7 +178,8 @@ vectors that reach outside the frame are not candidates.
 Matching
 ~~~~~~~~
 
-The matching steps of block row k run R+1 slots ahead of row 4k+5's pixels.
+The matching steps of block row k run R slots ahead of row 4k+5's pixels:
+the first-frequency read of step j falls in the slot of pixel (4k+5, j-R).
 In step j the first-frequency store returns the four block rows' intensities
 at column j, which enter a shift register of 2R+1 columns, and the window store
 returns the intensities of all nine buffered rows at column j-R, which has
@@ -276,7 +281,8 @@ The figures of one block at the two ends of the legal range:
 
 Stalls between slots hold every lane and the tree where they are, because
 the lanes step only in cycle A and cycle B of a firing slot and the tree's
-registers load only in a firing slot with a block to read. A core reset in
+registers load only in firing slots: the group registers in a slot that reads
+a bank, the levels above and the vector store in the slots after it. A core reset in
 either cycle of a slot clears the running sums, the banks and the tree's
 registers. The matching of the next frame starts about 1,600 slots after
 that frame's first pixel, and every block that the tree uses begins with a first
@@ -526,8 +532,8 @@ Sizes and margins
      - 3,913 of 4,512 cycles (``workload`` run)
      - 2 x (1,945 + 3R) slots plus the buffers
    * - retry spacing
-     - 9 slots
-     - more than 2R, so one slot's port-B words differ
+     - T = 7 slots
+     - 2R + 1, more than 2R, so one slot's port-B words differ
 
 Floorplan
 ---------
@@ -542,8 +548,11 @@ The outline follows from the synthesized area. With 555,736 um2 of
 standard cells (the release 2.0 netlist) and 1,506,501 um2 of macros at
 ``SEARCH_X`` = 3, the free core must hold 2,062,237 / 0.52 = 3,965,841 um2.
 The core sits 7.68 um (16 sites) and 7.56 um (two rows) inside the die, and
-the die is widened one site at a time, with its height rounded to whole rows,
-until the core less the keep-out is that large. That gives a die of
+the die is widened one site at a time, with its height (width / 1.5) rounded
+to the nearest whole row, until the core less the keep-out is that large.
+The keep-out counts here as exactly a quarter of the width by a third of the
+height; the placed keep-out, rounded out to sites and rows, is a little
+larger, so the utilization as placed reads about 0.02 points higher. That gives a die of
 2566.08 x 1712.34 um (4.39 mm2), against 2609.76 x 1738.80 um (4.54 mm2) for
 release 1.1, whose netlist had 626,995 um2 of cells. The macros are 73% of
 the placed area, so 11% fewer cell area gives only 3.2% less die.
@@ -579,15 +588,19 @@ the gaps as before, into registers at the macro pins.
      - 52.00%
      - 51.92%
 
-The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze. Each release has its own freeze: the
+1.1 outline stays with release 1.1, whose commit still builds it, and release
+2.0 is a block of its own with a new outline, LEF and views. The 2.0 netlist
+would fill 1.1's outline to only 50.3%, so the target of 52% asks for the
+smaller die.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen, and with it the outline. After freeze an RTL change needs
-a reason from a report, a review or a failing test, and the outline below stays
-as it is (the floorplan script takes it as given and only reports the
-utilization that the netlist then gives).
+The release 2.0 RTL is frozen, and with it the outline. After freeze an RTL
+change needs a reason from a report, a review or a failing test, and the
+outline below stays as it is (the floorplan script takes it as given and only
+reports the utilization that the netlist then gives).
 
 .. list-table::
    :header-rows: 1
