@@ -340,6 +340,7 @@ module puw #(
   ) u_match (
     .clk                 (clk),
     .rst_n               (rst_core_n),
+    .slot_go             (slot_go),
     .slot_b              (slot_b),
     .ctx_active          (ctx_active),
     .ctx_pos0            (ctx_pos0),
@@ -366,6 +367,7 @@ module puw #(
   ) u_min_tree (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .slot_go           (slot_go),
     .slot_b            (slot_b),
     .bank_sad          (bank_sad),
     .block_done        (block_done),
@@ -419,7 +421,6 @@ module puw #(
     .rst_n          (rst_core_n),
     .slot_go        (slot_go),
     .slot_b         (slot_b),
-    .slot_b_d       (slot_b_d),
     .bank_ratio     (bank_ratio),
     .bank_thresh0   (bank_thresh0),
     .bank_thresh1   (bank_thresh1),

@@ -3,8 +3,9 @@
 // Block row k is matched while second-frequency row 4k+5 arrives, one column per slot. Each slot reads the
 // window column of all nine row slots and, R slots earlier, the column of the four first-frequency rows of
 // the block row. The column stage rotates the window rows into block order and shifts the first-frequency
-// column into a register of 2R+1 columns, and every lane then adds four absolute differences to its block
-// sum, which it keeps in one of two result banks by block parity until the minimum tree has read it.
+// column into a register of 2R+1 columns. In the next slot every lane adds two absolute differences to its
+// block sum in each cycle, rows 0 and 1 of its block in the first and rows 2 and 3 in the second, and keeps
+// the finished sum in one of two result banks by block parity until the minimum tree has read it.
 
 module puw_match #(
   parameter  int SEARCH_X = 4,
@@ -12,6 +13,7 @@ module puw_match #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                slot_go,
   input  logic                slot_b,
   input  logic [1:0]          ctx_active,
   input  logic [16:0]         ctx_pos0,
@@ -236,20 +238,34 @@ module puw_match #(
     end
   end
 
+  // Column halves for both cycles of a slot
+  //
+  // The halves are chosen here once for all lanes, so each lane sees two rows of 8 bits from each side.
+  // The first cycle of a slot takes rows 0 and 1 of every block, the second cycle rows 2 and 3.
+  logic [5:0][7:0]          window_pairs;
+  logic [COLUMNS-1:0][15:0] f1_pairs;
+
+  assign window_pairs = slot_b ? window_rows[7:2] : window_rows[5:0];
+
+  for (genvar m = 0; m < COLUMNS; m++) begin : g_half
+    assign f1_pairs[m] = slot_b ? f1_columns[m][31:16] : f1_columns[m][15:0];
+  end
+
   // Lanes, lane = (dy + 2) * (2R + 1) + dx + R
   for (genvar row_offset = 0; row_offset < 5; row_offset++) begin : g_row
     for (genvar m = 0; m < COLUMNS; m++) begin : g_column
       puw_sad_lane u_lane (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .step      (slot_b && lane_run[m]),
-        .first     (lane_first[m]),
-        .last      (lane_last[m]),
-        .bank      (lane_bank[m]),
-        .bank_sel  (bank_sel),
-        .f1_column (f1_columns[m]),
-        .f2_column (window_rows[row_offset +: 4]),
-        .sad       (bank_sad[13 * (row_offset * COLUMNS + m) +: 13])
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .step     ((slot_go || slot_b) && lane_run[m]),
+        .second   (slot_b),
+        .first    (lane_first[m]),
+        .last     (lane_last[m]),
+        .bank     (lane_bank[m]),
+        .bank_sel (bank_sel),
+        .f1_pair  (f1_pairs[m]),
+        .f2_pair  (window_pairs[row_offset +: 2]),
+        .sad      (bank_sad[13 * (row_offset * COLUMNS + m) +: 13])
       );
     end
   end

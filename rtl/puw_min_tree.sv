@@ -1,9 +1,11 @@
 // Minimum tree: best and runner-up vector of every block
 //
-// In the slot after lane +R has finished block b, the tree reads all lane sums from the bank of the
-// block's parity and gives every vector that reaches outside the frame the largest key. It then merges
-// (best, runner-up) pairs two tree levels per slot, ties going to the lower lane, and after TREE_SLOTS
-// slots writes the two lane numbers into a register store of one block row, which the warp reads.
+// In the slot after lane +R has finished block b, the tree reads the lane sums from the bank of the block's
+// parity in two halves, the lower groups of four lanes in the first cycle and the rest in the second, and
+// gives every vector that reaches outside the frame the largest key. One two-level stage serves both halves.
+// Above the groups it merges (best, runner-up) pairs two tree levels per slot, ties going to the lower lane,
+// and after TREE_SLOTS slots writes the two lane numbers into a register store of one block row, which the
+// warp reads.
 
 module puw_min_tree #(
   parameter  int SEARCH_X = 4,
@@ -12,6 +14,7 @@ module puw_min_tree #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 slot_go,
   input  logic                 slot_b,
   input  logic [LANES*13-1:0]  bank_sad,
   input  logic                 block_done,
@@ -89,7 +92,7 @@ module puw_min_tree #(
   assign at_right = (block_col == 6'(BLOCKS - 1));
 
   // Sums above 32 x 255 mark vectors outside the frame
-  candidates_t lanes [LANES];
+  logic [12:0] keys [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int DY = lane / COLUMNS - 2;
@@ -98,17 +101,107 @@ module puw_min_tree #(
     logic outside;
 
     assign outside = (at_top && (DY < 0)) || (at_bottom && (DY > 0)) || (at_left && (DX < 0)) || (at_right && (DX > 0));
-    assign lanes[lane].best_sad = bank_sad[13 * lane +: 13] | {13{outside}};
-    assign lanes[lane].runner_sad = '1;
-    assign lanes[lane].best_lane = '0;
-    assign lanes[lane].runner_lane = '0;
+    assign keys[lane] = bank_sad[13 * lane +: 13] | {13{outside}};
   end
 
-  // Two levels per slot
+  // Groups of four lanes, read in two halves
   //
-  // Level L merges nodes of 2^(L-1) lanes. Registers keep only the bits that can change: a node of n
-  // lanes keeps log2(n) lane bits, and a node of one lane keeps no runner-up.
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+  // The first cycle of the slot takes groups 0 to HALF_GROUPS - 1 and the second cycle the rest. Lanes past
+  // the last one get the largest key, which a merge never prefers, so a group of fewer than four lanes
+  // comes out as it would alone.
+  localparam int GROUPS = (LANES + 3) / 4;
+  localparam int HALF_GROUPS = (GROUPS + 1) / 2;
+  localparam int HALF_LANES = 4 * HALF_GROUPS;
+
+  candidates_t leaves [HALF_LANES];
+  candidates_t pairs [HALF_LANES / 2];
+  candidates_t quads [HALF_GROUPS];
+
+  for (genvar leaf = 0; leaf < HALF_LANES; leaf++) begin : g_leaf
+    logic [12:0] upper_key;
+
+    if (HALF_LANES + leaf < LANES) begin : g_upper
+      assign upper_key = keys[HALF_LANES + leaf];
+    end else begin : g_beyond
+      assign upper_key = '1;
+    end
+
+    assign leaves[leaf].best_sad = slot_b ? upper_key : keys[leaf];
+    assign leaves[leaf].runner_sad = '1;
+    assign leaves[leaf].best_lane = '0;
+    assign leaves[leaf].runner_lane = '0;
+  end
+
+  for (genvar node = 0; node < HALF_LANES / 2; node++) begin : g_pair
+    assign pairs[node] = merge(leaves[2*node], leaves[2*node+1], LANE_BITS'(1));
+  end
+
+  for (genvar node = 0; node < HALF_GROUPS; node++) begin : g_quad
+    assign quads[node] = merge(pairs[2*node], pairs[2*node+1], LANE_BITS'(2));
+  end
+
+  // Group registers
+  //
+  // A group keeps only the bits that can change: log2(n) lane bits for n lanes, and no runner-up for a
+  // single lane.
+  candidates_t groups [GROUPS];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    localparam bit UPPER = (group >= HALF_GROUPS);
+    localparam int SOURCE = UPPER ? group - HALF_GROUPS : group;
+    localparam int SPAN = (LANES - group * 4 < 4) ? LANES - group * 4 : 4;
+    localparam int BITS = $clog2(SPAN);
+
+    logic load;
+
+    assign load = block_done && (UPPER ? slot_b : slot_go);
+
+    if (SPAN > 1) begin : g_stage
+      logic [12:0]     best_sad;
+      logic [12:0]     runner_sad;
+      logic [BITS-1:0] best_lane;
+      logic [BITS-1:0] runner_lane;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          best_sad <= '0;
+          runner_sad <= '0;
+          best_lane <= '0;
+          runner_lane <= '0;
+        end else if (load) begin
+          best_sad <= quads[SOURCE].best_sad;
+          runner_sad <= quads[SOURCE].runner_sad;
+          best_lane <= quads[SOURCE].best_lane[BITS-1:0];
+          runner_lane <= quads[SOURCE].runner_lane[BITS-1:0];
+        end
+      end
+
+      assign groups[group].best_sad = best_sad;
+      assign groups[group].runner_sad = runner_sad;
+      assign groups[group].best_lane = LANE_BITS'(best_lane);
+      assign groups[group].runner_lane = LANE_BITS'(runner_lane);
+    end else begin : g_stage_alone
+      logic [12:0] best_sad;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          best_sad <= '0;
+        end else if (load) begin
+          best_sad <= quads[SOURCE].best_sad;
+        end
+      end
+
+      assign groups[group].best_sad = best_sad;
+      assign groups[group].runner_sad = '1;
+      assign groups[group].best_lane = '0;
+      assign groups[group].runner_lane = '0;
+    end
+  end
+
+  // Two levels per slot above the groups
+  //
+  // Level L merges nodes of 2^(L-1) lanes, so level 3 merges the groups.
+  for (genvar level = 3; level <= LEVELS; level++) begin : g_level
     localparam int SIZE = 1 << level;
     localparam int NODES = (LANES + SIZE - 1) / SIZE;
     localparam int CHILDREN = (LANES + SIZE / 2 - 1) / (SIZE / 2);
@@ -118,8 +211,8 @@ module puw_min_tree #(
     candidates_t merged [NODES];
     candidates_t held [NODES];
 
-    if (level == 1) begin : g_from_lanes
-      assign children = lanes;
+    if (level == 3) begin : g_from_groups
+      assign children = groups;
     end else begin : g_from_nodes
       assign children = g_level[level-1].held;
     end

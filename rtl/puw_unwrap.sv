@@ -12,9 +12,6 @@ module puw_unwrap #(
   input  logic         rst_n,
   input  logic         slot_go,
   input  logic         slot_b,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         slot_b_d,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]   bank_ratio,
   input  logic [16:0]  bank_thresh0,
   input  logic [16:0]  bank_thresh1,
