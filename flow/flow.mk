@@ -21,7 +21,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_def = ODB_FILE=$(LAYOUT_RESULTS)/$(1).odb DEF_FILE=$(LAYOUT_RESULTS)/$(1).def \
 	$(PNR_EXE) -exit -no_init -threads 4 flow/write_def.tcl
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad check-lead-bad layout-picture handoff
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad check-lead-bad layout-picture congestion-picture handoff
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
@@ -103,6 +103,13 @@ layout-picture: $(LAYOUT_RESULTS)/3_place.odb
 	openroad -exit -no_init scripts/layout_picture.tcl
 
 # The same check on a layout that misses every target
+congestion-picture: $(LAYOUT_RESULTS)/3_place.odb
+	LEF_FILES="$(LAYOUT_LEFS)" \
+	LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def \
+	PICTURE=$(LAYOUT_DIR)/congestion.png \
+	QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init scripts/congestion_picture.tcl
+
 check-floorplan-bad:
 	LEF_FILES="$(LAYOUT_LEFS)" \
 	PLACED_DEF=tests/cases/bad_floorplan.def \

@@ -27,6 +27,13 @@ sdc = ["constraints/shift.sdc"]
 [decks]
 extra_rules = false
 
+# Release 2.0's outline, fixed at its RTL freeze: 2566.08 x 1712.34 um
+# (1.5:1), from 52% starting utilization of the 2.0 netlist. The locked goal
+# on die area stays as the ceiling.
+[[goal]]
+figure = "die_area_um2"
+max = 4394002
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
