@@ -130,13 +130,34 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0
      - 772,793
+   * - A1
+     - 1afeb6a
+     - synthesis by unit and trials of the 2.0 RTL, SEARCH_X 3, 4 and 6
+     -
+     -
+     -
+     -
+     -
+     - 626,995 (1.1) / 555,736 (2.0) synthesized
+   * - P3
+     - e07e08b
+     - 2.0: placement, clock tree, routing, GDS
+     - +0.05 (placement)
+     - 0.00
+     - -0.40 (placement, before the lead)
+     - 0 (final)
+     - 0 (router)
+     - 555,736 synthesized
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
 ``so2-second-signoff.rst``, ``so3-third-signoff.rst``,
 ``m1-mutant-survivors.rst``, ``so4-release.rst``, ``m2-mutant-proofs.rst``,
-``so5-release.rst``. ``signoff.csv`` holds SO5's figures, which equal SO3's
+``so5-release.rst``, ``a1-area-by-unit.rst``, ``p3-first-layout-2.0.rst``.
+``signoff.csv`` holds SO5's figures, which equal SO3's
 and SO4's and which sign-off's record check compares with later runs.
 ``final.png`` is the routed layout of SO4, which SO5 reproduced, drawn by
 ``scripts/layout_picture.tcl`` and scaled to 700 pixels, and ``place.png``
-the placement of P2.
+the placement of P2. ``place-2.0.png`` and ``congestion-2.0.png`` are P3's
+placement and its estimated congestion (``make layout-picture``, scaled to 700
+pixels, and ``make congestion-picture``, reduced to 64 colours).
