@@ -148,12 +148,21 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0 (final)
      - 0 (router)
      - 555,736 synthesized
+   * - M3
+     - d46b437
+     - testbench only, 2.0's draw: mutants 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
 ``so2-second-signoff.rst``, ``so3-third-signoff.rst``,
 ``m1-mutant-survivors.rst``, ``so4-release.rst``, ``m2-mutant-proofs.rst``,
-``so5-release.rst``, ``a1-area-by-unit.rst``, ``p3-first-layout-2.0.rst``.
+``so5-release.rst``, ``a1-area-by-unit.rst``, ``p3-first-layout-2.0.rst``, ``m3-mutants-2.0.rst``.
 ``signoff.csv`` holds SO5's figures, which equal SO3's
 and SO4's and which sign-off's record check compares with later runs.
 ``final.png`` is the routed layout of SO4, which SO5 reproduced, drawn by
