@@ -4,7 +4,7 @@
 # this size. Every line that the deck prints gets a UTC time stamp, so a run
 # that is stopped still shows which rules it had finished and what each found.
 #
-#   scripts/extra_drc.sh GDS OUTDIR [THREADS]
+#   scripts/extra_drc.sh GDS OUTDIR [THREADS] [TOPCELL]
 #
 # OUTDIR/maximal.log     the deck's output, one time-stamped line each
 # OUTDIR/maximal.lyrdb   the deck's report database (written when the deck ends)
@@ -14,6 +14,7 @@ set -euo pipefail
 gds=${1:?usage: extra_drc.sh GDS OUTDIR [THREADS]}
 out=${2:?usage: extra_drc.sh GDS OUTDIR [THREADS]}
 threads=${3:-8}
+topcell=${4:-puw}
 drc=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc
 deck=$drc/rule_decks/sg13g2_maximal.drc
 
@@ -25,7 +26,7 @@ mkdir -p "$out"
 # KLayout takes a relative report path from the GDS's folder
 out=$(realpath "$out")
 rm -f "$out/maximal.log" "$out/maximal.lyrdb" "$out/maximal.klayout.log"
-cmd="klayout -b -r '$deck' -rd input='$(realpath "$gds")' -rd topcell=puw \
+cmd="klayout -b -r '$deck' -rd input='$(realpath "$gds")' -rd topcell=$topcell \
 -rd report='$out/maximal.lyrdb' -rd log='$out/maximal.klayout.log' \
 -rd threads=$threads -rd run_mode=deep"
 {

@@ -72,3 +72,10 @@ EXTRA_DRC_THREADS ?= 8
 .PHONY: extra-drc
 extra-drc:
 	scripts/extra_drc.sh $(HANDOFF_DIR)/puw.gds $(BUILD)/extra-drc $(EXTRA_DRC_THREADS)
+
+# The same rules on the kit's own SRAM layout, read where the kit keeps it
+SRAM_GDS := $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+.PHONY: extra-drc-sram
+extra-drc-sram:
+	scripts/extra_drc.sh $(SRAM_GDS) $(BUILD)/extra-drc-sram $(EXTRA_DRC_THREADS) RM_IHPSG13_2P_512x32_c2_bm_bist
