@@ -10,8 +10,14 @@ set row_height [expr {round(3.78 * $dbu)}]
 set halo [expr {40 * $dbu}]
 
 # Fuse keep-out, rounded out to whole sites and rows
+#
+# The cells' Metal1 rails reach 0.22 um beyond their rows, so the first row
+# above the keep-out must start at least that far above its edge. Where a
+# third of the height falls on a row edge, as in 2.0's outline, this takes one
+# more row.
+set rail_overhang [expr {round(0.22 * $dbu)}]
 set keepout_x [expr {[$core xMin] + int(ceil(([$die dx] / 4.0 - [$core xMin]) / $site_width)) * $site_width}]
-set keepout_y [expr {[$core yMin] + int(ceil(([$die dy] / 3.0 - [$core yMin]) / $row_height)) * $row_height}]
+set keepout_y [expr {[$core yMin] + int(ceil(([$die dy] / 3.0 + $rail_overhang - [$core yMin]) / $row_height)) * $row_height}]
 odb::dbBlockage_create $block [$die xMin] [$die yMin] $keepout_x $keepout_y
 foreach layer {Metal1 Metal2 Metal3 Metal4} {
   odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] $keepout_x $keepout_y

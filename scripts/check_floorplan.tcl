@@ -106,6 +106,52 @@ foreach inst [$block getInsts] {
 }
 result keepout_cells [expr {[llength $intruders] == 0}] "[llength $intruders] instances inside [lrange $intruders 0 4]"
 
+# Cells' own shapes on Metal1 to Metal4, which can reach beyond their boxes
+# (the rails by half their width), for the cells within a row of the keep-out
+proc master_box {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+    MX { return [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]] }
+    MY { return [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
+    R180 { return [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]] }
+    default { return {} }
+  }
+}
+
+set cell_layers [lmap name {Metal1 Metal2 Metal3 Metal4} {$tech findLayer $name}]
+lassign $keepout kx0 ky0 kx1 ky1
+set near [list $kx0 $ky0 [expr {$kx1 + 4 * $row_height}] [expr {$ky1 + 4 * $row_height}]]
+set intruders {}
+set unknown {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![overlap [box_of $inst] $near]} continue
+  set boxes [[$inst getMaster] getObstructions]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    if {[$box getTechLayer] ni $cell_layers} continue
+    set placed [master_box $inst $box]
+    if {$placed eq {}} {
+      lappend unknown [$inst getName]
+      break
+    }
+    if {[overlap $placed $keepout]} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+result keepout_cell_shapes [expr {[llength $intruders] == 0 && [llength $unknown] == 0}] \
+  "[llength $intruders] cells with Metal1 to Metal4 shapes inside [lrange $intruders 0 4], [llength $unknown] of unknown orientation"
+
 set intruders 0
 foreach row $rows {
   if {[overlap [box_of $row] $keepout]} {
