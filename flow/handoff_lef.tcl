@@ -45,7 +45,7 @@ foreach line $lines {
             [regexp {^(\s*)RECT\s+0 0 (\S+) (\S+) ;} $line -> indent width height]} {
     set top $keepout_y
     if {$layer eq "Metal1"} {
-      set top [expr {$keepout_y - $rail_overhang}]
+      set top [format %.3f [expr {$keepout_y - $rail_overhang}]]
     }
     puts $out "${indent}RECT  $keepout_x 0 $width $height ;"
     puts $out "${indent}RECT  0 $top $keepout_x $height ;"
