@@ -5,16 +5,18 @@ The depth processor carries one Rembang-PUW. This page is for the chip team
 that places it: what the hand-off contains, how the block is clocked, reset,
 powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
-:doc:`spec`. Figures come from the release run SO5 (``runs/``), which
-reproduced the layout and figures of SO4.
+:doc:`spec`. Figures come from the release run SO6 of release 2.0
+(``runs/so6-release.rst``). Release 2.0 has a smaller outline than 1.x, so
+its LEF, GDS and timing models replace those of 1.1 as a whole; the ports,
+registers, clocks and budgets are unchanged.
 
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=SO5`` writes the views of one build into
+``make handoff HANDOFF_RUN=SO6`` writes the views of one build into
 ``build/handoff``, with a ``MANIFEST.rst`` that gives each file's corner, size
 and SHA-256, and the commit and run that made them. ``make handoff-readback``
-then reads every view back with open tools only (``runs/so5-release.rst``).
+then reads every view back with open tools only (``runs/so6-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -60,18 +62,18 @@ sign-off measures it, is:
      - Slow corner
      - Fast corner
    * - ``clk`` registers
-     - 2.006 ns
-     - 0.883 ns
-   * - ``hclk`` registers
-     - 2.086 ns
+     - 1.988 ns
      - 0.881 ns
+   * - ``hclk`` registers
+     - 2.092 ns
+     - 0.892 ns
    * - SRAM clock pins, lead on the ``clk`` registers (flow report)
-     - 0.924 to 1.000 ns
-     - 0.338 to 0.379 ns
+     - 0.903 to 0.975 ns
+     - 0.375 to 0.393 ns
 
 So an input budget of 3.3 ns on ``f2_*`` means that the data may arrive 3.3 ns
 after the block's registers are clocked, which at the slow corner is
-3.3 + 2.006 = 5.306 ns after the edge at the ``clk`` pin. The Liberty models
+3.3 + 1.988 = 5.288 ns after the edge at the ``clk`` pin. The Liberty models
 already contain this insertion delay, so a chip that times the block by its
 models needs no adjustment. A chip that budgets from the SDC files alone must
 add the table's arrival to each input delay and subtract it from each output
@@ -80,13 +82,14 @@ delay at that corner.
 Outline and keep-out
 --------------------
 
-The block is 2609.76 x 1738.80 um. Its southwest corner belongs to the chip's
-calibration fuse bank. The fuse keep-out is the corner's quarter of the width
-by a third of the height, from (0, 0) to (652.44, 579.60) um. The block has no
-cells there and no shapes on Metal1 to Metal4, and its abstract leaves the
-corner open on those layers up to (652.80, 582.12) um, the site grid's
-rounding of the keep-out. On Metal1 the opening ends at 581.90 um, because
-the filler cells of the row above reach 0.22 um below it with their rails.
+The block is 2566.08 x 1712.34 um (release 1.1: 2609.76 x 1738.80 um). Its
+southwest corner belongs to the chip's calibration fuse bank. The fuse
+keep-out is the corner's quarter of the width by a third of the height, from
+(0, 0) to (641.52, 570.78) um. The block has no cells there and no shapes on
+Metal1 to Metal4, and its abstract leaves the corner open on those layers up
+to (641.76, 574.56) um, the site grid's rounding of the keep-out with room
+for the cells' rails. On Metal1 the opening ends at 574.34 um, because the
+filler cells of the row above reach 0.22 um below it with their rails.
 The block's grid crosses the corner on Metal5 and TopMetal1, so the fuse bank
 must route below Metal5 there.
 
@@ -102,9 +105,9 @@ Power
 Signals use Metal1 to Metal5. The block's supply pins (VDD, VSS) are
 TopMetal1 stripes across the whole block, and the chip connects them from
 TopMetal2, which the block leaves free. The static drop inside the block is
-0.09% of the supply when it is fed at all of its TopMetal1 pins (SO5), so the
+0.08% of the supply when it is fed at all of its TopMetal1 pins (SO6), so the
 chip's grid, bumps and package may take up to 2.9% of the 3% limit. Power on
-the sustained workload is 83 mW at the typical corner.
+the sustained workload is 88 mW at the typical corner.
 
 What the chip provides
 ----------------------
@@ -123,11 +126,16 @@ What the chip provides
   cells and no fill. The kit's density deck reads its global densities as
   Activ 28%, Metal1 24%, Metal2 to Metal4 17 to 19%, Metal5 7% and TopMetal1
   6%, below the minimums of 35% (25% on TopMetal1), so fill must be added
-  over the block on the chip's merged layout (``runs/so4-release.rst``).
-  The kit's extra DRC rules ran on the block once. They found four markers of
-  M2.c1 (Metal2 endcap enclosure of Via1) in the row-decoder cell of the
-  kit's SRAM, so 40 places over the ten macros, and nothing else
-  (``runs/so5-release.rst``). The deck's other tables found no violation.
+  over the block on the chip's merged layout. These figures were measured
+  on 1.1's layout (``runs/so4-release.rst``); the deck was not run on 2.0.
+- The kit's SRAM as the kit delivers it. The kit's extra DRC rules find four
+  markers of M2.c1 (Metal2 endcap enclosure of Via1) in the SRAM's row-decoder
+  cell ``RM_IHPSG13_2P_ROWDEC7``, at (9.51, 5.14) and (9.99, 5.14) um in that
+  cell, which the macro places twice, so 40 places over the ten macros. They
+  appear wherever the unchanged macro is placed as an instance, also alone in
+  an otherwise empty top cell, and not when the macro itself is the top cell.
+  Our layout does not touch them, and no waiver is written
+  (``runs/so6-release.rst``).
 - The fuse bank's own routing below Metal5 inside the keep-out.
 - Frame parity on both pixel streams. The receiver and the frame store must
   give the two subframes of one frame the same ``f2_fid`` and ``f1_fid``, so
@@ -165,7 +173,7 @@ chain crosses between the two clock trees. There are no lockup latches.
 Known limits
 ------------
 
-The block has 41,739 synthesized cells at the smallest legal search range
-(``SEARCH_X`` = 3). The first estimate was 31,000 cells, and trial synthesis
-put the planned size at about 42,000. The mutant check of the testbench is
-open (``signoff/pending``), so the block is not signed off.
+The block has 33,996 synthesized cells at the smallest legal search range
+(``SEARCH_X`` = 3), against 41,739 in release 1.1. The first estimate was
+31,000 cells. The mutant check of the testbench is open
+(``signoff/pending``), so the block is not signed off.

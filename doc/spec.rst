@@ -616,10 +616,14 @@ reports the utilization that the netlist then gives).
      - 2558.40, 1704.78
    * - keep-out (cells and Metal1 to Metal4)
      - 0, 0
-     - 641.76, 570.78
+     - 641.76, 574.56
 
 The keep-out is a quarter of the width by a third of the height (641.52 by
-570.78 um), rounded up to the placement sites and rows.
+570.78 um), rounded up to the placement sites and rows so that the first row
+above it starts at least 0.22 um above its edge, because the cells' Metal1
+rails reach that far beyond their rows. At 2.0's outline a third of the
+height falls on a row edge, so the blockage takes one more row (SO6,
+``runs/so6-first-build-2.0.rst``).
 
 Metal5 is the only signal layer above the macros and runs east-west, so no
 signal crosses a macro north-south. The macros therefore stand in four
