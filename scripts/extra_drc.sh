@@ -4,7 +4,9 @@
 # this size. Every line that the deck prints gets a UTC time stamp, so a run
 # that is stopped still shows which rules it had finished and what each found.
 #
-#   scripts/extra_drc.sh GDS OUTDIR [THREADS] [TOPCELL]
+#   scripts/extra_drc.sh GDS OUTDIR [THREADS] [TOPCELL] [MODE]
+#
+# MODE is the deck's run mode, deep (the default) or flat.
 #
 # OUTDIR/maximal.log     the deck's output, one time-stamped line each
 # OUTDIR/maximal.lyrdb   the deck's report database (written when the deck ends)
@@ -15,6 +17,7 @@ gds=${1:?usage: extra_drc.sh GDS OUTDIR [THREADS]}
 out=${2:?usage: extra_drc.sh GDS OUTDIR [THREADS]}
 threads=${3:-8}
 topcell=${4:-puw}
+mode=${5:-deep}
 drc=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc
 deck=$drc/rule_decks/sg13g2_maximal.drc
 
@@ -28,7 +31,7 @@ out=$(realpath "$out")
 rm -f "$out/maximal.log" "$out/maximal.lyrdb" "$out/maximal.klayout.log"
 cmd="klayout -b -r '$deck' -rd input='$(realpath "$gds")' -rd topcell=$topcell \
 -rd report='$out/maximal.lyrdb' -rd log='$out/maximal.klayout.log' \
--rd threads=$threads -rd run_mode=deep"
+-rd threads=$threads -rd run_mode=$mode"
 {
   echo "gds_sha256 $(sha256sum "$gds" | cut -d' ' -f1)"
   echo "command $cmd"

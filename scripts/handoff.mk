@@ -77,5 +77,16 @@ extra-drc:
 SRAM_GDS := $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 
 .PHONY: extra-drc-sram
+EXTRA_DRC_MODE ?= deep
+
 extra-drc-sram:
-	scripts/extra_drc.sh $(SRAM_GDS) $(BUILD)/extra-drc-sram $(EXTRA_DRC_THREADS) RM_IHPSG13_2P_512x32_c2_bm_bist
+	scripts/extra_drc.sh $(SRAM_GDS) $(BUILD)/extra-drc-sram-$(EXTRA_DRC_MODE) $(EXTRA_DRC_THREADS) \
+	  RM_IHPSG13_2P_512x32_c2_bm_bist $(EXTRA_DRC_MODE)
+
+# And on the macro placed twice, unrotated and mirrored, in an empty top cell
+.PHONY: extra-drc-sram-placed
+extra-drc-sram-placed:
+	mkdir -p $(BUILD)/extra-drc-sram-placed
+	$(PYTHON_EXE) scripts/sram_placed_gds.py $(SRAM_GDS) $(BUILD)/extra-drc-sram-placed/sram_placed.gds
+	scripts/extra_drc.sh $(BUILD)/extra-drc-sram-placed/sram_placed.gds \
+	  $(BUILD)/extra-drc-sram-placed/$(EXTRA_DRC_MODE) $(EXTRA_DRC_THREADS) sram_placed $(EXTRA_DRC_MODE)
