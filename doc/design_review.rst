@@ -159,7 +159,7 @@ builds. The RV rows name the run that covers them.
        die-area goal stays as the ceiling beside 2.0's own goal.
      - Sign-off's ``goals`` (both die-area goals), ``make check-floorplan``
        (``outline_frozen``), and ``make final`` on a fresh clone of 1.1's
-       commit, which gave SO5's layout again (``runs/so6-release.rst``).
+       commit, which gave SO5's layout again (``runs/so7-release.rst``).
    * - RV-2
      - The plan said that the tree's first-half group registers "also" load at
        the end of cycle A, which reads as loading in both cycles, so lanes 0

@@ -5,18 +5,18 @@ The depth processor carries one Rembang-PUW. This page is for the chip team
 that places it: what the hand-off contains, how the block is clocked, reset,
 powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
-:doc:`spec`. Figures come from the release run SO6 of release 2.0
-(``runs/so6-release.rst``). Release 2.0 has a smaller outline than 1.x, so
+:doc:`spec`. Figures come from the release run SO7 of release 2.0
+(``runs/so7-release.rst``). Release 2.0 has a smaller outline than 1.x, so
 its LEF, GDS and timing models replace those of 1.1 as a whole; the ports,
 registers, clocks and budgets are unchanged.
 
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=SO6`` writes the views of one build into
+``make handoff HANDOFF_RUN=SO7`` writes the views of one build into
 ``build/handoff``, with a ``MANIFEST.rst`` that gives each file's corner, size
 and SHA-256, and the commit and run that made them. ``make handoff-readback``
-then reads every view back with open tools only (``runs/so6-release.rst``).
+then reads every view back with open tools only (``runs/so7-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -62,18 +62,18 @@ sign-off measures it, is:
      - Slow corner
      - Fast corner
    * - ``clk`` registers
-     - 1.988 ns
+     - 1.946 ns
      - 0.881 ns
    * - ``hclk`` registers
-     - 2.092 ns
-     - 0.892 ns
+     - 2.006 ns
+     - 0.845 ns
    * - SRAM clock pins, lead on the ``clk`` registers (flow report)
-     - 0.903 to 0.975 ns
-     - 0.375 to 0.393 ns
+     - 0.888 to 0.942 ns
+     - 0.369 to 0.384 ns
 
 So an input budget of 3.3 ns on ``f2_*`` means that the data may arrive 3.3 ns
 after the block's registers are clocked, which at the slow corner is
-3.3 + 1.988 = 5.288 ns after the edge at the ``clk`` pin. The Liberty models
+3.3 + 1.946 = 5.246 ns after the edge at the ``clk`` pin. The Liberty models
 already contain this insertion delay, so a chip that times the block by its
 models needs no adjustment. A chip that budgets from the SDC files alone must
 add the table's arrival to each input delay and subtract it from each output
@@ -105,7 +105,7 @@ Power
 Signals use Metal1 to Metal5. The block's supply pins (VDD, VSS) are
 TopMetal1 stripes across the whole block, and the chip connects them from
 TopMetal2, which the block leaves free. The static drop inside the block is
-0.08% of the supply when it is fed at all of its TopMetal1 pins (SO6), so the
+0.11% of the supply when it is fed at all of its TopMetal1 pins (SO7), so the
 chip's grid, bumps and package may take up to 2.9% of the 3% limit. Power on
 the sustained workload is 88 mW at the typical corner.
 
@@ -116,7 +116,8 @@ What the chip provides
   asynchronous to each other in normal operation. In scan test both come
   from one tester source at 25 MHz. The shift mode times the paths between
   the two trees (the synchronizers' first stages) as if both pins were
-  clocked together, and leaves them 0.10 ns of hold slack at the fast corner.
+  clocked together. In SO7 every hold path of the shift mode keeps at least
+  0.046 ns of slack at the fast corner.
   A chip that skews the two pins further in test must keep the capture
   pulses of the two clocks apart.
 - ``rst_n``, which may be asserted at any time for 1 ns or more and is
@@ -128,14 +129,14 @@ What the chip provides
   6%, below the minimums of 35% (25% on TopMetal1), so fill must be added
   over the block on the chip's merged layout. These figures were measured
   on 1.1's layout (``runs/so4-release.rst``); the deck was not run on 2.0.
-- The kit's SRAM as the kit delivers it. The kit's extra DRC rules find four
-  markers of M2.c1 (Metal2 endcap enclosure of Via1) in the SRAM's row-decoder
-  cell ``RM_IHPSG13_2P_ROWDEC7``, at (9.51, 5.14) and (9.99, 5.14) um in that
-  cell, which the macro places twice, so 40 places over the ten macros. They
-  appear wherever the unchanged macro is placed as an instance, also alone in
-  an otherwise empty top cell, and not when the macro itself is the top cell.
-  Our layout does not touch them, and no waiver is written
-  (``runs/so6-release.rst``).
+- A reading of the kit's extra DRC rules on the merged layout. In their
+  deep (hierarchical) mode they report four markers of M2.c1 (Metal2 endcap
+  enclosure of Via1) in the SRAM's row-decoder cell ``RM_IHPSG13_2P_ROWDEC7``,
+  at (9.51, 5.14) and (9.99, 5.14) um in that cell, which the macro places
+  twice, so 40 places over the ten macros. They appear wherever the unchanged
+  macro is placed as an instance, also alone in an otherwise empty top cell,
+  but not on the macro's own layout and not in the deck's flat mode, and our
+  layout does not touch them. No waiver is written (``runs/so7-release.rst``).
 - The fuse bank's own routing below Metal5 inside the keep-out.
 - Frame parity on both pixel streams. The receiver and the frame store must
   give the two subframes of one frame the same ``f2_fid`` and ``f1_fid``, so

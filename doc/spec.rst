@@ -673,13 +673,14 @@ a buffer at the ``clk`` port, and delay stages between each clock port and
 its register tree set the lead. ``hclk`` gets stages of its own so that its
 registers line up with those of ``clk``. The shift mode times the paths
 between the two trees with hold, because the tester drives both clocks from one
-source, and the synchronizers' first stages have only 0.10 to 0.14 ns of hold
-slack there at the fast corner. Without the 0.65 ns of ``hclk`` stages (fast
-corner), the paths from ``hclk`` into the ``clk`` synchronizers would miss hold
-by about 0.5 ns and need repair. In the routed block the lead is 0.92
-to 1.00 ns at the slow corner and 0.36 to 0.40 ns at the fast corner, and hold
-repair needed 85 buffers (0.08% of the cell area) instead of the 1,300
-budgeted, at the cost of about 2.1 ns of register clock latency.
+source, and in 1.1's layout the synchronizers' first stages had only 0.10 to
+0.14 ns of hold slack there at the fast corner. Without the 0.65 ns of
+``hclk`` stages (fast corner), the paths from ``hclk`` into the ``clk``
+synchronizers would miss hold by about 0.5 ns and need repair. In 2.0's
+routed block (SO7) the lead is 0.89 to 0.94 ns at the slow corner and 0.37 to
+0.38 ns at the fast corner, and hold repair needed 57 buffers (0.06% of the
+cell area) instead of the 1,300 budgeted, at the cost of about 2 ns of
+register clock latency (1.1: a lead of 0.92 to 1.00 ns and 85 buffers).
 
 The lead must stay between 0.60 and 2.40 ns at the slow corner, and the
 flow's lead report stops the flow outside that window. Hold sets the lower

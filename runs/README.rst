@@ -157,15 +157,36 @@ clocks and estimated wires. Each run has a record beside this file.
      -
      -
      -
+   * - SO6
+     - a7260a6
+     - 2.0 release build from a fresh clone, recorded (OPEN: mutants);
+       stopped at the LEF read-back (keep-out)
+     - +0.989
+     - 0.00
+     - +0.091
+     - 0
+     - 0
+     - 703,895
+   * - SO7
+     - 9063e99
+     - 2.0 release build from a fresh clone, recorded (OPEN: mutants)
+     - +0.851
+     - 0.00
+     - +0.046
+     - 0
+     - 0
+     - 699,402
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
 ``so2-second-signoff.rst``, ``so3-third-signoff.rst``,
 ``m1-mutant-survivors.rst``, ``so4-release.rst``, ``m2-mutant-proofs.rst``,
-``so5-release.rst``, ``a1-area-by-unit.rst``, ``p3-first-layout-2.0.rst``, ``m3-mutants-2.0.rst``.
-``signoff.csv`` holds SO5's figures, which equal SO3's
-and SO4's and which sign-off's record check compares with later runs.
-``final.png`` is the routed layout of SO4, which SO5 reproduced, drawn by
+``so5-release.rst``, ``a1-area-by-unit.rst``, ``p3-first-layout-2.0.rst``, ``m3-mutants-2.0.rst``,
+``so6-first-build-2.0.rst``, ``so7-release.rst``. ``signoff.csv`` holds
+SO7's figures (written by sign-off's record), which its record check compares
+with later runs; SO3 to SO5 had written 1.1's.
+``final-2.0.png`` is the routed layout of SO7 and ``final.png`` that of
+SO4, which SO5 reproduced, both drawn by
 ``scripts/layout_picture.tcl`` and scaled to 700 pixels, and ``place.png``
 the placement of P2. ``place-2.0.png`` and ``congestion-2.0.png`` are P3's
 placement and its estimated congestion (``make layout-picture``, scaled to 700
