@@ -174,29 +174,47 @@ The kit's extra DRC rules
 
 On the kit's own SRAM layout (``make extra-drc-sram``, which reads
 ``RM_IHPSG13_2P_512x32_c2_bm_bist.gds`` where the kit keeps it, with the
-macro as the top cell), the whole table ran in 10 minutes and found nothing:
-
-.. code-block:: text
-
-   06:48:01 Rule M2.c1: 0 error(s)
-   06:54:20 Number of DRC errors for maximum rule set: 0
-
+macro as the top cell), the whole table ran in 8 minutes and found nothing.
 So the four M2.c1 markers that 1.1's layout showed in the macro's row-decoder
 cell ``RM_IHPSG13_2P_ROWDEC7`` do not appear on the macro alone. We looked
-further:
+further, each run with the whole table of 292 rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Deck's mode
+     - Run time
+     - Markers
+   * - the kit's SRAM alone (``make extra-drc-sram``)
+     - deep
+     - 8 min
+     - none
+   * - the same (``EXTRA_DRC_MODE=flat``)
+     - flat
+     - 22 min
+     - none
+   * - the SRAM placed twice, unrotated and mirrored, in an otherwise empty
+       top cell (``make extra-drc-sram-placed``)
+     - deep
+     - 12 min
+     - 4 of M2.c1, at 8 places: the same places in the row-decoder cell as
+       in 1.1's layout
+   * - the same (``EXTRA_DRC_MODE=flat``)
+     - flat
+     - 42 min
+     - none
+
+Beside these runs:
 
 - Every cell under the macro in 1.1's GDS equals the kit's, shape for shape
   on every layer and instance for instance (compared with KLayout's Python
   module), so the flow's merge changed nothing in the macro.
-- With the unchanged macro placed twice, unrotated and mirrored, in an
-  otherwise empty top cell (``make extra-drc-sram-placed``), the deck finds
-  the same four markers, at the same places in the row-decoder cell, and
-  nothing else. In the deck's flat mode (``EXTRA_DRC_MODE=flat``) the same
-  layout gives none, and neither does the macro alone.
 - Around each marked Via1 the merged Metal2 encloses it by 0.035 um on one
   side and by 0.05 um or more on the other three. The via and its Metal2 pad
-  belong to a via cell and the rest of the Metal2 to the row-decoder cells,
-  so in deep mode the deck can measure the via against a part of its Metal2.
+  belong to a via cell and the rest of the Metal2 to the row-decoder cells.
+  We did not trace the deck's steps; one reading is that in deep mode it
+  measures the via against a part of its Metal2.
 
 The markers therefore come from the deck's hierarchical (deep) evaluation of
 the kit's unchanged macro, wherever it is placed as an instance, and not from
@@ -217,6 +235,7 @@ files. The sign-off command was not run on that build.
 CI
 --
 
-``.ci/run`` on a fresh clone of commit a7260a6, with an empty HOME and a
-minimal environment, passed in 616 s (12 passed, 0 failed) while SO6 ran
-beside it.
+``.ci/run`` on a fresh clone, with an empty HOME and a minimal environment,
+passed on commit a7260a6 in 616 s while SO6 ran beside it, and on commit
+fea09bf (release 2.0 and its README) in 393 s, each with 12 passed and 0
+failed, the lock check among them.
