@@ -131,6 +131,9 @@ All passed after the sign-off command:
    Retry path worst slack: setup 1.539 ns in one cycle of 8.333 ns, hold 1.984 ns
 
 Every other target of ``check-floorplan`` passed on the routed layout.
+Outside the build, ``make check-search-x6`` on commit 38f6bfd (the same RTL)
+passed the ``workload`` and ``gaps`` runs at ``SEARCH_X`` = 6, with a latency
+of 3,931 cycles, and ``signoff lock`` passed on all 21 locked files.
 
 Hand-off views
 --------------
