@@ -194,7 +194,7 @@ written for them.
 Release 1.0 still builds
 ------------------------
 
-A fresh clone at tag ``v1.0`` (commit b294b86) ran ``make final`` with an
+A fresh clone of commit b294b86 (release 1.0) ran ``make final`` with an
 empty build folder in 202 s. Its routed DEF and netlist are identical to
 SO5's byte for byte, and ``strmcmp`` finds no difference between the two GDS
 files. The sign-off command was not run on that build.
