@@ -39,8 +39,10 @@ Sign-off
 The mutant check is open at 25 of 30, as in SO5, with 17 of 20 in control
 logic (``m3-mutants-2.0.rst``). The ``goals`` check now holds five goals,
 among them the locked die-area ceiling and 2.0's own die area. The ``rtl``
-check printed no note on random cycles this time; in SO5, 98 of 19,489
-compare points rested on them.
+check now proves the next state of all 5,435 registers and all 3,120 macro
+inputs equal to the RTL. In SO5, 98 of 19,489 compare points rested on
+random cycles, all of them lane sums and bank selects, the logic that 2.0
+rebuilt.
 
 .. list-table:: Before and after
    :header-rows: 1
