@@ -194,7 +194,7 @@ builds. The RV rows name the run that covers them.
        pixels, which would pair every lane with the wrong first-frequency
        column.
      - minor
-     - Wording: R slots ahead; the first-frequency read of step j falls in
+     - Wording: R slots ahead. The first-frequency read of step j falls in
        the slot of pixel (4k+5, j-R).
      - Every bench run (each vector's SAD decides the outputs), and ``make
        check-search-x6`` at R = 6.

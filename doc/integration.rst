@@ -7,7 +7,7 @@ powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
 :doc:`spec`. Figures come from the release run SO7 of release 2.0
 (``runs/so7-release.rst``). Release 2.0 has a smaller outline than 1.x, so
-its LEF, GDS and timing models replace those of 1.1 as a whole; the ports,
+its LEF, GDS and timing models replace those of 1.1 as a whole. The ports,
 registers, clocks and budgets are unchanged.
 
 Hand-off views
@@ -128,7 +128,7 @@ What the chip provides
   Activ 28%, Metal1 24%, Metal2 to Metal4 17 to 19%, Metal5 7% and TopMetal1
   6%, below the minimums of 35% (25% on TopMetal1), so fill must be added
   over the block on the chip's merged layout. These figures were measured
-  on 1.1's layout (``runs/so4-release.rst``); the deck was not run on 2.0.
+  on 1.1's layout (``runs/so4-release.rst``). The deck was not run on 2.0.
 - A reading of the kit's extra DRC rules on the merged layout. In their
   deep (hierarchical) mode they report four markers of M2.c1 (Metal2 endcap
   enclosure of Via1) in the SRAM's row-decoder cell ``RM_IHPSG13_2P_ROWDEC7``,

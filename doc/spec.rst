@@ -290,9 +290,9 @@ column, so no partial sum survives a reset.
 
 At the frame's first block column the vectors with dx < 0 read window columns
 left of 0, which the matcher skips, so those lanes never see a first column
-for block 0 and their sums are stale; the tree gives them the largest key,
+for block 0 and their sums are stale. The tree gives them the largest key,
 because they reach outside the frame. At the last block column (b = 39) the
-lanes with dx > 0 would need columns past 319 and never finish; the tree
+lanes with dx > 0 would need columns past 319 and never finish. The tree
 reads that block at column 320+R, in the first slots of the next row, and
 gives them the largest key too. The bank assertion allows for both.
 
@@ -551,7 +551,7 @@ The core sits 7.68 um (16 sites) and 7.56 um (two rows) inside the die, and
 the die is widened one site at a time, with its height (width / 1.5) rounded
 to the nearest whole row, until the core less the keep-out is that large.
 The keep-out counts here as exactly a quarter of the width by a third of the
-height; the placed keep-out, rounded out to sites and rows, is a little
+height. The placed keep-out, rounded out to sites and rows, is a little
 larger, so the utilization as placed reads about 0.02 points higher. That gives a die of
 2566.08 x 1712.34 um (4.39 mm2), against 2609.76 x 1738.80 um (4.54 mm2) for
 release 1.1, whose netlist had 626,995 um2 of cells. The macros are 73% of

@@ -184,7 +184,7 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``so5-release.rst``, ``a1-area-by-unit.rst``, ``p3-first-layout-2.0.rst``, ``m3-mutants-2.0.rst``,
 ``so6-first-build-2.0.rst``, ``so7-release.rst``. ``signoff.csv`` holds
 SO7's figures (written by sign-off's record), which its record check compares
-with later runs; SO3 to SO5 had written 1.1's.
+with later runs. SO3 to SO5 had written 1.1's.
 ``final-2.0.png`` is the routed layout of SO7 and ``final.png`` that of
 SO4, which SO5 reproduced, both drawn by
 ``scripts/layout_picture.tcl`` and scaled to 700 pixels, and ``place.png``

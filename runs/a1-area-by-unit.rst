@@ -121,7 +121,7 @@ the same slot as before, and the lanes' banks are written at the end of the
 same cycle B. ``doc/spec.rst`` gives both cycle by cycle.
 
 The unused ``slot_b_d`` input of ``puw_unwrap`` goes with this RTL change, as
-``doc/design_review.rst`` planned; it removes no cell.
+``doc/design_review.rst`` planned. It removes no cell.
 
 Trial synthesis
 ---------------
@@ -162,12 +162,12 @@ RTL and then both together.
 Both save cells, so both are kept. Together they recover 7,743 cells (18.6%),
 against the bar of 4,000, and leave the block 3,000 cells over 31,000. The
 registers stay at 5,435. The synthesis estimate meets the clock with 0.02 ns
-to spare on both netlists; on 2.0 its latest path runs from the slot phase
+to spare on both netlists. On 2.0 its latest path runs from the slot phase
 register through the half select into a lane's bank.
 
 The tree's halves save less than the first estimate. The unit table puts
 the change at 1,286 cells of the tree, which the multiplexers in front of
-the first level and the wider lane select partly take back; we did not
+the first level and the wider lane select partly take back. We did not
 break this down further. Reading the levels above the groups in halves as
 well would take perhaps three more merges out (about 600 cells) but would
 change the tree's pipeline above the groups, so it was not tried.

@@ -64,5 +64,5 @@ check-search-x6`` runs outside sign-off. The item stands in
 ``signoff/pending`` as ``bench-lane-bank-write``. The design is not changed
 to remove the mutant.
 
-Not done: no proof of survivor 103 at ``SEARCH_X`` = 3 was run; the claim
+Not done: no proof of survivor 103 at ``SEARCH_X`` = 3 was run. The claim
 above rests on the schedule.

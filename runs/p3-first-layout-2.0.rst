@@ -4,7 +4,7 @@ P3: first placement and layout of release 2.0
 P3 takes the 2.0 netlist (33,996 cells, 555,736 um2, commit d46b437's RTL)
 through the flow on the new outline of commit e07e08b: floorplan, scan swap,
 grid, placement (``make place``), clock tree (``make cts``) and routing to
-GDS (``make final``), 4 threads. The floorplan script is that of 1.1; it
+GDS (``make final``), 4 threads. The floorplan script is that of 1.1. It
 finds the macros by name and places the four rows from the core's edges, so
 only the frozen width changed. By the stages' logs, placement took 36 s,
 the tree and its repair 2 minutes, and routing to GDS about 1 minute.
@@ -79,7 +79,7 @@ Timing and routing
      - +1.00 ns
 
 Placement timing includes the scan flops, the clock gates, the 5% derates and
-the 3% setup uncertainty; it is well within 5% of the period before routing.
+the 3% setup uncertainty. It is well within 5% of the period before routing.
 The hold miss at placement is the expected one into the macros' data pins,
 which the tree's early macro clock takes (worst hold at the macro inputs
 after the tree +0.43 ns slow and +0.14 ns fast). The final lead report read

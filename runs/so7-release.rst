@@ -218,7 +218,7 @@ Beside these runs:
 - Around each marked Via1 the merged Metal2 encloses it by 0.035 um on one
   side and by 0.05 um or more on the other three. The via and its Metal2 pad
   belong to a via cell and the rest of the Metal2 to the row-decoder cells.
-  We did not trace the deck's steps; one reading is that in deep mode it
+  We did not trace the deck's steps. One reading is that in deep mode it
   measures the via against a part of its Metal2.
 
 The markers therefore come from the deck's hierarchical (deep) evaluation of
@@ -226,7 +226,7 @@ the kit's unchanged macro, wherever it is placed as an instance, and not from
 our layout. No waiver is written, and nothing in the macro is changed.
 
 The whole table on SO7's hand-off GDS (``make extra-drc``) started at 08:13
-UTC in the background, as for 1.1; its outcome is recorded below when it
+UTC in the background, as for 1.1. Its outcome is recorded below when it
 ends.
 
 Release 1.1 still builds
