@@ -165,12 +165,13 @@ registers stay at 5,435. The synthesis estimate meets the clock with 0.02 ns
 to spare on both netlists. On 2.0 its latest path runs from the slot phase
 register through the half select into a lane's bank.
 
-The tree's halves save less than the first estimate. The unit table puts
-the change at 1,286 cells of the tree, which the multiplexers in front of
-the first level and the wider lane select partly take back. We did not
-break this down further. Reading the levels above the groups in halves as
-well would take perhaps three more merges out (about 600 cells) but would
-change the tree's pipeline above the groups, so it was not tried.
+The tree's halves save less than the first estimate. In the unit tables
+the tree falls from 8,657 to 7,371 cells (1,286), and the flat trial of the
+tree change alone saves 1,077. Both figures include the half select in front
+of the first level. We did not break them down further. Reading the levels
+above the groups in halves as well would take perhaps three more merges out
+(about 600 cells) but would change the tree's pipeline above the groups, so
+it was not tried.
 
 Search range
 ------------
