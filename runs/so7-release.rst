@@ -225,9 +225,26 @@ The markers therefore come from the deck's hierarchical (deep) evaluation of
 the kit's unchanged macro, wherever it is placed as an instance, and not from
 our layout. No waiver is written, and nothing in the macro is changed.
 
-The whole table on SO7's hand-off GDS (``make extra-drc``) started at 08:13
-UTC in the background, as for 1.1. Its outcome is recorded below when it
-ends.
+The whole table ran once on SO7's hand-off GDS (``make extra-drc``, 8
+threads), in the background as for 1.1, from 08:13 to 10:12 UTC. It spent 44
+minutes reading the layout before the first rule ended. All 292 rules ran,
+and one found violations:
+
+.. code-block:: text
+
+   09:11:53 Rule M2.c1: 4 error(s)
+   10:12:34 Number of DRC errors for maximum rule set: 4
+   10:12:34 ... KLayout DRC run for maximum ruleSet completed in 7161.89 seconds
+   10:12:35 ERROR: Signal number: 11
+   extra_drc: FAIL: the deck did not end (exit 11) after 292 rules
+
+The deck finished every rule and wrote its report, and KLayout then crashed
+while freeing its layout (the stack ends in ``DeepShapeStore``'s destructor),
+so it exited with signal 11 and our script failed the run, as it must for a
+non-zero exit. The report's four markers are those of 1.1, in the SRAM's
+row-decoder cell, at 40 places over the ten macros (``scripts/drc_markers.py``);
+nothing else was found. No second run that ends cleanly was made before
+this record was written; one takes two hours.
 
 Release 1.1 still builds
 ------------------------
