@@ -6,8 +6,9 @@ kind = "block"
 kit = "ihp-sg13g2"
 
 # Planned size: about 31,000 standard cells. Trial synthesis gave 41,744 at the
-# smallest search range (SEARCH_X 3), so the planned size is about 42,000; the
-# ceiling stays at 62,000, which that count keeps well inside.
+# smallest search range (SEARCH_X 3) in release 1, and 33,996 once the lanes
+# and the minimum tree worked in two halves of each slot (release 2), so the
+# planned size is about 34,000; the ceiling stays at 62,000.
 cells = 62000
 
 [limits]
@@ -101,8 +102,8 @@ max = 2000
 figure = "bench_latency_max_cycles"
 max = 4512
 
-# Outline fixed at RTL freeze: 2609.76 x 1738.80 um (1.5:1), from 52% starting
-# utilization of the frozen netlist.
+# Outline fixed at release 2's RTL freeze: 2566.08 x 1712.34 um (1.5:1), from
+# 52% starting utilization of that netlist (release 1: 2609.76 x 1738.80 um).
 [[goal]]
 figure = "die_area_um2"
-max = 4537851
+max = 4394002
