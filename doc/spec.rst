@@ -697,3 +697,107 @@ balanced to within one flop, so no chain hops between the two clock trees
 (their ports are clocked through separate chip-level networks). No chain ends
 on a synchronizer's first stage, and there are no lockup latches because the
 cell list allows no latch but the clock gates.
+
+Release 2.1: ECO 1
+------------------
+
+Release 2.1 changes one rule of the confidence: bits 4:0 read 0 when the
+chosen try failed, as they already did below AMP_MIN (see Confidence). The
+change is made as an engineering change order on release 2.0's routed
+database. Release 2.0's RTL, constraints and layout scripts stay as they are,
+so make still rebuilds 2.0, and a scripted stage edits the routed database
+that it builds. The RTL change is ``eco/rtl.patch``, and the patches for the
+model and the testbench sit beside it.
+
+Plan
+~~~~
+
+The change touches the input cone of five registers, the level bits
+``u_vote.count_level_q[4:0]``. They load at the end of a firing slot's cycle B
+and hold otherwise through a select on their D input, so each cone also holds
+the slot-B select and the register's own output.
+
+Synthesis of the patched RTL with 2.0's script and cell list gives 34,124
+cells against 2.0's 33,996. Outside the five cones the two netlists describe
+the same logic, so we take from the new one only the gates that feed those
+registers and nothing else. Their inputs are 31 register outputs (the
+intensity bits ``own_q[31:24]``, the passed flag ``own_q[22]``, both AMP_MIN
+banks, the frame tag ``window_pixel_q[18]`` and the five level bits) and the
+slot-B select in both polarities. The select comes from ``u_ctrl.slot_b_q``
+through a buffer tree that is not copied: each such input is joined to the
+nearest net of the routed tree that has the same polarity and room under the
+fanout limit of 8. In the routed 2.0 database the old cone is 47 gates (the
+46 of synthesis and one inverter that timing repair added), and all of them
+are left without loads once the five D pins are taken off them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - New cone
+     - 2.0 cone (routed)
+   * - ``sg13g2_nand2_1``
+     - 9
+     - 5
+   * - ``sg13g2_a21oi_1``
+     - 7
+     - 9
+   * - ``sg13g2_o21ai_1``
+     - 6
+     - 7
+   * - ``sg13g2_inv_1``
+     - 5
+     - 6
+   * - ``sg13g2_mux2_1``
+     - 5
+     - 5
+   * - ``sg13g2_nor2b_1``
+     - 4
+     - 3
+   * - ``sg13g2_a21o_1``, ``sg13g2_and2_1``, ``sg13g2_nor2_1``, ``sg13g2_or2_1``
+     - 2, 2, 2, 2
+     - 2, 4, 3, 1
+   * - ``sg13g2_nand3_1``, ``sg13g2_nand2b_1``, ``sg13g2_or3_1``
+     - 2, 0, 1
+     - 0, 2, 0
+   * - total
+     - 47
+     - 47
+
+The old cone stands in the vote's part of the main band, between x = 1987
+and 2104 um and y = 703 and 764 um, next to the five registers and the
+AMP_MIN banks. Each new gate is placed at the mean position of the pins it
+connects to, which puts the cone back into that area, and the detailed placer
+then legalizes the new gates alone, with every other cell locked, into the
+sites that the old cone and the fill there leave free. Fill is taken out
+before and put back after.
+
+Only nets whose pins change are rerouted: the 47 nets that the new gates
+drive, and at most 38 nets that stay, namely the 34 that lose loads to the
+removed gates (30 register outputs and 4 nets of the slot-B tree),
+``own_q[22]``, which gains a load, and at most three other nets of the slot-B
+tree. The 47 nets of the old cone
+are removed. Global routing runs incrementally over these nets, and the
+detailed router then works on them alone. Fill and the flow's final stage
+(extraction, reports, GDS) follow unchanged.
+
+The stage's own goals, which ``signoff/puw_eco1.toml`` holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - From
+   * - ``cells_moved``
+     - 0
+     - every cell of 2.0 is locked
+   * - ``cells_added``
+     - at most 47
+     - the new cone
+   * - ``nets_rerouted``
+     - at most 132
+     - 47 new, 47 removed and at most 38 that stay
+
+The sign-off command counts a removed net as rerouted, and it does not count
+fill cells among the cells added, removed or moved.
