@@ -185,6 +185,27 @@ in which ``f2_valid`` offered it (about 3,913 cycles at ``SEARCH_X`` = 3), and
 the output keeps one pixel every two cycles. A frame's last pixels leave
 without waiting for the next frame.
 
+``depth_conf`` has four fields, which :doc:`spec` derives with the distance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Meaning
+   * - 7
+     - the chosen try passed RES_THRESH
+   * - 6
+     - the chosen try used the runner-up vector
+   * - 5
+     - the vote took the second distance (B)
+   * - 4:0
+     - intensity level ``Is[7:3]``, or 0 when bit 7 is 0 or ``Is`` is below
+       AMP_MIN
+
+Release 2.0 gave the level after a failed try as well and cleared it only
+below AMP_MIN.
+
 Registers
 ---------
 
@@ -241,7 +262,8 @@ Writes to read-only bits are ignored with OKAY, and unused bits read 0.
      - AMP_MIN
      - RW
      - 0x10
-     - bits 7:0, intensity below which the confidence's bits 4:0 read 0
+     - bits 7:0, intensity below which the confidence's bits 4:0 read 0, as
+       they do after a failed try
    * - 0x01C
      - FRAME_COUNT
      - RO

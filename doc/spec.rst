@@ -108,7 +108,12 @@ Confidence
      - the vote took B
    * - 4:0
      - ``Is[7:3]`` of the second-frequency sample that the chosen try read,
-       or 0 when ``Is < AMP_MIN``
+       or 0 when the chosen try failed (bit 7 at 0) or ``Is < AMP_MIN``
+
+Bits 4:0 thus give a level only with a distance that passed. Release 2.0
+cleared them only below AMP_MIN. For example, a pixel that keeps its failed
+first try and whose vote takes A reads 0x00 on a sample of intensity 200,
+where release 2.0 gave 0x19.
 
 Schedule
 --------
