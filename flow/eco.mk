@@ -60,5 +60,4 @@ eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.def $(CELLS)/allow
 
 # Where the new cells went
 eco-picture: $(ECO_RESULTS)/6_final.odb
-	LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(ECO_DIR)/eco-cells.png \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/eco_picture.tcl
+	python3 scripts/eco_picture.py $(ECO_RESULTS)/6_final.def $(ECO_DIR)/eco-cells.png --lef $(LAYOUT_LEFS)

@@ -8,7 +8,7 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: checks checks-bad check-xprop check-xprop-bad check-shift check-shift-bad check-search-x6 \
+.PHONY: checks checks-bad check-xprop check-xprop-bad check-xprop-netlist check-shift check-shift-bad check-search-x6 \
 	check-hold-buffers check-hold-buffers-bad check-retry check-retry-bad
 
 checks: check-xprop check-shift check-hold-buffers check-retry
@@ -32,6 +32,12 @@ check-xprop-bad:
 	patch -d $(XPROP_BAD) -p1 < tests/cases/bad_xprop_reset.patch
 	! $(call rtl_sim,puw_xprop_tb,$(addprefix $(XPROP_BAD)/,$(RTL_FILES)) $(SRAM_MODELS) $(XPROP_TB),$(CELL_MODELS)) 2>&1 | tee $(XPROP_BAD)/xprop.log
 	grep -q '^XPROP FAIL' $(XPROP_BAD)/xprop.log
+
+# The same run on a layout netlist, with the kit's cell models
+check-xprop-netlist: $(XPROP_NETLIST)
+	mkdir -p $(CHECKS)
+	$(call netlist_sim,puw_xprop_tb,$(XPROP_NETLIST) $(SRAM_MODELS) $(XPROP_TB),$(CELL_MODELS)) 2>&1 | tee $(CHECKS)/xprop-netlist.log
+	grep -q '^XPROP PASS' $(CHECKS)/xprop-netlist.log
 
 # Scan shift through every chain of a layout netlist, the placed one unless
 # SHIFT_NETLIST names another (the routed 6_final.v, for example)
