@@ -7,8 +7,9 @@ ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 # The registers whose input cones eco/rtl.patch changes
 ECO_REGISTERS := u_vote.count_level_q*
 
-.PHONY: eco-cone eco-route eco-final
+.PHONY: eco-synth eco-cone eco-route eco-final
 
+eco-synth: $(ECO_SYNTH)/puw.v
 eco-cone: $(ECO_DIR)/cone.tcl
 eco-route: $(ECO_RESULTS)/5_route.odb
 eco-final: $(ECO_RESULTS)/6_final.odb

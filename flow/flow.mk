@@ -120,23 +120,27 @@ check-floorplan-bad:
 # Hand-off views: GDS, LEF, a Liberty model for each corner, netlist, SPEF and constraints
 HANDOFF_DIR ?= $(BUILD)/handoff
 
+# Release 2.1's views come from ECO 1's database; HANDOFF_VARIANT=base gives 2.0's
+HANDOFF_VARIANT ?= eco1
+HANDOFF_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/puw/$(HANDOFF_VARIANT)
+
 # The timing models come from a copy of the final layout whose constraints
 # drop set_driving_cell: those lines name the slow library, which a fast-corner
 # session lacks, and the port driver would otherwise count into every arc.
-handoff: $(LAYOUT_RESULTS)/6_final.odb
+handoff: $(HANDOFF_RESULTS)/6_final.odb
 	$(if $(HANDOFF_RUN),,$(error HANDOFF_RUN names the run that the views come from, for example HANDOFF_RUN=SO4))
 	mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_handoff.odb
-	cp $(LAYOUT_RESULTS)/6_final.spef $(LAYOUT_RESULTS)/6_handoff.spef
-	grep -v '^set_driving_cell' $(LAYOUT_RESULTS)/6_final.sdc > $(LAYOUT_RESULTS)/6_handoff.sdc
+	cp $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_handoff.odb
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_RESULTS)/6_handoff.spef
+	grep -v '^set_driving_cell' $(HANDOFF_RESULTS)/6_final.sdc > $(HANDOFF_RESULTS)/6_handoff.sdc
 	for corner in slow fast; do \
-	  $(LAYOUT_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_handoff CORNERS=$$corner || exit 1; \
-	  cp $(LAYOUT_RESULTS)/puw_$$corner.lib $(HANDOFF_DIR)/; \
+	  $(LAYOUT_FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_handoff CORNERS=$$corner || exit 1; \
+	  cp $(HANDOFF_RESULTS)/puw_$$corner.lib $(HANDOFF_DIR)/; \
 	done
-	tclsh flow/handoff_lef.tcl $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/puw.lef $(HANDOFF_DIR)/puw.lef
-	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/puw.gds
-	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/puw.v
-	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/puw.spef
+	tclsh flow/handoff_lef.tcl $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/puw.lef $(HANDOFF_DIR)/puw.lef
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/puw.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/puw.v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/puw.spef
 	rm -f $(HANDOFF_DIR)/*.sdc
 	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/puw_func.sdc func $(FUNC_SDC)
 	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/puw_shift.sdc shift $(SHIFT_SDC)

@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 READBACK := $(BUILD)/handoff-readback
-ROUTED_DEF := $(LAYOUT_RESULTS)/6_final.def
+ROUTED_DEF = $(HANDOFF_RESULTS)/6_final.def
 PYTHON_EXE ?= python3
 
 LEF_READBACK = TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -18,7 +18,7 @@ liberty_readback = CORNER=$(1) \
 	NETLIST=$(HANDOFF_DIR)/puw.v \
 	FUNC_SDC=$(HANDOFF_DIR)/puw_func.sdc \
 	SHIFT_SDC=$(HANDOFF_DIR)/puw_shift.sdc \
-	SIGNOFF_CONFIG=signoff/puw.toml \
+	SIGNOFF_CONFIG=signoff/puw_block.toml \
 	SCRATCH=$(READBACK) \
 	$(3) sta -no_init -exit scripts/readback_liberty.tcl
 
