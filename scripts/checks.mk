@@ -8,11 +8,11 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: checks checks-bad check-xprop check-xprop-bad check-xprop-netlist check-shift check-shift-bad check-search-x6 \
+.PHONY: checks checks-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-shift check-shift-bad check-search-x6 \
 	check-hold-buffers check-hold-buffers-bad check-retry check-retry-bad
 
 checks: check-xprop check-shift check-hold-buffers check-retry
-checks-bad: check-xprop-bad check-shift-bad check-hold-buffers-bad check-retry-bad
+checks-bad: check-xprop-bad check-xprop-netlist-bad check-shift-bad check-hold-buffers-bad check-retry-bad
 
 # Four-state RTL run, no control output unknown after the resets
 XPROP_TB := tb/puw_tb_pkg.sv tb/puw_xprop_tb.sv
@@ -33,11 +33,24 @@ check-xprop-bad:
 	! $(call rtl_sim,puw_xprop_tb,$(addprefix $(XPROP_BAD)/,$(RTL_FILES)) $(SRAM_MODELS) $(XPROP_TB),$(CELL_MODELS)) 2>&1 | tee $(XPROP_BAD)/xprop.log
 	grep -q '^XPROP FAIL' $(XPROP_BAD)/xprop.log
 
-# The same run on a layout netlist, with the kit's cell models
+# The same run on a layout netlist, with the kit's cell models, the placed
+# one unless XPROP_NETLIST names another
+XPROP_NETLIST ?= $(CHECKS)/shift/3_place.v
+
 check-xprop-netlist: $(XPROP_NETLIST)
 	mkdir -p $(CHECKS)
 	$(call netlist_sim,puw_xprop_tb,$(XPROP_NETLIST) $(SRAM_MODELS) $(XPROP_TB),$(CELL_MODELS)) 2>&1 | tee $(CHECKS)/xprop-netlist.log
 	grep -q '^XPROP PASS' $(CHECKS)/xprop-netlist.log
+
+# The netlist run with every register's reset pin tied off, which must fail
+XPROP_BAD_NETLIST := $(CHECKS)/xprop-bad-netlist
+
+check-xprop-netlist-bad: $(XPROP_NETLIST)
+	rm -rf $(XPROP_BAD_NETLIST)
+	mkdir -p $(XPROP_BAD_NETLIST)
+	sed -E "s/\.RESET_B\([^)]*\)/.RESET_B(1'b1)/" $(XPROP_NETLIST) > $(XPROP_BAD_NETLIST)/puw.v
+	! $(call netlist_sim,puw_xprop_tb,$(XPROP_BAD_NETLIST)/puw.v $(SRAM_MODELS) $(XPROP_TB),$(CELL_MODELS)) 2>&1 | tee $(XPROP_BAD_NETLIST)/xprop.log
+	grep -q '^XPROP FAIL' $(XPROP_BAD_NETLIST)/xprop.log
 
 # Scan shift through every chain of a layout netlist, the placed one unless
 # SHIFT_NETLIST names another (the routed 6_final.v, for example)
