@@ -62,3 +62,16 @@ eco-checks: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.def $(CELLS)/allow
 # Where the new cells went
 eco-picture: $(ECO_RESULTS)/6_final.odb
 	python3 scripts/eco_picture.py $(ECO_RESULTS)/6_final.def $(ECO_DIR)/eco-cells.png --lef $(LAYOUT_LEFS)
+
+# Setup and hold into the changed registers, before and after the ECO
+.PHONY: eco-paths
+
+eco-paths: $(ECO_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.odb
+	for stage in $(LAYOUT_RESULTS)/6_final $(ECO_RESULTS)/6_final; do \
+	  LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$$stage.def SPEF_FILE=$$stage.spef SDC_FILES="$(FUNC_SDC)" \
+	  REGISTERS='$(ECO_REGISTERS)' CORNER=slow LIB_FILES="$(SLOW_LIB) $(SRAM_SLOW_LIB)" \
+	    openroad -exit -no_init -threads 4 scripts/eco_paths.tcl | grep 'slack' || exit 1; \
+	  LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$$stage.def SPEF_FILE=$$stage.spef SDC_FILES="$(FUNC_SDC)" \
+	  REGISTERS='$(ECO_REGISTERS)' CORNER=fast LIB_FILES="$(FAST_LIB) $(SRAM_FAST_LIB)" \
+	    openroad -exit -no_init -threads 4 scripts/eco_paths.tcl | grep 'slack' || exit 1; \
+	done
