@@ -5,7 +5,7 @@ import re
 import struct
 import zlib
 
-SCALE = 5  # pixels per micron
+SCALE = 3  # pixels per micron
 MARGIN = 40.0  # microns around the new cells
 
 COLOURS = {
