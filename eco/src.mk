@@ -11,7 +11,7 @@ ECO_CASE_NAMES := s43_cfga s54_cfgb s43_cfgb s54_cfga bright_cfga
 ECO_SETTING_cfga := --ratio 0 --res-thresh 256 --amp-min 16
 ECO_SETTING_cfgb := --ratio 1 --res-thresh 200 --amp-min 24
 
-.PHONY: eco-src eco-cases eco-bench-2.0
+.PHONY: eco-src eco-cases eco-bench-2.0 eco-line-faults
 
 eco-src: $(ECO_SRC)/applied $(ECO_DIR)/design.json
 
@@ -104,4 +104,28 @@ eco-bench-2.0: $(ECO_BENCH_2_0)/obj/Vpuw_tb
 	  echo "$$test on release 2.0's RTL:"; \
 	  grep '^BENCH FAIL \(stopped\|with\)\|^BENCH PASS' $(ECO_BENCH_2_0)/$$test.log; \
 	  awk "$$eco_confidence_only" $(ECO_BENCH_2_0)/$$test.log || exit 1; \
+	done
+
+# Faults in the line that the ECO changed, each in a copy of the patched RTL:
+# the bench of release 2.1 must fail on every one
+ECO_LINE_FAULTS := $(sort $(wildcard tests/cases/eco1_level_*.patch))
+ECO_LINE_DIR := $(ECO_DIR)/line-faults
+
+.PHONY: eco-line-faults
+
+eco-line-faults: $(ECO_SRC)/applied
+	rm -rf $(ECO_LINE_DIR)
+	for fault in $(ECO_LINE_FAULTS); do \
+	  name=$$(basename $$fault .patch); \
+	  mkdir -p $(ECO_LINE_DIR)/$$name; \
+	  cp -r $(ECO_SRC)/rtl $(ECO_LINE_DIR)/$$name/; \
+	  patch -p1 -s -d $(ECO_LINE_DIR)/$$name < $$fault || exit 1; \
+	  verilator --binary --timing -Wno-fatal -j 4 --top-module puw_tb --timescale 1ns/1ps +define+FUNCTIONAL \
+	    -Mdir $(ECO_LINE_DIR)/$$name/obj $(addprefix $(ECO_LINE_DIR)/$$name/,$(RTL_FILES)) $(SRAM_MODELS) \
+	    $(ECO_BENCH_FILES) > $(ECO_LINE_DIR)/$$name/build.log 2>&1 || exit 1; \
+	  $(ECO_LINE_DIR)/$$name/obj/Vpuw_tb +test=workload +period_ns=8.333 > $(ECO_LINE_DIR)/$$name/workload.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(ECO_LINE_DIR)/$$name/workload.log; then \
+	    echo "$$name: the bench passed"; exit 1; \
+	  fi; \
+	  echo "$$name: $$(grep -m1 '^BENCH FAIL cycle' $(ECO_LINE_DIR)/$$name/workload.log)"; \
 	done
