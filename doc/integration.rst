@@ -5,18 +5,30 @@ The depth processor carries one Rembang-PUW. This page is for the chip team
 that places it: what the hand-off contains, how the block is clocked, reset,
 powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
-:doc:`spec`. Figures come from the release run SO7 of release 2.0
-(``runs/so7-release.rst``). Release 2.0 has a smaller outline than 1.x, so
-its LEF, GDS and timing models replace those of 1.1 as a whole. The ports,
-registers, clocks and budgets are unchanged.
+:doc:`spec`. Figures come from the release build SO8 of release 2.1
+(``runs/so8-release-2.1.rst``) unless they name another run.
+
+Release 2.1 changes one output rule: ``depth_conf[4:0]`` now reads 0 when
+the chosen try failed (``depth_conf[7]`` at 0), as it already did below
+AMP_MIN. A point-cloud filter that keeps points by bits 4:0 alone therefore
+drops every failed pixel. The distance, bits 7:5, every other output, the
+registers and the ports are as in release 2.0. The change was made by an ECO
+on 2.0's routed layout (``runs/e1-eco1.rst``), so the outline, pins,
+placement and clock tree are 2.0's, and 47 cells near the vote logic were
+exchanged. The LEF of 2.1 equals 2.0's byte for byte. The GDS, netlist,
+SPEF and timing models are new, and the timing models differ from 2.0's by
+a few picoseconds at most. Release 2.0 had a smaller outline than 1.x, so
+its views replaced those of 1.1 as a whole.
 
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=SO7`` writes the views of one build into
-``build/handoff``, with a ``MANIFEST.rst`` that gives each file's corner, size
-and SHA-256, and the commit and run that made them. ``make handoff-readback``
-then reads every view back with open tools only (``runs/so7-release.rst``).
+``make handoff HANDOFF_RUN=SO8`` writes the views of one build into
+``build/handoff``, from ECO 1's database, with a ``MANIFEST.rst`` that gives
+each file's corner, size and SHA-256, and the commit and run that made them.
+``HANDOFF_VARIANT=base`` writes release 2.0's instead. ``make
+handoff-readback`` then reads every view back with open tools only
+(``runs/so8-release-2.1.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -806,3 +806,13 @@ The stage's own goals, which ``signoff/puw_eco1.toml`` holds:
 
 The sign-off command counts a removed net as rerouted, and it does not count
 fill cells among the cells added, removed or moved.
+
+The stage as built (``flow/eco.tcl``) differs from this plan in two points,
+for reasons that ``runs/e1-eco1.rst`` gives. The detailed router moved
+neighbouring wires aside to make room for the new ones, so every other wire
+near the edit is held as a fixed shape while it works. With those wires held,
+some new pins could not be reached, so the stage chooses each new cell's
+sites itself: the free sites nearest its target where every signal pin has a
+clear Metal2 track over it. The detailed placer, run after with every other
+cell locked, then has nothing left to move. The figures met their goals
+(47 cells added, none moved, 130 nets rerouted).
