@@ -16,8 +16,9 @@ registers and the ports are as in release 2.0. The change was made by an ECO
 on 2.0's routed layout (``runs/e1-eco1.rst``), so the outline, pins,
 placement and clock tree are 2.0's, and 47 cells near the vote logic were
 exchanged. The LEF of 2.1 equals 2.0's byte for byte. The GDS, netlist,
-SPEF and timing models are new, and the timing models differ from 2.0's by
-a few picoseconds at most. Release 2.0 had a smaller outline than 1.x, so
+SPEF and timing models are new. No value of 2.1's timing models differs from
+2.0's by more than 0.0006 in the models' units (ns and pF), as written from
+the same commit's two databases. Release 2.0 had a smaller outline than 1.x, so
 its views replaced those of 1.1 as a whole.
 
 Hand-off views
@@ -117,7 +118,7 @@ Power
 Signals use Metal1 to Metal5. The block's supply pins (VDD, VSS) are
 TopMetal1 stripes across the whole block, and the chip connects them from
 TopMetal2, which the block leaves free. The static drop inside the block is
-0.11% of the supply when it is fed at all of its TopMetal1 pins (SO7), so the
+0.11% of the supply when it is fed at all of its TopMetal1 pins (SO8), so the
 chip's grid, bumps and package may take up to 2.9% of the 3% limit. Power on
 the sustained workload is 88 mW at the typical corner.
 
@@ -128,7 +129,7 @@ What the chip provides
   asynchronous to each other in normal operation. In scan test both come
   from one tester source at 25 MHz. The shift mode times the paths between
   the two trees (the synchronizers' first stages) as if both pins were
-  clocked together. In SO7 every hold path of the shift mode keeps at least
+  clocked together. In SO8 every hold path of the shift mode keeps at least
   0.046 ns of slack at the fast corner.
   A chip that skews the two pins further in test must keep the capture
   pulses of the two clocks apart.
@@ -187,6 +188,7 @@ Known limits
 ------------
 
 The block has 33,996 synthesized cells at the smallest legal search range
-(``SEARCH_X`` = 3), against 41,739 in release 1.1. The first estimate was
-31,000 cells. The mutant check of the testbench is open
-(``signoff/pending``), so the block is not signed off.
+(``SEARCH_X`` = 3), against 41,739 in release 1.1, and release 2.1 exchanged
+47 of them. The first estimate was 31,000 cells. The mutant check of the
+testbench is open on both levels (``signoff/pending``), so the block is not
+signed off.

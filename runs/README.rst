@@ -176,18 +176,43 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0
      - 699,402
+   * - E1
+     - 3abe5ba
+     - 2.1: ECO 1 on 2.0's routed database, final stage, GDS (after four
+       working runs, in the record)
+     - +0.851 (sign-off, SO8)
+     - 0.00
+     - +0.046 (sign-off, SO8)
+     - 0 (incremental)
+     - 0 (router)
+     - 699,404
+   * - SO8
+     - 3abe5ba
+     - 2.1 release build from a fresh clone: 2.0 rebuilt and ECO 1, both
+       levels signed off and recorded (OPEN: mutants on both)
+     - +0.851 / +0.851
+     - 0.00
+     - +0.046 / +0.046
+     - 0
+     - 0
+     - 699,402 / 699,404
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
 ``so2-second-signoff.rst``, ``so3-third-signoff.rst``,
 ``m1-mutant-survivors.rst``, ``so4-release.rst``, ``m2-mutant-proofs.rst``,
 ``so5-release.rst``, ``a1-area-by-unit.rst``, ``p3-first-layout-2.0.rst``, ``m3-mutants-2.0.rst``,
-``so6-first-build-2.0.rst``, ``so7-release.rst``. ``signoff.csv`` holds
-SO7's figures (written by sign-off's record), which its record check compares
-with later runs. SO3 to SO5 had written 1.1's.
+``so6-first-build-2.0.rst``, ``so7-release.rst``, ``e1-eco1.rst``,
+``so8-release-2.1.rst``. ``signoff.csv`` holds the figures of ``puw`` (SO7's,
+which SO8 wrote again unchanged) and of ``puw_eco1`` (SO8's), written by
+sign-off's record, which its record check compares with later runs. SO3 to
+SO5 had written 1.1's. In SO8's row, the first figure is 2.0's level and the
+second 2.1's.
 ``final-2.0.png`` is the routed layout of SO7 and ``final.png`` that of
 SO4, which SO5 reproduced, both drawn by
 ``scripts/layout_picture.tcl`` and scaled to 700 pixels, and ``place.png``
 the placement of P2. ``place-2.0.png`` and ``congestion-2.0.png`` are P3's
 placement and its estimated congestion (``make layout-picture``, scaled to 700
 pixels, and ``make congestion-picture``, reduced to 64 colours).
+``eco1-cells.png`` shows the ECO's new cells in SO8's layout, drawn by
+``scripts/eco_picture.py`` (``make eco-picture``).

@@ -17,3 +17,21 @@ puw,setup_slack_ns,0.851452
 puw,synth_cells,33996
 puw,timed_endpoints,38204
 puw,wire_length_um,2.68644e+06
+puw_eco1,bench_cycles,311203
+puw_eco1,bench_latency_max_cycles,3913
+puw_eco1,bench_pixel_interval_x1000,2000
+puw_eco1,bench_strip_end_ns,800993
+puw_eco1,bench_strip_start_ns,544989
+puw_eco1,cell_area_um2,699404
+puw_eco1,core_area_um2,4.32913e+06
+puw_eco1,die_area_um2,4.394e+06
+puw_eco1,excepted_endpoints,180
+puw_eco1,exceptions,9
+puw_eco1,hold_slack_ns,0.045665
+puw_eco1,max_delays_ns,8.333
+puw_eco1,period_ns,8.333
+puw_eco1,power_mw,88.1266
+puw_eco1,setup_slack_ns,0.851452
+puw_eco1,synth_cells,34124
+puw_eco1,timed_endpoints,38204
+puw_eco1,wire_length_um,2.68794e+06
