@@ -24,9 +24,9 @@ those of our working build byte for byte:
    90969cb994320b6f4116219fb8a305ff8b5921cb805b344f483422bda9cd8404  eco1/6_final.def
    a8dde0b14e87dd669e4b52c6f48fcfd44ae518fb3f575c90040a2f779bfb0f31  eco1/6_final.v
 
-SO7's own files are not kept (the repository holds no DEF or netlist, and
-the machine that built SO7 is gone), so SO8's 2.0 database could not be
-compared with SO7's byte for byte. What was compared: sign-off's record of
+SO7's own files are not on this machine, and the repository holds no DEF or
+netlist, so SO8's 2.0 database could not be compared with SO7's byte for
+byte. What was compared: sign-off's record of
 ``puw`` in SO8 wrote exactly the figures that SO7 had written to
 ``runs/signoff.csv`` (the file is unchanged, all 18 figures, among them
 setup slack 0.851452 ns, hold slack 0.045658 ns, wire length 2,686,443 um,
