@@ -218,4 +218,7 @@ fresh clone with an empty HOME and a minimal environment: 18 passed, 0
 failed, in 13.6 minutes, with the new checks of 2.1 (the patches apply, the
 patched model's tests, 2.1's bench, coverage and mutants, the bench failing
 on 2.0's RTL, the patched synthesis and the early constraint run). The commits
-from there to 3abe5ba add ``make eco-paths`` and the tools' README.
+from there to 3abe5ba add ``make eco-paths`` and the tools' README. CI ran
+again the same way on commit 42a5c2f, which names release 2.1 in the README:
+18 passed, 0 failed, in 15.5 minutes, with the four-state netlist run's bad
+input among the own checks' rejections.
