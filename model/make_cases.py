@@ -17,7 +17,7 @@ CONFIGS = {
     "cfgb": dict(ratio=1, res_thresh=200, amp_min=24),
 }
 
-CASES = [("s43", "cfga"), ("s54", "cfgb"), ("s43", "cfgb"), ("s54", "cfga")]
+CASES = [("s43", "cfga"), ("s54", "cfgb"), ("s43", "cfgb"), ("s54", "cfga"), ("bright", "cfga")]
 
 
 class Layer:
@@ -122,8 +122,9 @@ def make_scene(scene):
     layers = build_layers(random, scene)
     depth1, reflectance1 = render(layers, 0)
     depth2, reflectance2 = render(layers, 1)
-    f1 = measure(random, np.clip(depth1, 0.01, 0.9999), reflectance1, m, scene["corrupted_f1"])
-    f2 = measure(random, np.clip(depth2, 0.01, 0.9999), reflectance2, n, scene["corrupted_f2"])
+    gain = scene.get("gain", 1.0)
+    f1 = measure(random, np.clip(depth1, 0.01, 0.9999), gain * reflectance1, m, scene["corrupted_f1"])
+    f2 = measure(random, np.clip(depth2, 0.01, 0.9999), gain * reflectance2, n, scene["corrupted_f2"])
     return f1, f2
 
 
@@ -134,6 +135,11 @@ SCENES = {
     "s54": dict(seed=5404, ratio=1, global_motion=(-1, 1),
                 object_motions=[(-1, 4), (0, 3), (1, 2), (-2, 1), (-1, 0)],
                 fast_motion=(3, -1), dark_motion=(0, 2), corrupted_f1=0.027, corrupted_f2=0.05),
+    # Four times the light saturates about a quarter of the pixels, and many random phases make
+    # tries fail at a high intensity.
+    "bright": dict(seed=4305, ratio=0, global_motion=(0, 2),
+                   object_motions=[(1, 3), (-1, -1), (0, -2), (2, 2), (1, -3)],
+                   fast_motion=(-2, 6), dark_motion=(1, 1), corrupted_f1=0.2, corrupted_f2=0.25, gain=4.0),
 }
 
 
@@ -152,11 +158,15 @@ def main():
     parser = argparse.ArgumentParser(description="Write the scene and expected-output files.")
     parser.add_argument("--out", default=Path(__file__).resolve().parent.parent / "tests" / "cases", type=Path)
     parser.add_argument("--search-x", type=int, default=3, choices=range(3, 7))
+    parser.add_argument("--scene", choices=sorted(SCENES),
+                        help="write only this scene's two input files and print its statistics")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     frames = {}
     for name, scene in SCENES.items():
+        if arguments.scene and name != arguments.scene:
+            continue
         start = time.perf_counter()
         f1, f2 = make_scene(scene)
         frames[name] = (f1, f2)
@@ -166,11 +176,14 @@ def main():
 
     print("case        first  retried  failed  pickB  vectors  model_s")
     for name, config in CASES:
+        if name not in frames:
+            continue
         (f1_phase, f1_amp), (f2_phase, f2_amp) = frames[name]
         start = time.perf_counter()
         result = model.run_frame(f1_phase, f1_amp, f2_phase, f2_amp, search_x=arguments.search_x, **CONFIGS[config])
         elapsed = time.perf_counter() - start
-        model.write_words(arguments.out / f"{name}_{config}.hex", model.pack_output(result["dist"], result["conf"]))
+        if not arguments.scene:
+            model.write_words(arguments.out / f"{name}_{config}.hex", model.pack_output(result["dist"], result["conf"]))
         figures = statistics(result)
         print(f"{name}_{config}  {figures['first']:6.1%}  {figures['retried']:7.1%}  {figures['failed']:6.1%}"
               f"  {figures['pick_b']:5.1%}  {figures['vectors']:7d}  {elapsed:7.2f}")

@@ -159,7 +159,7 @@ def run_frame(f1_phase, f1_amp, f2_phase, f2_amp, ratio, res_thresh, amp_min, se
 
     # Confidence, from the second-frequency sample of the chosen try
     sample = np.where(retried, second_intensity, first_intensity)
-    amplitude_code = np.where(sample < amp_min, 0, sample >> 3)
+    amplitude_code = np.where(~chosen.passed | (sample < amp_min), 0, sample >> 3)
     conf = (chosen.passed.astype(np.int64) << 7) | (retried.astype(np.int64) << 6) \
         | (pick_b.astype(np.int64) << 5) | amplitude_code
 

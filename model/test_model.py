@@ -94,20 +94,51 @@ def test_vote():
 
 
 def test_confidence_bits():
+    # The largest RES_THRESH passes every try, so the intensity alone sets bits 4:0.
     random = np.random.default_rng(2)
     shape = (model.HEIGHT, model.WIDTH)
     phase = random.integers(0, 4096, shape)
     amp = np.full(shape, 100)
     amp[0, 0] = 60
-    dist, conf = model.process_frame(phase, amp, phase, amp, ratio=0, res_thresh=256, amp_min=16)
+    dist, conf = model.process_frame(phase, amp, phase, amp, ratio=0, res_thresh=0x1FFFF, amp_min=16)
     # Intensity 25 gives 25 >> 3 = 3. At (0, 0) both frames match and 15 is below AMP_MIN.
+    assert (conf >> 7 == 1).all()
     assert (conf[1:, :] & 0x1F == 3).all()
     assert conf[0, 0] & 0x1F == 0
 
     # The field follows the second-frequency sample, not the first frequency
     second_amp = np.full(shape, 200)
-    dist, conf = model.process_frame(phase, amp, phase, second_amp, ratio=0, res_thresh=256, amp_min=16)
+    dist, conf = model.process_frame(phase, amp, phase, second_amp, ratio=0, res_thresh=0x1FFFF, amp_min=16)
     assert (conf & 0x1F == 6).all()
+
+
+def test_confidence_of_failed_try():
+    # First frequency at phase 0, second at 4092 on even columns and 4095 on odd ones, intensity 200
+    # everywhere. Pair (1, 0) is best on both and leaves |12288 - 16368| = 4080 on even columns and
+    # |12288 - 16380| = 4092 on odd ones. All lanes tie, so from block (1, 1) on the first try reads
+    # column c - 3 (lane 0) and the retry column c - 2 (lane 1). A pixel in an even column fails its
+    # first try and retries on an even column, one in an odd column reads an even column at once.
+    # Both end at distance (12288 + 16368) >> 2 = 7164, and every neighbour votes for it.
+    shape = (model.HEIGHT, model.WIDTH)
+    first_phase = np.zeros(shape, dtype=np.int64)
+    second_phase = np.where(np.arange(model.WIDTH) % 2 == 0, 4092, 4095) * np.ones(shape, dtype=np.int64)
+    amp = np.full(shape, 800)
+    inside = (slice(4, None), slice(8, None))
+    even = (slice(4, None), slice(8, None, 2))
+    odd = (slice(4, None), slice(9, None, 2))
+
+    # At RES_THRESH 4080 every chosen try passes and bits 4:0 give 200 >> 3 = 25.
+    dist, conf = model.process_frame(first_phase, amp, second_phase, amp, ratio=0, res_thresh=4080, amp_min=16)
+    assert (dist[inside] == 7164).all()
+    assert (conf[even] == 0xD9).all()
+    assert (conf[odd] == 0x99).all()
+
+    # One below, both tries fail. Even columns still take the retry (4080 < 4092), and bits 4:0 read 0
+    # although the intensity is far above AMP_MIN.
+    dist, conf = model.process_frame(first_phase, amp, second_phase, amp, ratio=0, res_thresh=4079, amp_min=16)
+    assert (dist[inside] == 7164).all()
+    assert (conf[even] == 0x40).all()
+    assert (conf[odd] == 0x00).all()
 
 
 def main():

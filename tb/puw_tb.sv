@@ -646,7 +646,7 @@ module puw_tb;
   endtask
 
   // Register file: reset values, every RW register, W1C, IRQ_EN, errors and
-  // back-to-back transfers, then one uniform frame
+  // back-to-back transfers, then one uniform frame and part of a bright one
   task automatic test_ahb();
     logic [11:0] address [4];
     logic [31:0] mask [4];
@@ -783,16 +783,27 @@ module puw_tb;
     wait_drained();
 
     // APPLY pending across a core reset: the core takes it at once after
-    // release, and neither ready rises at the first five clk edges
+    // release, and neither ready rises at the first five clk edges. The
+    // reset cuts the uniform frame short.
+    configure(CFGA, 0);
+    @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 0;
     no_configuration = 1;
+    depth.flush();
+    f2.cut(200);
+    f1.cut(20);
     ahb.write(REG_CTRL, 1);
     expect_status(APPLY_PENDING, APPLY_PENDING | CFG_VALID);
     no_configuration = 0;
     #(period_ns * 0.19);
     rst_n = 1;
     ahb.wait_for(REG_STATUS, APPLY_PENDING | CFG_VALID, CFG_VALID, 20, "the APPLY pending across a core reset");
+
+    // Bright scene with the setting taken across the reset. Many of its
+    // failed pixels are bright, and their confidence must show no intensity.
+    void'(send_frame(BRIGHT, CFGA, 1, 1, 60));
+    wait_drained();
   endtask
 
   initial begin

@@ -13,6 +13,7 @@ package puw_tb_pkg;
   localparam int S43 = 0;
   localparam int S54 = 1;
   localparam int FLAT = 2;
+  localparam int BRIGHT = 3;
   localparam int JUNK = -1;
   localparam int CFGA = 0;
   localparam int CFGB = 1;
@@ -86,10 +87,16 @@ package puw_tb_pkg;
   logic [31:0] s43_f2 [PIXELS];
   logic [31:0] s54_f1 [PIXELS];
   logic [31:0] s54_f2 [PIXELS];
+  logic [31:0] bright_f1 [PIXELS];
+  logic [31:0] bright_f2 [PIXELS];
   logic [31:0] s43_cfga [PIXELS];
   logic [31:0] s43_cfgb [PIXELS];
   logic [31:0] s54_cfga [PIXELS];
   logic [31:0] s54_cfgb [PIXELS];
+  logic [31:0] bright_cfga [PIXELS];
+
+  localparam string SCENE_DIR = "tests/cases";
+  localparam string EXPECTED_DIR = "tests/cases";
 
   // clk edges since time zero, and the edge at which each pixel was first offered
   longint cycle = 0;
@@ -111,6 +118,8 @@ package puw_tb_pkg;
       return {second ? FLAT_PHASE_SECOND : FLAT_PHASE_FIRST, FLAT_AMP};
     if (scene == S43)
       return second ? s43_f2[index][21:0] : s43_f1[index][21:0];
+    if (scene == BRIGHT)
+      return second ? bright_f2[index][21:0] : bright_f1[index][21:0];
     return second ? s54_f2[index][21:0] : s54_f1[index][21:0];
   endfunction
 
@@ -119,11 +128,13 @@ package puw_tb_pkg;
       return flat_word(config_set);
     if (scene == S43)
       return config_set == CFGA ? s43_cfga[index][23:0] : s43_cfgb[index][23:0];
+    if (scene == BRIGHT)
+      return bright_cfga[index][23:0];
     return config_set == CFGA ? s54_cfga[index][23:0] : s54_cfgb[index][23:0];
   endfunction
 
   function automatic string scene_name(int scene, int config_set);
-    string names [3] = '{"s43", "s54", "flat"};
+    string names [4] = '{"s43", "s54", "flat", "bright"};
     string settings [3] = '{"cfga", "cfgb", "cfgc"};
     return $sformatf("%s_%s", names[scene], settings[config_set]);
   endfunction
@@ -176,7 +187,7 @@ package puw_tb_pkg;
 
     passed = best_residual <= longint'(threshold_value(config_set));
     intensity = int'(FLAT_AMP >> 2);
-    level = intensity < int'(amp_min_value(config_set)) ? 5'd0 : 5'(intensity >> 3);
+    level = (!passed || intensity < int'(amp_min_value(config_set))) ? 5'd0 : 5'(intensity >> 3);
     return {16'(best_distance), passed, 2'b00, level};
   endfunction
 
@@ -186,26 +197,33 @@ package puw_tb_pkg;
       s43_f2[i] = '1;
       s54_f1[i] = '1;
       s54_f2[i] = '1;
+      bright_f1[i] = '1;
+      bright_f2[i] = '1;
       s43_cfga[i] = '1;
       s43_cfgb[i] = '1;
       s54_cfga[i] = '1;
       s54_cfgb[i] = '1;
+      bright_cfga[i] = '1;
     end
 
-    $readmemh("tests/cases/s43_f1.hex", s43_f1);
-    $readmemh("tests/cases/s43_f2.hex", s43_f2);
-    $readmemh("tests/cases/s54_f1.hex", s54_f1);
-    $readmemh("tests/cases/s54_f2.hex", s54_f2);
-    $readmemh("tests/cases/s43_cfga.hex", s43_cfga);
-    $readmemh("tests/cases/s43_cfgb.hex", s43_cfgb);
-    $readmemh("tests/cases/s54_cfga.hex", s54_cfga);
-    $readmemh("tests/cases/s54_cfgb.hex", s54_cfgb);
+    $readmemh({SCENE_DIR, "/s43_f1.hex"}, s43_f1);
+    $readmemh({SCENE_DIR, "/s43_f2.hex"}, s43_f2);
+    $readmemh({SCENE_DIR, "/s54_f1.hex"}, s54_f1);
+    $readmemh({SCENE_DIR, "/s54_f2.hex"}, s54_f2);
+    $readmemh({SCENE_DIR, "/bright_f1.hex"}, bright_f1);
+    $readmemh({SCENE_DIR, "/bright_f2.hex"}, bright_f2);
+    $readmemh({EXPECTED_DIR, "/s43_cfga.hex"}, s43_cfga);
+    $readmemh({EXPECTED_DIR, "/s43_cfgb.hex"}, s43_cfgb);
+    $readmemh({EXPECTED_DIR, "/s54_cfga.hex"}, s54_cfga);
+    $readmemh({EXPECTED_DIR, "/s54_cfgb.hex"}, s54_cfgb);
+    $readmemh({EXPECTED_DIR, "/bright_cfga.hex"}, bright_cfga);
 
     for (int i = 0; i < PIXELS; i += PIXELS - 1) begin
-      if (s43_f1[i] == '1 || s43_f2[i] == '1 || s54_f1[i] == '1 || s54_f2[i] == '1)
-        fail("scene inputs missing or short in tests/cases");
-      if (s43_cfga[i] == '1 || s43_cfgb[i] == '1 || s54_cfga[i] == '1 || s54_cfgb[i] == '1)
-        fail("expected outputs missing or short in tests/cases");
+      if (s43_f1[i] == '1 || s43_f2[i] == '1 || s54_f1[i] == '1 || s54_f2[i] == '1 || bright_f1[i] == '1 ||
+          bright_f2[i] == '1)
+        fail({"scene inputs missing or short in ", SCENE_DIR});
+      if (s43_cfga[i] == '1 || s43_cfgb[i] == '1 || s54_cfga[i] == '1 || s54_cfgb[i] == '1 || bright_cfga[i] == '1)
+        fail({"expected outputs missing or short in ", EXPECTED_DIR});
     end
   endtask
 
