@@ -71,17 +71,15 @@ $(FLOW_SDC): constraints/func.sdc constraints/flow_scan.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 
-# Whole sign-off of both levels, one after the other: release 2.0 to GDS, the
-# sign-off command and our own checks on its routed layout, then ECO 1 on that
-# routed database, its sign-off and the same checks on the ECO's layout
+# Whole sign-off: the build to GDS, the sign-off command and our own checks on
+# its routed layout
 FINAL := $(LAYOUT_RESULTS)/6_final
-ECO_FINAL := $(ECO_RESULTS)/6_final
 
 # The floorplan targets are read from the routed layout, because the final
 # report removes the keep-out's routing blockages before the GDS is written.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL).odb $(ECO_FINAL).odb eco-src
+signoff: $(FINAL).odb
 	status=0; \
 	signoff run signoff/puw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw || status=1; \
 	tclsh scripts/cell_list.tcl check $(FINAL).v $(CELLS)/allowed.txt || status=1; \
@@ -89,9 +87,6 @@ signoff: $(FINAL).odb $(ECO_FINAL).odb eco-src
 	$(MAKE) --no-print-directory check-lead-bad || status=1; \
 	$(MAKE) --no-print-directory checks SHIFT_NETLIST=$(FINAL).v HOLD_DEF=$(FINAL).def \
 	  RETRY_DEF=$(FINAL).def RETRY_SPEF=$(FINAL).spef || status=1; \
-	signoff run signoff/puw_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-bench-2.0 || status=1; \
 	exit $$status
 
 # Constraints against the limits, on the synthesized netlist

@@ -120,8 +120,8 @@ check-floorplan-bad:
 # Hand-off views: GDS, LEF, a Liberty model for each corner, netlist, SPEF and constraints
 HANDOFF_DIR ?= $(BUILD)/handoff
 
-# Release 2.1's views come from ECO 1's database; HANDOFF_VARIANT=base gives 2.0's
-HANDOFF_VARIANT ?= eco1
+# The views come from this build's own routed database
+HANDOFF_VARIANT ?= base
 HANDOFF_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/puw/$(HANDOFF_VARIANT)
 
 # The timing models come from a copy of the final layout whose constraints

@@ -70,18 +70,6 @@ check own-checks-reject-bad make --no-print-directory checks-bad
 check early signoff_verdict "$BUILD/ci/early.log" run signoff/puw.toml \
   --early "$BUILD/flow/results/ihp-sg13g2/puw/base/3_place.def" --out "$BUILD/signoff/ci-early"
 
-# Release 2.1: the patches apply, the patched model's tests, the bench,
-# coverage and mutants on the patched RTL, the bench seen to fail on 2.0's
-# RTL, and the level's constraints on its synthesized netlist
-check eco-patches make --no-print-directory eco-src
-check eco-model python3 "$BUILD/eco1/src/model/test_model.py"
-check eco-function signoff_verdict "$BUILD/ci/eco1-function.log" run signoff/puw_eco1.toml \
-  --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-eco1-function"
-check eco-bench-sees-change make --no-print-directory eco-bench-2.0
-check eco-synthesis make --no-print-directory eco-synth
-check eco-early signoff_verdict "$BUILD/ci/eco1-early.log" run signoff/puw_eco1.toml \
-  --early "$BUILD/eco1/synth/puw.v" --out "$BUILD/signoff/ci-eco1-early"
-
 echo "failed checks:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

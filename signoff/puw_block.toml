@@ -1,4 +1,4 @@
-# Settings of the puw block that release 2.0 and its ECO share
+# Settings of the puw block, which sign-off and the hand-off read-back share
 
 # Modes
 [[mode]]
