@@ -816,3 +816,113 @@ sites itself: the free sites nearest its target where every signal pin has a
 clear Metal2 track over it. The detailed placer, run after with every other
 cell locked, then has nothing left to move. The figures met their goals
 (47 cells added, none moved, 130 nets rerouted).
+
+Release 3.0: power
+------------------
+
+Release 3.0 keeps 2.1's function, ports, registers, schedule, timing targets
+and outline, and lowers the power on the workload. Release 2.1 draws 88.1 mW
+there (SO8): 37.7 mW in the macros, 26.2 mW in the registers, 11.1 mW in
+the clock network and 13.1 mW in the logic (``runs/pw1-power-2.1.rst``).
+Almost all of the register and clock power is spent on clock edges that load
+nothing. Only 165 of the 5,435 registers sit behind a clock gate, while the
+lanes and the minimum tree work in one row in four and the pipeline loads
+once per slot. The window store's port B reads six macros for every try,
+where the warp uses one row slot that lies in two or three of them.
+
+Measures
+~~~~~~~~
+
+The estimates below scale each unit's 2.1 figures by the duty that the
+schedule gives its registers, macros and buses. They count the clock gates'
+own power (about 4 uW each) and are checked against sign-off's figure after
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - Measure
+     - Change
+     - Saving (mW)
+     - Cost
+   * - P1 window port B by macro
+     - A try enables only the macros that hold its row slot's intensity and
+       phase (two, or three for slots 4 and 7), and only their pin registers
+       capture. The masks are decoded from the registered row slots of the
+       warp and of the retry.
+     - 8.8
+     - about 30 cells. The retry enable meets one more AND term with a
+       registered mask, beside the gate it meets today.
+   * - P2 lanes
+     - Each lane gets three clock gates: its running sum opens while the lane
+       steps, each result bank only when the lane files into it. The column
+       halves change only while some lane runs, so the lanes' arithmetic
+       holds still in the rows that match nothing.
+     - 9.9
+     - 105 gates (3,240 um2). The 1,365 enable multiplexers of the lanes go
+       (24,700 um2).
+   * - P3 minimum tree
+     - Gates for the group registers of each half, for each stage of two
+       levels, for the slot count and for the vector store, each open only
+       in the slot that loads it. The leaves choose the upper half only in
+       the second cycle of a read slot.
+     - 5.8
+     - 8 gates. The vector store keeps its address decode.
+   * - P4 macro pin registers
+     - Each macro wrapper gates its two read-data registers by their capture
+       enables.
+     - 2.3
+     - 20 gates, 640 multiplexers fewer.
+   * - P5 slot-B pipeline
+     - The registers of the unwrapper and the vote that load at the end of a
+       firing slot's cycle B move behind one gate per unit that opens in that
+       cycle. The unwrapper's residual registers, where the retry decision
+       starts, stay on the free clock.
+     - 3.5
+     - 2 gates. The gated trees are balanced with the rest by the tree
+       builder.
+   * - total
+     -
+     - 30
+     - about 135 gates, some 25,000 um2 less cell area before layout
+
+A gate's enable comes from registers or from the slot decision
+(``slot_go``) and must be settled before the rising edge at the gate, which
+sits ahead of its own branch of the tree. Its test enable is ``scan_en``, so
+every register shifts during scan. A register behind a gate whose enable is
+exactly its own load condition loses its multiplexer. One whose load
+condition is narrower keeps it. No other behaviour changes, so the locked
+testbench and the 2.1 expected outputs stand for the function, and the
+equivalence and reset checks run as before.
+
+We leave out two candidates. Writing the vote macro's output row once per
+two columns would save about 2 mW but needs a second buffer of pending
+distances and a new collision rule with the candidate writes. Cell sizes that
+timing does not need, including the clock tree's ``buf_4`` leaves, are a flow
+setting and are judged after the first layout.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 2.1
+   * - ``power_mw`` (sign-off, workload at 120 MHz, no power settings)
+     - at most 80.0
+     - 88.1
+   * - ``synth_cells``
+     - at most 35,150
+     - 34,124
+   * - ``cell_area_um2``
+     - at most 720,000
+     - 699,404
+
+The cell and area goals are 2.1's figures plus 3%. Every other target of
+2.1 stands unchanged, and so does the outline of 2.0. Less cell area lowers
+the starting utilization of the fixed outline. The floorplan check accepts
+52% within one point, and if the new netlist falls below 51%, the plan
+derives a smaller outline at 52% from the synthesized area, as for 2.0.

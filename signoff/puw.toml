@@ -12,3 +12,16 @@ synth = "build/synth/puw.v"
 def = "build/flow/results/ihp-sg13g2/puw/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/puw/base/6_final.gds"
 
+
+# Release 3.0: power on the workload, and cells and area within 3% of 2.1
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
+[[goal]]
+figure = "synth_cells"
+max = 35150
+
+[[goal]]
+figure = "cell_area_um2"
+max = 720000
