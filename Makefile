@@ -35,10 +35,8 @@ all: synth
 # $(call content_stamp,FILES,WORDS) rewrites the target only when the files' content or the words change
 content_stamp = mkdir -p $(@D) && { sha256sum $(1) </dev/null && echo "$(2)"; } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-include eco/src.mk
 include tools/tools.mk
 -include flow/flow.mk
--include flow/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
