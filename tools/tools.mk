@@ -99,14 +99,3 @@ $(EQUIV_PLACE)/report.json: $(SYNTH_NETLIST)
 	cp -r $(SYNTH)/hints $(EQUIV_PLACE)/in/
 	$(call equiv_job,$(EQUIV_PLACE))
 	$(call equiv_run,$(EQUIV_PLACE))
-
-# ECO 1: the patched RTL on the same script and cell list
-ECO_SYNTH := $(ECO_DIR)/synth
-
-$(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/applied $(CELLS)/dont_use.txt FORCE
-	@$(call content_stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELLS)/dont_use.txt $(SLOW_LIB) $(SRAM_SLOW_LIB),SEARCH_X=$(SEARCH_X))
-
-$(ECO_SYNTH)/puw.v $(ECO_SYNTH)/counts.txt &: $(ECO_SYNTH)/inputs.sha256
-	rm -rf $(ECO_SYNTH)/hints
-	SYNTH_OUT=$(ECO_SYNTH) $(synth_env) RTL_FILES="$(ECO_RTL_FILES)" \
-	$(SYNTH_EXE) --run-record $(ECO_SYNTH)/run.json tools/synth.tcl 2>&1 | tee $(ECO_SYNTH)/synth.log
