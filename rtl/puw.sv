@@ -48,9 +48,10 @@ module puw #(
   output logic        depth_eol,
 
   input  logic        test_mode,
-  // The scan step connects these, the RTL has no chains
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Test enable of every clock gate
   input  logic        scan_en,
+  // The scan step connects the chains, the RTL has none
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
@@ -115,9 +116,11 @@ module puw #(
   logic [71:0]  col_intensity;
   logic         warp_en;
   logic [8:0]   warp_addr;
+  logic [3:0]   warp_slot;
   logic [179:0] warp_word;
   logic         retry_en;
   logic [8:0]   retry_addr;
+  logic [3:0]   retry_slot;
   logic [179:0] retry_word;
 
   // First-frequency store
@@ -267,6 +270,7 @@ module puw #(
   puw_win_store u_win_store (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .slot_go       (slot_go),
     .slot_b        (slot_b),
@@ -280,8 +284,10 @@ module puw #(
     .col_addr      (col_addr),
     .warp_en       (warp_en),
     .warp_addr     (warp_addr),
+    .warp_slot     (warp_slot),
     .retry_en      (retry_en),
     .retry_addr    (retry_addr),
+    .retry_slot    (retry_slot),
     .col_intensity (col_intensity),
     .warp_word     (warp_word),
     .retry_word    (retry_word)
@@ -316,6 +322,7 @@ module puw #(
   puw_f1_store u_f1_store (
     .clk                 (clk),
     .rst_n               (rst_core_n),
+    .scan_en             (scan_en),
     .test_mode           (test_mode),
     .slot_go             (slot_go),
     .slot_b              (slot_b),
@@ -340,6 +347,7 @@ module puw #(
   ) u_match (
     .clk                 (clk),
     .rst_n               (rst_core_n),
+    .scan_en             (scan_en),
     .slot_go             (slot_go),
     .slot_b              (slot_b),
     .ctx_active          (ctx_active),
@@ -367,6 +375,7 @@ module puw #(
   ) u_min_tree (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .slot_go           (slot_go),
     .slot_b            (slot_b),
     .bank_sad          (bank_sad),
@@ -400,6 +409,7 @@ module puw #(
     .vec_rd_col        (vec_rd_col),
     .warp_en           (warp_en),
     .warp_addr         (warp_addr),
+    .warp_slot         (warp_slot),
     .p1_en             (p1_en),
     .p1_addr           (p1_addr),
     .p1_ring           (p1_ring),
@@ -419,6 +429,7 @@ module puw #(
   ) u_unwrap (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .slot_go        (slot_go),
     .slot_b         (slot_b),
     .bank_ratio     (bank_ratio),
@@ -436,6 +447,7 @@ module puw #(
     .retry_word     (retry_word),
     .retry_en       (retry_en),
     .retry_addr     (retry_addr),
+    .retry_slot     (retry_slot),
     .cand_valid     (cand_valid),
     .cand_tag       (cand_tag),
     .cand_row       (cand_row),
@@ -452,6 +464,7 @@ module puw #(
   ) u_vote (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .test_mode      (test_mode),
     .slot_go        (slot_go),
     .slot_b         (slot_b),

@@ -8,6 +8,7 @@ module puw_f1_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        slot_go,
   input  logic        slot_b,
   // Reads go in the first cycle of a slot, so none is captured late
@@ -144,6 +145,7 @@ module puw_f1_store (
     puw_sram u_ram (
       .clk       (clk),
       .test_mode (test_mode),
+      .scan_en   (scan_en),
       .a_en      (a_en),
       .a_we      (a_we),
       .a_addr    (a_addr),

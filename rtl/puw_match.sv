@@ -13,6 +13,7 @@ module puw_match #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                slot_go,
   input  logic                slot_b,
   input  logic [1:0]          ctx_active,
@@ -241,14 +242,17 @@ module puw_match #(
   // Column halves for both cycles of a slot
   //
   // The halves are chosen here once for all lanes, so each lane sees two rows of 8 bits from each side.
-  // The first cycle of a slot takes rows 0 and 1 of every block, the second cycle rows 2 and 3.
+  // The first cycle of a slot takes rows 0 and 1 of every block, the second cycle rows 2 and 3. While no
+  // lane runs the lower halves stay, so the lanes' arithmetic holds still.
+  logic                     upper_half;
   logic [5:0][7:0]          window_pairs;
   logic [COLUMNS-1:0][15:0] f1_pairs;
 
-  assign window_pairs = slot_b ? window_rows[7:2] : window_rows[5:0];
+  assign upper_half = slot_b && (lane_run != '0);
+  assign window_pairs = upper_half ? window_rows[7:2] : window_rows[5:0];
 
   for (genvar m = 0; m < COLUMNS; m++) begin : g_half
-    assign f1_pairs[m] = slot_b ? f1_columns[m][31:16] : f1_columns[m][15:0];
+    assign f1_pairs[m] = upper_half ? f1_columns[m][31:16] : f1_columns[m][15:0];
   end
 
   // Lanes, lane = (dy + 2) * (2R + 1) + dx + R
@@ -257,6 +261,7 @@ module puw_match #(
       puw_sad_lane u_lane (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .step     ((slot_go || slot_b) && lane_run[m]),
         .second   (slot_b),
         .first    (lane_first[m]),

@@ -5,7 +5,7 @@
 // gives every vector that reaches outside the frame the largest key. One two-level stage serves both halves.
 // Above the groups it merges (best, runner-up) pairs two tree levels per slot, ties going to the lower lane,
 // and after TREE_SLOTS slots writes the two lane numbers into a register store of one block row, which the
-// warp reads.
+// warp reads. Every register group is clocked only in the slot that loads it.
 
 module puw_min_tree #(
   parameter  int SEARCH_X = 4,
@@ -14,6 +14,7 @@ module puw_min_tree #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 slot_go,
   input  logic                 slot_b,
   input  logic [LANES*13-1:0]  bank_sad,
@@ -117,6 +118,12 @@ module puw_min_tree #(
   candidates_t pairs [HALF_LANES / 2];
   candidates_t quads [HALF_GROUPS];
 
+  // The leaves take the upper half only in the second cycle of a read slot, so outside read slots the
+  // merges hold still
+  logic upper_read;
+
+  assign upper_read = slot_b && block_done;
+
   for (genvar leaf = 0; leaf < HALF_LANES; leaf++) begin : g_leaf
     logic [12:0] upper_key;
 
@@ -126,7 +133,7 @@ module puw_min_tree #(
       assign upper_key = '1;
     end
 
-    assign leaves[leaf].best_sad = slot_b ? upper_key : keys[leaf];
+    assign leaves[leaf].best_sad = upper_read ? upper_key : keys[leaf];
     assign leaves[leaf].runner_sad = '1;
     assign leaves[leaf].best_lane = '0;
     assign leaves[leaf].runner_lane = '0;
@@ -145,6 +152,22 @@ module puw_min_tree #(
   // A group keeps only the bits that can change: log2(n) lane bits for n lanes, and no runner-up for a
   // single lane.
   candidates_t groups [GROUPS];
+  logic        lower_clk;
+  logic        upper_clk;
+
+  puw_icg u_lower_gate (
+    .clk         (clk),
+    .enable      (block_done && slot_go),
+    .test_enable (scan_en),
+    .gated_clk   (lower_clk)
+  );
+
+  puw_icg u_upper_gate (
+    .clk         (clk),
+    .enable      (block_done && slot_b),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam bit UPPER = (group >= HALF_GROUPS);
@@ -152,9 +175,9 @@ module puw_min_tree #(
     localparam int SPAN = (LANES - group * 4 < 4) ? LANES - group * 4 : 4;
     localparam int BITS = $clog2(SPAN);
 
-    logic load;
+    logic group_clk;
 
-    assign load = block_done && (UPPER ? slot_b : slot_go);
+    assign group_clk = UPPER ? upper_clk : lower_clk;
 
     if (SPAN > 1) begin : g_stage
       logic [12:0]     best_sad;
@@ -162,13 +185,13 @@ module puw_min_tree #(
       logic [BITS-1:0] best_lane;
       logic [BITS-1:0] runner_lane;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge group_clk or negedge rst_n) begin
         if (!rst_n) begin
           best_sad <= '0;
           runner_sad <= '0;
           best_lane <= '0;
           runner_lane <= '0;
-        end else if (load) begin
+        end else begin
           best_sad <= quads[SOURCE].best_sad;
           runner_sad <= quads[SOURCE].runner_sad;
           best_lane <= quads[SOURCE].best_lane[BITS-1:0];
@@ -183,10 +206,10 @@ module puw_min_tree #(
     end else begin : g_stage_alone
       logic [12:0] best_sad;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge group_clk or negedge rst_n) begin
         if (!rst_n) begin
           best_sad <= '0;
-        end else if (load) begin
+        end else begin
           best_sad <= quads[SOURCE].best_sad;
         end
       end
@@ -210,6 +233,21 @@ module puw_min_tree #(
     candidates_t children [CHILDREN];
     candidates_t merged [NODES];
     candidates_t held [NODES];
+    // Levels that end inside a stage hold no register
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        stage_clk;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    if (STAGE_END) begin : g_gate
+      puw_icg u_gate (
+        .clk         (clk),
+        .enable      (slot_b && in_slot[level/2-1]),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+    end else begin : g_no_gate
+      assign stage_clk = 1'b0;
+    end
 
     if (level == 3) begin : g_from_groups
       assign children = groups;
@@ -233,13 +271,13 @@ module puw_min_tree #(
         logic [BITS-1:0] best_lane;
         logic [BITS-1:0] runner_lane;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge stage_clk or negedge rst_n) begin
           if (!rst_n) begin
             best_sad <= '0;
             runner_sad <= '0;
             best_lane <= '0;
             runner_lane <= '0;
-          end else if (slot_b && in_slot[level/2-1]) begin
+          end else begin
             best_sad <= merged[node].best_sad;
             runner_sad <= merged[node].runner_sad;
             best_lane <= merged[node].best_lane[BITS-1:0];
@@ -254,10 +292,10 @@ module puw_min_tree #(
       end else if (STAGE_END) begin : g_stage_alone
         logic [12:0] best_sad;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge stage_clk or negedge rst_n) begin
           if (!rst_n) begin
             best_sad <= '0;
-          end else if (slot_b && in_slot[level/2-1]) begin
+          end else begin
             best_sad <= merged[node].best_sad;
           end
         end
@@ -278,12 +316,20 @@ module puw_min_tree #(
 
   // Slot count and block column
   logic [5:0] write_col;
+  logic       count_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  puw_icg u_count_gate (
+    .clk         (clk),
+    .enable      (slot_b),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= '0;
       write_col <= '0;
-    end else if (slot_b) begin
+    end else begin
       busy <= in_slot[SLOTS-2:0];
       if (block_done) begin
         a_block_spacing: assert (busy == '0);
@@ -299,14 +345,22 @@ module puw_min_tree #(
   // the slot after the write.
   logic [LANE_BITS-1:0] best_store [BLOCKS];
   logic [LANE_BITS-1:0] runner_store [BLOCKS];
+  logic                 store_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  puw_icg u_store_gate (
+    .clk         (clk),
+    .enable      (slot_b && in_slot[SLOTS-1]),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int block = 0; block < BLOCKS; block++) begin
         best_store[block] <= '0;
         runner_store[block] <= '0;
       end
-    end else if (slot_b && in_slot[SLOTS-1]) begin
+    end else begin
       a_best_inside: assert (result.best_sad != '1);
       a_runner_inside: assert (result.runner_sad != '1);
       best_store[write_col] <= result.best_lane;

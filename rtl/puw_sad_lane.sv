@@ -1,11 +1,13 @@
 // One search vector: block sum of absolute differences, kept by block parity
 //
 // A column of four rows is added in the two cycles of its slot, rows 0 and 1 in the first and rows 2 and 3
-// in the second. The matcher presents the matching half of each column to every lane.
+// in the second. The matcher presents the matching half of each column to every lane. The running sum is
+// clocked only while the lane steps, and each result bank only when the lane files into it.
 
 module puw_sad_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        step,
   input  logic        second,
   input  logic        first,
@@ -43,17 +45,45 @@ module puw_sad_lane (
   assign base = (first && !second) ? 13'd0 : sum;
   assign next_sum = base + 13'(magnitude[0]) + 13'(magnitude[1]) + 13'(negative[0]) + 13'(negative[1]);
 
-  // Running sum and result banks
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Running sum
+  logic sum_clk;
+
+  puw_icg u_sum_gate (
+    .clk         (clk),
+    .enable      (step),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum <= '0;
-      banks <= '0;
-    end else if (step) begin
+    end else begin
       sum <= next_sum;
-      if (second && last) begin
-        banks[bank] <= next_sum;
+    end
+  end
+
+  // Result banks
+  for (genvar p = 0; p < 2; p++) begin : g_bank
+    logic        bank_clk;
+    logic [12:0] bank_q;
+
+    puw_icg u_gate (
+      .clk         (clk),
+      .enable      (step && second && last && (bank == 1'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_q <= '0;
+      end else begin
+        bank_q <= next_sum;
       end
     end
+
+    assign banks[p] = bank_q;
   end
 
   assign sad = banks[bank_sel];

@@ -3,6 +3,7 @@
 module puw_sram (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        a_en,
   input  logic        a_we,
@@ -27,6 +28,8 @@ module puw_sram (
   logic [31:0] b_dout;
   logic [31:0] a_rdata_q;
   logic [31:0] b_rdata_q;
+  logic        a_capture_clk;
+  logic        b_capture_clk;
 
   // Arrays idle in test mode
   assign a_men = a_en & ~test_mode;
@@ -71,14 +74,28 @@ module puw_sram (
 
   // The macro drives a read word about 6.6 ns after the edge that samples
   // its address (slow corner), so capture comes one cycle later and the
-  // path from the pins carries no logic beyond the capture enable.
-  always_ff @(posedge clk) begin
-    if (a_capture) begin
-      a_rdata_q <= a_dout;
-    end
-    if (b_capture) begin
-      b_rdata_q <= b_dout;
-    end
+  // path from the pins carries no logic. Each pin register is clocked only
+  // in the cycles that capture.
+  puw_icg u_a_capture_gate (
+    .clk         (clk),
+    .enable      (a_capture),
+    .test_enable (scan_en),
+    .gated_clk   (a_capture_clk)
+  );
+
+  puw_icg u_b_capture_gate (
+    .clk         (clk),
+    .enable      (b_capture),
+    .test_enable (scan_en),
+    .gated_clk   (b_capture_clk)
+  );
+
+  always_ff @(posedge a_capture_clk) begin
+    a_rdata_q <= a_dout;
+  end
+
+  always_ff @(posedge b_capture_clk) begin
+    b_rdata_q <= b_dout;
   end
 
   assign a_rdata = a_rdata_q;

@@ -10,6 +10,7 @@ module puw_unwrap #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         slot_go,
   input  logic         slot_b,
   input  logic [1:0]   bank_ratio,
@@ -29,6 +30,7 @@ module puw_unwrap #(
 
   output logic         retry_en,
   output logic [8:0]   retry_addr,
+  output logic [3:0]   retry_slot,
 
   output logic         cand_valid,
   output logic         cand_tag,
@@ -209,6 +211,16 @@ module puw_unwrap #(
     return ratio ? {1'b0, phase, 2'b00} + 15'(phase) : {1'b0, phase, 2'b00};
   endfunction
 
+  // Pipeline clock, open in the second cycle of a firing slot
+  logic slot_clk;
+
+  puw_icg u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_b),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
   logic [16:0] thresh_by_tag [2];
 
   assign thresh_by_tag[0] = bank_thresh0;
@@ -228,14 +240,14 @@ module puw_unwrap #(
   assign entry.col = try_col;
   assign entry.intensity = try_intensity;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_pixel_q <= '0;
       delay_p1_q <= '0;
       delay_p2_q <= '0;
       delay_retry_addr_q <= '0;
       delay_retry_slot_q <= '0;
-    end else if (slot_b) begin
+    end else begin
       delay_pixel_q <= {delay_pixel_q[RAW_STAGES-2:0], entry};
       delay_p1_q <= {delay_p1_q[RAW_STAGES-2:0], try_p1};
       delay_p2_q <= {delay_p2_q[RAW_STAGES-2:0], try_p2};
@@ -263,7 +275,7 @@ module puw_unwrap #(
   logic [13:0]        test_p1_scaled_q;
   logic [3:0]         test_retry_slot_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       test_pixel_q <= '0;
       test_difference_q <= '0;
@@ -271,7 +283,7 @@ module puw_unwrap #(
       test_p1_scaled_q <= '0;
       retry_addr <= '0;
       test_retry_slot_q <= '0;
-    end else if (slot_b) begin
+    end else begin
       test_pixel_q <= oldest;
       test_difference_q <= signed'(16'(oldest_p1_scaled) - 16'(oldest_p2_scaled));
       test_base_q <= 14'(oldest_sum >> 2);
@@ -331,6 +343,7 @@ module puw_unwrap #(
 
   assign any_pass = |pair_pass;
   assign retry_en = residual_valid_q & ~any_pass;
+  assign retry_slot = test_retry_slot_q;
 
   // Try 1 after its test
   pixel_t             retry_pixel_q;
@@ -340,7 +353,7 @@ module puw_unwrap #(
   logic [13:0]        retry_p1_scaled_q;
   logic [3:0]         retry_slot_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       retry_pixel_q <= '0;
       retry_pass1_q <= 1'b0;
@@ -348,7 +361,7 @@ module puw_unwrap #(
       retry_base_q <= '0;
       retry_p1_scaled_q <= '0;
       retry_slot_q <= '0;
-    end else if (slot_b) begin
+    end else begin
       retry_pixel_q <= test_pixel_q;
       retry_pass1_q <= any_pass;
       retry_difference_q <= test_difference_q;
@@ -377,7 +390,7 @@ module puw_unwrap #(
   logic [11:0]        sample_p2_q;
   logic [7:0]         sample_intensity_2_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_pixel_q <= '0;
       sample_pass1_q <= 1'b0;
@@ -386,7 +399,7 @@ module puw_unwrap #(
       sample_p1_scaled_q <= '0;
       sample_p2_q <= '0;
       sample_intensity_2_q <= '0;
-    end else if (slot_b) begin
+    end else begin
       sample_pixel_q <= retry_pixel_q;
       sample_pass1_q <= retry_pass1_q;
       sample_difference_1_q <= retry_difference_q;
@@ -420,7 +433,7 @@ module puw_unwrap #(
   logic [13:0]        pair_base_2_q;
   logic [7:0]         pair_intensity_2_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_pixel_q <= '0;
       pair_pass1_q <= 1'b0;
@@ -431,7 +444,7 @@ module puw_unwrap #(
       pair_class_2_q <= '0;
       pair_base_2_q <= '0;
       pair_intensity_2_q <= '0;
-    end else if (slot_b) begin
+    end else begin
       pair_pixel_q <= sample_pixel_q;
       pair_pass1_q <= sample_pass1_q;
       pair_difference_1_q <= sample_difference_1_q;
@@ -454,14 +467,14 @@ module puw_unwrap #(
 
   assign pair_ratio = bank_ratio[pair_pixel_q.tag];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       rank_pixel_q <= '0;
       rank_pass1_q <= 1'b0;
       rank_1_q <= '0;
       rank_2_q <= '0;
       rank_intensity_2_q <= '0;
-    end else if (slot_b) begin
+    end else begin
       rank_pixel_q <= pair_pixel_q;
       rank_pass1_q <= pair_pass1_q;
       rank_1_q <= rank_try(pair_ratio, pair_difference_1_q, pair_class_1_q, pair_base_1_q);
@@ -491,7 +504,7 @@ module puw_unwrap #(
   assign distance_a2 = distance(rank_2_q.base, rank_2_q.offset_a);
   assign distance_b2 = distance(rank_2_q.base, rank_2_q.offset_b);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
       cand_tag <= 1'b0;
@@ -502,7 +515,7 @@ module puw_unwrap #(
       cand_passed <= 1'b0;
       cand_retried <= 1'b0;
       cand_intensity <= '0;
-    end else if (slot_b) begin
+    end else begin
       cand_valid <= rank_pixel_q.valid;
       cand_tag <= rank_pixel_q.tag;
       cand_row <= rank_pixel_q.row;

@@ -11,6 +11,7 @@ module puw_vote #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        slot_go,
   input  logic        slot_b,
   input  logic        slot_b_d,
@@ -112,6 +113,7 @@ module puw_vote #(
   puw_sram u_ram (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .a_en      (a_en),
     .a_we      (1'b1),
     .a_addr    (a_addr),
@@ -129,6 +131,16 @@ module puw_vote #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Pipeline clock, open in the second cycle of a firing slot
+  logic slot_clk;
+
+  puw_icg u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_b),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
   // Port B has one pin register, so the candidate word moves aside when the chosen word comes in
   pair_t       pair_hold_q;
   logic        above_odd_q;
@@ -142,11 +154,11 @@ module puw_vote #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       above_odd_q <= 1'b0;
       arrival_a_q <= '0;
-    end else if (slot_b) begin
+    end else begin
       above_odd_q <= read_col[0];
       arrival_a_q <= cand_a;
     end
@@ -183,7 +195,7 @@ module puw_vote #(
 
   assign right_b = {right_q.b_high, right_q.a[9:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       vote_pixel_q <= '0;
       gather_pixel_q <= '0;
@@ -196,7 +208,7 @@ module puw_vote #(
       own_a_lower_q <= 1'b0;
       own_b_lower_q <= 1'b0;
       below_q <= '0;
-    end else if (slot_b) begin
+    end else begin
       vote_pixel_q <= read_pixel;
       gather_pixel_q <= vote_pixel_q;
       window_pixel_q <= gather_pixel_q;
@@ -262,7 +274,7 @@ module puw_vote #(
 
   assign amp_min = window_pixel_q.tag ? bank_amp_min1 : bank_amp_min0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_valid_q <= 1'b0;
       count_sof_q <= 1'b0;
@@ -276,7 +288,7 @@ module puw_vote #(
       count_passed_q <= 1'b0;
       count_retried_q <= 1'b0;
       count_level_q <= '0;
-    end else if (slot_b) begin
+    end else begin
       count_valid_q <= window_pixel_q.valid;
       count_sof_q <= ~has_up & ~has_left;
       count_eol_q <= ~has_right;

@@ -27,6 +27,7 @@ module puw_warp #(
   output logic [5:0]           vec_rd_col,
   output logic                 warp_en,
   output logic [8:0]           warp_addr,
+  output logic [3:0]           warp_slot,
   output logic                 p1_en,
   output logic [8:0]           p1_addr,
   output logic [2:0]           p1_ring,
@@ -162,6 +163,7 @@ module puw_warp #(
 
   assign warp_en = read_valid_q;
   assign warp_addr = read_best_addr_q;
+  assign warp_slot = read_best_slot_q;
   assign p1_en = read_valid_q;
   assign p1_addr = read_col_q;
   assign p1_ring = read_ring_q;

@@ -2,12 +2,13 @@
 // six macros addressed by column. Port A writes the arriving pixel into its
 // row slot and then reads the column's nine intensities for matching. Port B
 // serves the warp, its first try in the first cycle of a slot and a retry in
-// the second.
+// the second. A port-B read enables only the macros that hold its row slot.
 
 module puw_win_store (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         slot_go,
   input  logic         slot_b,
   input  logic         slot_b_d,
@@ -21,8 +22,10 @@ module puw_win_store (
   input  logic [8:0]   col_addr,
   input  logic         warp_en,
   input  logic [8:0]   warp_addr,
+  input  logic [3:0]   warp_slot,
   input  logic         retry_en,
   input  logic [8:0]   retry_addr,
+  input  logic [3:0]   retry_slot,
 
   output logic [71:0]  col_intensity,
   output logic [179:0] warp_word,
@@ -48,10 +51,11 @@ module puw_win_store (
   logic       column_late_q;
 
   // Port B
-  logic       b_en;
-  logic [8:0] b_addr;
-  logic       warp_taken_q;
-  logic       retry_taken_q;
+  logic [MACROS-1:0] warp_macros;
+  logic [MACROS-1:0] retry_macros;
+  logic [8:0]        b_addr;
+  logic [MACROS-1:0] warp_taken_q;
+  logic [MACROS-1:0] retry_taken_q;
 
   logic [31:0]  a_rdata [MACROS];
   logic [31:0]  b_rdata [MACROS];
@@ -60,6 +64,18 @@ module puw_win_store (
   logic [191:0] b_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [179:0] warp_copy_q;
+
+  // Macros that hold a row slot's intensity and phase
+  function automatic logic [MACROS-1:0] slot_macros(input logic [3:0] slot);
+    slot_macros = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 4'(s)) begin
+        slot_macros[(8 * s) / 32] = 1'b1;
+        slot_macros[(PHASE_BASE + 12 * s) / 32] = 1'b1;
+        slot_macros[(PHASE_BASE + 12 * s + 11) / 32] = 1'b1;
+      end
+    end
+  endfunction
 
   // Every row slot gets a copy, the mask picks one
   always_comb begin
@@ -89,28 +105,31 @@ module puw_win_store (
   assign a_addr = (slot_b == swap) ? wr_col : col_addr;
 
   // The retry enable arrives late in the second cycle, so it meets one gate
-  assign b_en = (slot_go & warp_en) | (slot_b & retry_en);
+  // beside masks decoded from registered slots
+  assign warp_macros = slot_macros(warp_slot);
+  assign retry_macros = slot_macros(retry_slot);
   assign b_addr = slot_b ? retry_addr : warp_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_late_q <= 1'b0;
-      warp_taken_q <= 1'b0;
-      retry_taken_q <= 1'b0;
+      warp_taken_q <= '0;
+      retry_taken_q <= '0;
     end else begin
       // A swapped slot must not read the column it is writing
       if (slot_go && swap && col_en) begin
         a_swap_column: assert (col_addr != wr_col);
       end
       column_late_q <= slot_b & column_now;
-      warp_taken_q <= slot_b & warp_en;
-      retry_taken_q <= slot_b & retry_en;
+      warp_taken_q <= {MACROS{slot_b & warp_en}} & warp_macros;
+      retry_taken_q <= {MACROS{slot_b & retry_en}} & retry_macros;
     end
   end
 
   for (genvar m = 0; m < MACROS; m++) begin : g_ram
     logic a_en;
     logic a_capture;
+    logic b_en;
     logic b_capture;
 
     if (m < INTENSITY_MACROS) begin : g_column
@@ -121,11 +140,13 @@ module puw_win_store (
       assign a_capture = 1'b0;
     end
 
-    assign b_capture = (slot_b & warp_en) | (slot_b_d & retry_taken_q);
+    assign b_en = (slot_go & warp_en & warp_macros[m]) | (slot_b & retry_en & retry_macros[m]);
+    assign b_capture = (slot_b & warp_en & warp_macros[m]) | (slot_b_d & retry_taken_q[m]);
 
     puw_sram u_ram (
       .clk       (clk),
       .test_mode (test_mode),
+      .scan_en   (scan_en),
       .a_en      (a_en),
       .a_we      (write_now),
       .a_addr    (a_addr),
@@ -147,22 +168,40 @@ module puw_win_store (
 
   // Port B has one pin register per macro. It takes the first try at the end
   // of the slot and the retry one cycle later, so the first try is copied
-  // aside in that cycle and read from the pins meanwhile.
+  // aside in that cycle and read from the pins meanwhile. Only the macros
+  // that the first try read are copied.
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       b_word[32*m +: 32] = b_rdata[m];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      warp_copy_q <= '0;
-    end else if (slot_b_d && warp_taken_q) begin
-      warp_copy_q <= b_word[179:0];
+  for (genvar m = 0; m < MACROS; m++) begin : g_copy
+    localparam int LOW = 32 * m;
+    localparam int BITS = (m == MACROS - 1) ? 180 - LOW : 32;
+
+    logic            copy_clk;
+    logic [BITS-1:0] copy_q;
+
+    puw_icg u_gate (
+      .clk         (clk),
+      .enable      (slot_b_d & warp_taken_q[m]),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_q <= '0;
+      end else begin
+        copy_q <= b_word[LOW +: BITS];
+      end
     end
+
+    assign warp_copy_q[LOW +: BITS] = copy_q;
   end
 
-  assign warp_word = (slot_b_d & warp_taken_q) ? b_word[179:0] : warp_copy_q;
+  assign warp_word = (slot_b_d & |warp_taken_q) ? b_word[179:0] : warp_copy_q;
   assign retry_word = b_word[179:0];
 
 endmodule
