@@ -32,9 +32,10 @@ proc outline_height {width aspect margin_y row_height} {
   return [expr {2 * $margin_y + $rows * $row_height}]
 }
 
-# The outline was fixed at RTL freeze, from the netlist of that day; the
-# search below derived it, and now only the utilization follows the netlist.
-set frozen_width 2566.08
+# The outline was fixed at release 3.0's RTL freeze, from the netlist of that
+# day; the search below derived it, and now only the utilization follows the
+# netlist.
+set frozen_width 2530.08
 set width [expr {$site_width * ceil(sqrt($needed_area * $aspect) / $site_width)}]
 while {1} {
   set height [outline_height $width $aspect $margin_y $row_height]

@@ -51,8 +51,8 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($ratio - 1.5) <= 0.0075}] \
   "[um [$die dx]] x [um [$die dy]] um, ratio [format %.4f $ratio]"
 
-# Release 2.0's outline, fixed at its RTL freeze
-set frozen_die {2566.08 1712.34}
+# Release 3.0's outline, fixed at its RTL freeze
+set frozen_die {2530.08 1685.88}
 result outline_frozen [expr {[um [$die dx]] == [lindex $frozen_die 0] && [um [$die dy]] == [lindex $frozen_die 1]}] \
   "[um [$die dx]] x [um [$die dy]] um, frozen at [lindex $frozen_die 0] x [lindex $frozen_die 1] um"
 

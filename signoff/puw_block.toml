@@ -15,12 +15,12 @@ sdc = ["constraints/shift.sdc"]
 [decks]
 extra_rules = false
 
-# Release 2.0's outline, fixed at its RTL freeze: 2566.08 x 1712.34 um
-# (1.5:1), from 52% starting utilization of the 2.0 netlist. The locked goal
+# Release 3.0's outline, fixed at its RTL freeze: 2530.08 x 1685.88 um
+# (1.5:1), from 52% starting utilization of the 3.0 netlist. The locked goal
 # on die area stays as the ceiling.
 [[goal]]
 figure = "die_area_um2"
-max = 4394002
+max = 4265412
 
 # Memories
 [[macro]]
