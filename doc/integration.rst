@@ -24,12 +24,12 @@ its views replaced those of 1.1 as a whole.
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=SO8`` writes the views of one build into
-``build/handoff``, from ECO 1's database, with a ``MANIFEST.rst`` that gives
-each file's corner, size and SHA-256, and the commit and run that made them.
-``HANDOFF_VARIANT=base`` writes release 2.0's instead. ``make
-handoff-readback`` then reads every view back with open tools only
-(``runs/so8-release-2.1.rst``).
+``make handoff HANDOFF_RUN=NAME`` writes the views of one build into
+``build/handoff``, from that build's routed database, with a ``MANIFEST.rst``
+that gives each file's corner, size and SHA-256, and the commit and run that
+made them. Release 2.1's views came from ECO 1's database in the build SO8.
+``make handoff-readback`` then reads every view back with open tools only, as
+SO8 did (``runs/so8-release-2.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +183,18 @@ reaches the registers directly and the SRAMs are idle. There are eight
 chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold the 5,336
 ``clk`` flops (762 or 763 each) and chain 7 the 99 ``hclk`` flops, so no
 chain crosses between the two clock trees. There are no lockup latches.
+
+Later changes
+-------------
+
+A later change of the function can be made as an ECO on this build's routed
+database. ``flow/eco_cone.tcl`` takes the netlist that synthesis makes from
+the changed RTL and the names of the changed registers (``ECO_NETLIST`` and
+``ECO_REGISTERS``) and writes those registers' input cones. ``flow/eco.tcl``
+then exchanges the cones in a copy of the routed database (``5_route.odb``),
+places the new cells and routes their nets with every other wire held, before
+the flow's final stage. Both ran this way for ECO 1 on release 2.0, and
+neither has been run on release 3.0's database.
 
 Known limits
 ------------
