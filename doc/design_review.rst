@@ -9,7 +9,10 @@ first plan, SR-1 to SR-5 from a second review of the same plan, and RV-1 to
 RV-5 from the review of release 2.0's amended plan (lanes and tree in two
 halves, smaller outline), which worked the schedule at R = 3 and 6, stalls
 and resets inside a slot, the frame's edge columns, the downstream retry and
-vote timing and the new floorplan. Testbench runs are named by their
+vote timing and the new floorplan. RV3-1 to RV3-5 come from the review of
+release 3.0's power measures (the section "Release 3.0: power" of
+:doc:`spec`), which worked the measures through ordinary operation, stalls,
+resets, scan, frame edges and the budgets. Testbench runs are named by their
 ``+test=`` argument (``tb/README.rst``). Every test and check named for DR-1
 to SR-5 passed in the release builds SO4 and SO5 (``runs/so4-release.rst``,
 ``runs/so5-release.rst``), which also give the figures quoted, except
@@ -198,6 +201,59 @@ builds. The RV rows name the run that covers them.
        the slot of pixel (4k+5, j-R).
      - Every bench run (each vector's SAD decides the outputs), and ``make
        check-search-x6`` at R = 6.
+   * - RV3-1
+     - The plan counted about 25,000 um2 less cell area, but every register
+       whose gate enable equals its load condition loses its multiplexer:
+       some 3,300 multiplexers, about 55,000 um2. 2.0's outline would then
+       start at 50.5%, outside the floorplan check's 51% to 53%, while the
+       plan said the outline stays.
+     - serious
+     - The cut is stated as measured (497,884 um2 synthesized against
+       555,736). Release 3.0 has an RTL freeze and outline of its own,
+       derived at 52%: 2530.08 x 1685.88 um. The floorplan check, the die
+       goal and the hand-off views follow it.
+     - ``make check-floorplan`` on the placed design (51.99%, every macro,
+       gap and channel target passes) and sign-off's ``goals``.
+   * - RV3-2
+     - P4 counted 20 gates and 640 multiplexers, but six of the twenty macro
+       ports have no pin registers (port A of window macros 3 to 5, of F1 and
+       F2, and of the vote macro), and the rest hold 396 registers. The vote's
+       port B captures in almost every cycle, so gating it saves nothing.
+     - minor
+     - The counts and the saving are corrected in the plan. Synthesis drops
+       the gates that have no registers behind them.
+     - Synthesis counts (159 gates) and the power breakdown of the first
+       layout.
+   * - RV3-3
+     - A retry's capture, one cycle after its read, must take the macros of
+       that retry's row slot. Decoded from the slot register that feeds the
+       enable, the mask would already belong to the next pixel, and a
+       pixel whose runner-up row slot differs from its neighbour's would get
+       an older word.
+     - minor
+     - The window store registers the per-macro retry mask with the read
+       (``retry_taken_q``), and the capture uses that register.
+     - ``workload`` and every other bench run (retried pixels compared with
+       the model), and the gate-level runs of sign-off's ``gatesim``.
+   * - RV3-4
+     - P1 adds a term to the port-B enable, the end of the retry path, so the
+       lead window's upper edge (from the retry slack) falls below 2.40 ns.
+     - minor
+     - The upper edge is derived again from the retry slack that
+       ``make check-retry`` measures on the routed block. The flow's window
+       changes only if the derived edge falls below 2.40 ns.
+     - ``make check-retry`` on the routed block, with the lead from the
+       flow's lead report.
+   * - RV3-5
+     - The power record counted 99 registers of the register file behind
+       gates where 48 are (the other 51 are clocked by ``hclk`` at half the
+       rate), and gave 7% retries where port B's duty shows 9.5% of the first
+       tries.
+     - minor
+     - The breakdown counts registers behind a gate from the netlist, and the
+       record gives the retry share from port B's duty.
+     - ``make power-breakdown`` on 2.1's sign-off run, which rewrites
+       ``runs/pw1-power-2.1-tables.rst``.
 
 Known blemishes
 ---------------

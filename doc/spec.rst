@@ -850,7 +850,8 @@ layout.
      - A try enables only the macros that hold its row slot's intensity and
        phase (two, or three for slots 4 and 7), and only their pin registers
        capture. The masks are decoded from the registered row slots of the
-       warp and of the retry.
+       warp and of the retry, and a retry's mask is registered with its read
+       for the capture in the next cycle (RV3-3).
      - 8.8
      - about 30 cells. The retry enable meets one more AND term with a
        registered mask, beside the gate it meets today.
@@ -868,12 +869,13 @@ layout.
        in the slot that loads it. The leaves choose the upper half only in
        the second cycle of a read slot.
      - 5.8
-     - 8 gates. The vector store keeps its address decode.
+     - 6 gates. The vector store keeps its address decode.
    * - P4 macro pin registers
-     - Each macro wrapper gates its two read-data registers by their capture
-       enables.
-     - 2.3
-     - 20 gates, 640 multiplexers fewer.
+     - Each macro wrapper gates its read-data registers by their capture
+       enables, and the warp's copy of the window word is gated by macro.
+     - 1.6
+     - 14 gates with registers behind them (396 registers, of which the
+       vote's 32 capture in almost every cycle) and 6 for the copy.
    * - P5 slot-B pipeline
      - The registers of the unwrapper and the vote that load at the end of a
        firing slot's cycle B move behind one gate per unit that opens in that
@@ -885,7 +887,7 @@ layout.
    * - total
      -
      - 30
-     - about 135 gates, some 25,000 um2 less cell area before layout
+     - about 160 gates, and about 3,300 multiplexers fewer (RV3-1)
 
 A gate's enable comes from registers or from the slot decision
 (``slot_go``) and must be settled before the rising edge at the gate, which
@@ -922,7 +924,11 @@ Goals
      - 699,404
 
 The cell and area goals are 2.1's figures plus 3%. Every other target of
-2.1 stands unchanged, and so does the outline of 2.0. Less cell area lowers
-the starting utilization of the fixed outline. The floorplan check accepts
-52% within one point, and if the new netlist falls below 51%, the plan
-derives a smaller outline at 52% from the synthesized area, as for 2.0.
+2.1 stands unchanged. The registers behind gates lose about 3,300 enable
+multiplexers, so synthesis gives 497,884 um2 of cells against 555,736, and
+2.0's outline would start at 50.5%, outside the floorplan check's 51% to
+53% (RV3-1). Release 3.0 therefore has an RTL freeze and an outline of its
+own, derived at 52% by the same search as 2.0's: 2530.08 x 1685.88 um
+(4,265,411 um2, 2.9% less die), starting at 51.99%. The macro rows, gaps and
+channels keep their order, and every floorplan target passes on the placed
+design.
