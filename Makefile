@@ -91,6 +91,14 @@ signoff: $(FINAL).odb
 early: $(SYNTH)/puw.v
 	signoff run signoff/puw.toml --early $(SYNTH)/puw.v --out $(BUILD)/signoff/puw.early
 
+# Power of a sign-off run by group and unit, with the activity behind it
+POWER_RUN ?= $(BUILD)/signoff/puw
+
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) > $(BUILD)/power-breakdown.rst
+	cat $(BUILD)/power-breakdown.rst
+
 # Test inputs from the reference model
 cases:
 	python3 model/make_cases.py

@@ -11,7 +11,8 @@ typical corner with the extracted parasitics. We read its per-instance table
 the netlist and DEF it used, with no ``[power]`` settings, so the breakdown
 below adds up to the sign-off figure exactly. The tables are in
 ``pw1-power-2.1-tables.rst``, written by ``scripts/power_breakdown.py``
-(``make power-breakdown``).
+(``make power-breakdown POWER_RUN=`` SO8's ``puw_eco1`` folder), which counts
+the registers behind each gate by tracing their clock nets.
 
 Groups follow sign-off's own split. The clock network is every cell between
 a clock port and the register and macro clock pins (buffers, inverters and
@@ -110,7 +111,8 @@ columns of such a row. The pipeline registers of the warp, unwrapper and vote
 load once per slot, at the end of cycle B.
 
 Macros. The window store's port B reads all six macros for each try (enable
-duty 0.541, first tries in every slot and 7% retries), 14.0 mW by the macro's
+duty 0.541, of which 0.494 are first tries and the rest retries, 9.5% of the
+first tries), 14.0 mW by the macro's
 read energy of 36 pJ. The warp uses 20 of the 180 bits it gets: the
 intensity and phase of one row slot, which lie in two macros (three for slots
 4 and 7). The pin registers of all six macros and a 180-bit copy of the word

@@ -232,6 +232,24 @@ def main():
                [f"     - {sum(values.values()):.2f}", f"     - {cell_count[unit]['sequential']}"]
     out.append("")
 
+    # Registers behind each clock gate, traced through the clock buffers
+    behind = collections.Counter()
+    behind_unit = collections.defaultdict(collections.Counter)
+    gated_registers = set()
+    for name, (master, pins) in cells.items():
+        if kind(name) != "register":
+            continue
+        net = pins.get("CLK")
+        hops = 0
+        while net in driver and hops < 64:
+            source = driver[net]
+            if kind(source) == "gate":
+                behind[source] += 1
+                behind_unit[source][unit_of(name) or "other"] += 1
+                gated_registers.add(name)
+                break
+            net = cells[source][1].get("A")
+            hops += 1
     # Registers: clock pin toggles per clock edge, gated or free
     clk_rate = activity["clk"][0]
     register_rows = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
@@ -243,13 +261,13 @@ def main():
         clock = activity.get(f"{name}.CLK", (0.0, 0.0))[0]
         data = activity.get(f"{name}.Q", (0.0, 0.0))[0]
         row[0] += 1
-        if clock < 0.99 * clk_rate:
+        if name in gated_registers:
             row[1] += 1
         row[2] += clock / clk_rate
         row[3] += data / clk_rate
         row[4] += power.get(name, ("", 0.0))[1]
     out += [".. list-table:: Registers: clock edges and output changes per core clock edge", "   :header-rows: 1", "",
-            "   * - Unit", "     - Registers", "     - Behind a closed gate at times", "     - Clock pin duty",
+            "   * - Unit", "     - Registers", "     - Behind a clock gate", "     - Clock pin duty",
             "     - Output change rate", "     - Power (mW)"]
     for unit in sorted(register_rows, key=lambda key: -register_rows[key][4]):
         count, gated, clock, data, milliwatts = register_rows[unit]
@@ -258,21 +276,6 @@ def main():
     out.append("")
 
     # Clock gates: enable duty and registers behind each, by unit
-    behind = collections.Counter()
-    behind_unit = collections.defaultdict(collections.Counter)
-    for name, (master, pins) in cells.items():
-        if kind(name) != "register":
-            continue
-        net = pins.get("CLK")
-        hops = 0
-        while net in driver and hops < 64:
-            source = driver[net]
-            if kind(source) == "gate":
-                behind[source] += 1
-                behind_unit[source][unit_of(name) or "other"] += 1
-                break
-            net = cells[source][1].get("A")
-            hops += 1
     by_unit = collections.defaultdict(lambda: [0, 0, 0.0, 1.0, 0.0])
     for name in (name for name in cells if kind(name) == "gate"):
         duty = activity.get(f"{name}.GATE", (0.0, float("nan")))[1]
