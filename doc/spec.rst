@@ -137,6 +137,16 @@ requested in cycle B at the end of the following cycle, whether that cycle
 fires or not. Every memory access is tied to cycle A or cycle B of a firing
 slot, so a stall anywhere freezes the whole pipeline in a consistent state.
 
+Registers that load in one cycle of a slot sit behind clock gates
+(``puw_icg`` on ``sg13g2_slgcp_1``) that open in that cycle only: each lane's
+running sum while it steps and each of its banks when it files a block, the
+tree's group registers, level stages, slot count and vector store in the
+slots that load them, the macro pin registers when they capture, and the
+unwrapper's and vote's pipeline in cycle B. The unwrapper's residual
+registers, where the retry decision starts, and the controller stay on the
+free clock. Each gate's test enable is ``scan_en``, so every register shifts
+in scan.
+
 Each frame owns a slot count (its position P) that starts at 0 in the slot
 that accepts its first pixel and advances in every firing slot. Pixel (r, c)
 of the second frequency arrives at P = 320r + c. Every stage works at a fixed
@@ -427,7 +437,8 @@ Memories
 All ten macros are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um,
 signal pins on one long edge on Metal2). Both ports can read and write. Their
 clock-to-output is 6.6 ns at the slow corner, so read data goes straight into
-registers at the macro pins. ``A_DLY`` and ``B_DLY`` are tied high and the
+registers at the macro pins, each behind a clock gate that opens in the
+cycles that capture. ``A_DLY`` and ``B_DLY`` are tied high and the
 BIST inputs are inactive. The wrapper holds both memory enables low while
 ``test_mode`` is high, so shifting scan data never reads or writes the arrays.
 An assertion checks that the two ports never address one word in one cycle.
@@ -463,14 +474,44 @@ Macro m holds word bits 32m+31 to 32m. The intensity macros face the lanes.
    * - A, cycle B
      - column read for matching (returns the pixel just written)
    * - B, cycle A
-     - first-try read of the warp
+     - first-try read of the warp, in the macros that hold its row slot
    * - B, cycle B
-     - retry read
+     - retry read, in the macros that hold its row slot
    * - swap
      - when the write's word equals port B's cycle-A word, port A reads in cycle A
        and writes in cycle B. This happens only between a new frame's head and the
        previous frame's tail, and the retry spacing keeps both cycles free of
        collisions.
+
+A row slot's intensity lies in macro 0, 1 or 2 and its phase in one of
+macros 2 to 5, or across two of them for slots 4 and 7, so a port-B read
+enables two or three macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row slot
+     - 0, 1
+     - 2, 3
+     - 4
+     - 5, 6
+     - 7
+     - 8
+   * - Macros read
+     - 0, 2
+     - 0, 3
+     - 1, 3, 4
+     - 1, 4
+     - 1, 4, 5
+     - 2, 5
+
+The masks come from the registered row slots of the first try (the warp's)
+and of the retry (the unwrapper's), so the retry decision meets only one more
+AND term with a settled mask. The retry's mask is registered with its read,
+because its data is captured in the next cycle, when the unwrapper's slot
+register already holds the next pixel's. Only the macros read capture their
+pins, and the first try's copy is taken by macro, so the bits of other macros
+in ``warp_word`` and ``retry_word`` are stale and never selected.
 
 First-frequency store
 ~~~~~~~~~~~~~~~~~~~~~
@@ -580,32 +621,42 @@ the gaps as before, into registers at the macro pins.
    * - Item
      - 1.1
      - 2.0
+     - 3.0
    * - standard cells at RTL freeze
      - 41,739 cells, 626,995 um2
      - 33,996 cells, 555,736 um2
+     - 28,888 cells, 497,884 um2
    * - die (um)
      - 2609.76 x 1738.80
      - 2566.08 x 1712.34
+     - 2530.08 x 1685.88
    * - die area (um2)
      - 4,537,851
      - 4,394,001
+     - 4,265,411
    * - starting utilization
      - 52.00%
      - 51.92%
+     - 51.99%
 
 The outline is fixed at RTL freeze. Each release has its own freeze: the
 1.1 outline stays with release 1.1, whose commit still builds it, and release
 2.0 is a block of its own with a new outline, LEF and views. The 2.0 netlist
 would fill 1.1's outline to only 50.3%, so the target of 52% asks for the
-smaller die.
+smaller die. In the same way the 3.0 netlist would fill 2.0's outline to
+50.5%, and 3.0 is 36 um narrower and 26 um lower than 2.0, with the same
+rows, order and pins. The gaps between the macros of a row are 228.91 um
+(149 um between the halos).
 
 RTL freeze
 ~~~~~~~~~~
 
-The release 2.0 RTL is frozen, and with it the outline. After freeze an RTL
-change needs a reason from a report, a review or a failing test, and the
-outline below stays as it is (the floorplan script takes it as given and only
-reports the utilization that the netlist then gives).
+The release 3.0 RTL is frozen, and with it the outline. Its clock gates cut
+the cell area by 10%, which would have left 2.0's outline at 50.5%, so 3.0
+has an outline of its own from the same search at 52% (RV3-1). After freeze
+an RTL change needs a reason from a report, a review or a failing test, and
+the outline below stays as it is (the floorplan script takes it as given and
+only reports the utilization that the netlist then gives).
 
 .. list-table::
    :header-rows: 1
@@ -615,19 +666,19 @@ reports the utilization that the netlist then gives).
      - Upper right (um)
    * - die
      - 0, 0
-     - 2566.08, 1712.34
+     - 2530.08, 1685.88
    * - core
      - 7.68, 7.56
-     - 2558.40, 1704.78
+     - 2522.40, 1678.32
    * - keep-out (cells and Metal1 to Metal4)
      - 0, 0
-     - 641.76, 574.56
+     - 632.64, 563.22
 
-The keep-out is a quarter of the width by a third of the height (641.52 by
-570.78 um), rounded up to the placement sites and rows so that the first row
+The keep-out is a quarter of the width by a third of the height (632.52 by
+561.96 um), rounded up to the placement sites and rows so that the first row
 above it starts at least 0.22 um above its edge, because the cells' Metal1
 rails reach that far beyond their rows. At 2.0's outline a third of the
-height falls on a row edge, so the blockage takes one more row (SO6,
+height fell on a row edge, so the blockage took one more row there (SO6,
 ``runs/so6-first-build-2.0.rst``).
 
 Metal5 is the only signal layer above the macros and runs east-west, so no
@@ -711,7 +762,7 @@ chosen try failed, as they already did below AMP_MIN (see Confidence). The
 change is made as an engineering change order on release 2.0's routed
 database. Release 2.0's RTL, constraints and layout scripts stay as they are,
 so make still rebuilds 2.0, and a scripted stage edits the routed database
-that it builds. The RTL change is ``eco/rtl.patch``, and the patches for the
+that it builds. The RTL change was ``eco/rtl.patch`` at commit 34ee5bd, and the patches for the
 model and the testbench sit beside it.
 
 Plan
@@ -786,7 +837,7 @@ are removed. Global routing runs incrementally over these nets, and the
 detailed router then works on them alone. Fill and the flow's final stage
 (extraction, reports, GDS) follow unchanged.
 
-The stage's own goals, which ``signoff/puw_eco1.toml`` holds:
+The stage's own goals, which ``signoff/puw_eco1.toml`` held at 34ee5bd:
 
 .. list-table::
    :header-rows: 1
