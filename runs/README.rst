@@ -196,6 +196,25 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0
      - 699,402 / 699,404
+   * - PW1
+     - b8bb0fd
+     - 2.1's power (SO8) broken down by group and unit, 88.1 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - PW2
+     - bdc7354
+     - 3.0's first layout, routed and GDS, with sign-off's power, slack
+       and electrical checks and our own: 54.9 mW
+     - +1.128 (sign-off)
+     - 0.00
+     - +0.075 (sign-off)
+     - 0
+     - 0 (router)
+     - 497,884 synthesized
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -203,7 +222,9 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``m1-mutant-survivors.rst``, ``so4-release.rst``, ``m2-mutant-proofs.rst``,
 ``so5-release.rst``, ``a1-area-by-unit.rst``, ``p3-first-layout-2.0.rst``, ``m3-mutants-2.0.rst``,
 ``so6-first-build-2.0.rst``, ``so7-release.rst``, ``e1-eco1.rst``,
-``so8-release-2.1.rst``. ``signoff.csv`` holds the figures of ``puw`` (SO7's,
+``so8-release-2.1.rst``, ``pw1-power-2.1.rst`` (with its tables in
+``pw1-power-2.1-tables.rst``, written by ``make power-breakdown``),
+``pw2-first-layout-3.0.rst``. ``signoff.csv`` holds the figures of ``puw`` (SO7's,
 which SO8 wrote again unchanged) and of ``puw_eco1`` (SO8's), written by
 sign-off's record, which its record check compares with later runs. SO3 to
 SO5 had written 1.1's. In SO8's row, the first figure is 2.0's level and the
@@ -215,4 +236,6 @@ the placement of P2. ``place-2.0.png`` and ``congestion-2.0.png`` are P3's
 placement and its estimated congestion (``make layout-picture``, scaled to 700
 pixels, and ``make congestion-picture``, reduced to 64 colours).
 ``eco1-cells.png`` shows the ECO's new cells in SO8's layout, drawn by
-``scripts/eco_picture.py`` (``make eco-picture``).
+``scripts/eco_picture.py`` at commit 34ee5bd. ``final-3.0.png`` is the
+routed layout of release 3.0, drawn by ``scripts/layout_picture.tcl`` from
+PW2's DEF and scaled to 700 pixels.
