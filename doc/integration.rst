@@ -5,21 +5,16 @@ The depth processor carries one Rembang-PUW. This page is for the chip team
 that places it: what the hand-off contains, how the block is clocked, reset,
 powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
-:doc:`spec`. Figures come from the release build SO8 of release 2.1
-(``runs/so8-release-2.1.rst``) unless they name another run.
+:doc:`spec`. Figures come from the release build SO9 of release 3.0
+(``runs/so9-release-3.0.rst``) unless they name another run.
 
-Release 2.1 changes one output rule: ``depth_conf[4:0]`` now reads 0 when
-the chosen try failed (``depth_conf[7]`` at 0), as it already did below
-AMP_MIN. A point-cloud filter that keeps points by bits 4:0 alone therefore
-drops every failed pixel. The distance, bits 7:5, every other output, the
-registers and the ports are as in release 2.0. The change was made by an ECO
-on 2.0's routed layout (``runs/e1-eco1.rst``), so the outline, pins,
-placement and clock tree are 2.0's, and 47 cells near the vote logic were
-exchanged. The LEF of 2.1 equals 2.0's byte for byte. The GDS, netlist,
-SPEF and timing models are new. No value of 2.1's timing models differs from
-2.0's by more than 0.0006 in the models' units (ns and pF), as written from
-the same commit's two databases. Release 2.0 had a smaller outline than 1.x, so
-its views replaced those of 1.1 as a whole.
+Release 3.0 behaves at its ports exactly as release 2.1: the same function,
+confidence rule, registers, ports and timing budgets. It draws 54.9 mW on
+the sustained workload against 2.1's 88.1 mW, because most registers are now
+clock-gated and a window read enables only the macros it needs. The gating
+made the block smaller, so 3.0 has a new outline (2530.08 x 1685.88 um
+against 2566.08 x 1712.34 um) and every view is new, the LEF included: the
+pins keep their edges and order, but not their positions.
 
 Hand-off views
 --------------
@@ -27,9 +22,9 @@ Hand-off views
 ``make handoff HANDOFF_RUN=NAME`` writes the views of one build into
 ``build/handoff``, from that build's routed database, with a ``MANIFEST.rst``
 that gives each file's corner, size and SHA-256, and the commit and run that
-made them. Release 2.1's views came from ECO 1's database in the build SO8.
-``make handoff-readback`` then reads every view back with open tools only, as
-SO8 did (``runs/so8-release-2.1.rst``).
+made them. Release 3.0's views came from the routed database of the build
+SO9. ``make handoff-readback`` then reads every view back with open tools
+only, as SO9 did (``runs/so9-release-3.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -75,18 +70,18 @@ sign-off measures it, is:
      - Slow corner
      - Fast corner
    * - ``clk`` registers
-     - 1.946 ns
-     - 0.881 ns
+     - 2.136 ns
+     - 0.915 ns
    * - ``hclk`` registers
-     - 2.006 ns
-     - 0.845 ns
+     - 2.244 ns
+     - 0.938 ns
    * - SRAM clock pins, lead on the ``clk`` registers (flow report)
-     - 0.888 to 0.942 ns
-     - 0.369 to 0.384 ns
+     - 0.918 to 0.968 ns
+     - 0.303 to 0.360 ns
 
 So an input budget of 3.3 ns on ``f2_*`` means that the data may arrive 3.3 ns
 after the block's registers are clocked, which at the slow corner is
-3.3 + 1.946 = 5.246 ns after the edge at the ``clk`` pin. The Liberty models
+3.3 + 2.136 = 5.436 ns after the edge at the ``clk`` pin. The Liberty models
 already contain this insertion delay, so a chip that times the block by its
 models needs no adjustment. A chip that budgets from the SDC files alone must
 add the table's arrival to each input delay and subtract it from each output
@@ -95,14 +90,15 @@ delay at that corner.
 Outline and keep-out
 --------------------
 
-The block is 2566.08 x 1712.34 um (release 1.1: 2609.76 x 1738.80 um). Its
-southwest corner belongs to the chip's calibration fuse bank. The fuse
-keep-out is the corner's quarter of the width by a third of the height, from
-(0, 0) to (641.52, 570.78) um. The block has no cells there and no shapes on
-Metal1 to Metal4, and its abstract leaves the corner open on those layers up
-to (641.76, 574.56) um, the site grid's rounding of the keep-out with room
-for the cells' rails. On Metal1 the opening ends at 574.34 um, because the
-filler cells of the row above reach 0.22 um below it with their rails.
+The block is 2530.08 x 1685.88 um (releases 2.0 and 2.1: 2566.08 x
+1712.34 um). Its southwest corner belongs to the chip's calibration fuse
+bank. The fuse keep-out is the corner's quarter of the width by a third of
+the height, from (0, 0) to (632.52, 561.96) um. The block has no cells there
+and no shapes on Metal1 to Metal4, and its abstract leaves the corner open
+on those layers up to (632.64, 563.22) um, the site grid's rounding of the
+keep-out with room for the cells' rails. On Metal1 the opening ends at
+563.00 um, because the filler cells of the row above reach 0.22 um below it
+with their rails.
 The block's grid crosses the corner on Metal5 and TopMetal1, so the fuse bank
 must route below Metal5 there.
 
@@ -118,9 +114,17 @@ Power
 Signals use Metal1 to Metal5. The block's supply pins (VDD, VSS) are
 TopMetal1 stripes across the whole block, and the chip connects them from
 TopMetal2, which the block leaves free. The static drop inside the block is
-0.11% of the supply when it is fed at all of its TopMetal1 pins (SO8), so the
-chip's grid, bumps and package may take up to 2.9% of the 3% limit. Power on
-the sustained workload is 88 mW at the typical corner.
+0.096% of the supply when it is fed at all of its TopMetal1 pins (SO9), so
+the chip's grid, bumps and package may take up to 2.9% of the 3% limit.
+
+Power on the sustained workload is 54.9 mW (2.1: 88.1 mW): 28.9 mW in the
+ten SRAMs, 6.9 mW in the clock network, 13.6 mW in the registers and 5.4 mW
+in the logic. The figure is sign-off's. It runs the testbench's workload
+(two frames back to back at full rate, 311,203 cycles at 120 MHz) on the routed netlist, takes every pin's toggle rate and high
+time over the whole run, and computes each instance's power at the typical
+corner (1.20 V, 25 C) with the extracted parasitics. Idle time, stalls or a
+lower pixel rate in the camera lower it, since most registers and the SRAMs
+then stand still. ``runs/pw2-first-layout-3.0.rst`` breaks it down by unit.
 
 What the chip provides
 ----------------------
@@ -129,8 +133,8 @@ What the chip provides
   asynchronous to each other in normal operation. In scan test both come
   from one tester source at 25 MHz. The shift mode times the paths between
   the two trees (the synchronizers' first stages) as if both pins were
-  clocked together. In SO8 every hold path of the shift mode keeps at least
-  0.046 ns of slack at the fast corner.
+  clocked together. In SO9 every hold path of the shift mode keeps at least
+  0.075 ns of slack at the fast corner.
   A chip that skews the two pins further in test must keep the capture
   pulses of the two clocks apart.
 - ``rst_n``, which may be asserted at any time for 1 ns or more and is
@@ -141,7 +145,8 @@ What the chip provides
   Activ 28%, Metal1 24%, Metal2 to Metal4 17 to 19%, Metal5 7% and TopMetal1
   6%, below the minimums of 35% (25% on TopMetal1), so fill must be added
   over the block on the chip's merged layout. These figures were measured
-  on 1.1's layout (``runs/so4-release.rst``). The deck was not run on 2.0.
+  on 1.1's layout (``runs/so4-release.rst``). The deck was not run on 2.0 or
+  3.0.
 - A reading of the kit's extra DRC rules on the merged layout. In their
   deep (hierarchical) mode they report four markers of M2.c1 (Metal2 endcap
   enclosure of Via1) in the SRAM's row-decoder cell ``RM_IHPSG13_2P_ROWDEC7``,
@@ -179,9 +184,10 @@ Scan
 
 Scan shift runs at 25 MHz with ``test_mode`` at 1 and ``scan_en`` at 1, from
 one tester source for both clocks. While ``test_mode`` is high, ``rst_n``
-reaches the registers directly and the SRAMs are idle. There are eight
-chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold the 5,336
-``clk`` flops (762 or 763 each) and chain 7 the 99 ``hclk`` flops, so no
+reaches the registers directly and the SRAMs are idle. Every clock gate
+opens while ``scan_en`` is high, so every register shifts. There are eight
+chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold the 5,346
+``clk`` flops (763 or 764 each) and chain 7 the 99 ``hclk`` flops, so no
 chain crosses between the two clock trees. There are no lockup latches.
 
 Later changes
@@ -193,14 +199,17 @@ the changed RTL and the names of the changed registers (``ECO_NETLIST`` and
 ``ECO_REGISTERS``) and writes those registers' input cones. ``flow/eco.tcl``
 then exchanges the cones in a copy of the routed database (``5_route.odb``),
 places the new cells and routes their nets with every other wire held, before
-the flow's final stage. Both ran this way for ECO 1 on release 2.0, and
+the flow's final stage. The two scripts stay as the block's ECO stage for
+the next ECO, which would run on release 3.0's routed database with a make
+stage written for it. Both ran this way for ECO 1 on release 2.0, and
 neither has been run on release 3.0's database.
 
 Known limits
 ------------
 
-The block has 33,996 synthesized cells at the smallest legal search range
-(``SEARCH_X`` = 3), against 41,739 in release 1.1, and release 2.1 exchanged
-47 of them. The first estimate was 31,000 cells. The mutant check of the
-testbench is open on both levels (``signoff/pending``), so the block is not
-signed off.
+The block has 28,888 synthesized cells at the smallest legal search range
+(``SEARCH_X`` = 3), against 34,124 in release 2.1 and 41,739 in release 1.1.
+The first estimate was 31,000 cells. The block is signed off:
+the release build SO9 and its release run ended SIGNOFF PASS. Three
+survivors of the mutant draw, which the check's bars allow, and a weakness
+of the testbench at ``SEARCH_X`` = 3 are listed in ``signoff/pending``.

@@ -983,3 +983,15 @@ own, derived at 52% by the same search as 2.0's: 2530.08 x 1685.88 um
 (4,265,411 um2, 2.9% less die), starting at 51.99%. The macro rows, gaps and
 channels keep their order, and every floorplan target passes on the placed
 design.
+
+Result
+~~~~~~
+
+The first layout and the release build of 3.0 draw 54.9 mW on the workload
+(``runs/pw2-first-layout-3.0.rst``, ``runs/so9-release-3.0.rst``): 28.9 mW
+in the macros, 13.6 mW in the registers, 6.9 mW in the clock network and
+5.4 mW in the logic, 33.3 mW less than 2.1 where the plan estimated about
+30. The cells (28,888) and the cell area after layout (645,192 um2) meet
+their goals, and so does every other target of 2.1. The remaining power is
+mostly the macros', whose accesses the schedule needs, and the vote macro's
+two ports in every cycle (9.6 mW) are the largest single part.

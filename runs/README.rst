@@ -215,6 +215,16 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0 (router)
      - 497,884 synthesized
+   * - SO9
+     - 55baf9e
+     - 3.0 release build from a fresh clone, signed off and recorded
+       (PASS), hand-off views, release run (PASS)
+     - +1.128
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 645,192
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -224,8 +234,9 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``so6-first-build-2.0.rst``, ``so7-release.rst``, ``e1-eco1.rst``,
 ``so8-release-2.1.rst``, ``pw1-power-2.1.rst`` (with its tables in
 ``pw1-power-2.1-tables.rst``, written by ``make power-breakdown``),
-``pw2-first-layout-3.0.rst``. ``signoff.csv`` holds the figures of ``puw`` (SO7's,
-which SO8 wrote again unchanged) and of ``puw_eco1`` (SO8's), written by
+``pw2-first-layout-3.0.rst``, ``so9-release-3.0.rst``. ``signoff.csv``
+holds the figures of ``puw`` (SO9's, release 3.0) and of ``puw_eco1``
+(SO8's, release 2.1, which no configuration reads now), written by
 sign-off's record, which its record check compares with later runs. SO3 to
 SO5 had written 1.1's. In SO8's row, the first figure is 2.0's level and the
 second 2.1's.
