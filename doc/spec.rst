@@ -871,8 +871,8 @@ cell locked, then has nothing left to move. The figures met their goals
 Release 3.0: power
 ------------------
 
-Release 3.0 keeps 2.1's function, ports, registers, schedule, timing targets
-and outline, and lowers the power on the workload. Release 2.1 draws 88.1 mW
+Release 3.0 keeps 2.1's function, ports, register map, schedule and timing
+targets, and lowers the power on the workload. Release 2.1 draws 88.1 mW
 there (SO8): 37.7 mW in the macros, 26.2 mW in the registers, 11.1 mW in
 the clock network and 13.1 mW in the logic (``runs/pw1-power-2.1.rst``).
 Almost all of the register and clock power is spent on clock edges that load
@@ -994,4 +994,5 @@ in the macros, 13.6 mW in the registers, 6.9 mW in the clock network and
 30. The cells (28,888) and the cell area after layout (645,192 um2) meet
 their goals, and so does every other target of 2.1. The remaining power is
 mostly the macros', whose accesses the schedule needs, and the vote macro's
-two ports in every cycle (9.6 mW) are the largest single part.
+two ports in every cycle (9.6 mW) are the largest single part. With the goal
+met by 25 mW, no flow setting for smaller cells was tried.

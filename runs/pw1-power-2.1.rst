@@ -121,7 +121,7 @@ ports of the first-frequency store enable a macro only when its word is
 written or read. The vote macro runs both ports in both cycles of every slot
 (9.6 mW): the candidate word and the output word are each read and written
 once per slot, as its schedule requires. Two neighbouring output distances
-share a word, so each output word is read twice and written twice; halving
+share a word, so each output word is read twice and written twice. Halving
 that would save about 2 mW at the cost of a buffer of pending distances.
 
 Idle buses. The matcher presents the upper or lower half of each column to

@@ -45,7 +45,7 @@ Sign-off
    SIGNOFF PASS puw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Every check of the 29 passed, the 24 not shown above among them. The record
-wrote 3.0's figures over those of ``puw`` in ``runs/signoff.csv``; the rows
+wrote 3.0's figures over those of ``puw`` in ``runs/signoff.csv``. The rows
 of ``puw_eco1`` stay as SO8 wrote them, and no configuration reads them now.
 
 .. list-table:: Release 2.1 (SO8, ``puw_eco1``) against 3.0 (SO9)
@@ -165,8 +165,8 @@ Its outcome is added to this record when the deck ends.
 Not run
 -------
 
-The kit's density deck was not run on 3.0; the block carries no fill, which
-is the chip's (``doc/integration.rst``). The power figure leaves out glitch
+The kit's density deck was not run on 3.0, because the block carries no
+fill, which is the chip's (``doc/integration.rst``). The power figure leaves out glitch
 power, because sign-off's activity comes from a run without cell delays, and
 it is computed at the typical corner only. CI (``.ci/run``, which calls ``make test``) ran on commit 1fe4242
 from a fresh clone with an empty HOME: 12 passed, 0 failed, in 9.7 minutes.
