@@ -8,8 +8,9 @@ registers are in :doc:`interface`, and the floorplan and clocking in
 :doc:`spec`. Figures come from the release build SO9 of release 3.0
 (``runs/so9-release-3.0.rst``) unless they name another run.
 
-Release 3.0 behaves at its ports exactly as release 2.1: the same function,
-confidence rule, registers, ports and timing budgets. It draws 54.9 mW on
+Release 3.0 has release 2.1's function, confidence rule, register map,
+ports and timing budgets, so software and the neighbouring blocks see no
+change. It draws 54.9 mW on
 the sustained workload against 2.1's 88.1 mW, because most registers are now
 clock-gated and a window read enables only the macros it needs. The gating
 made the block smaller, so 3.0 has a new outline (2530.08 x 1685.88 um
