@@ -157,10 +157,26 @@ The kit's extra DRC rules
 -------------------------
 
 The kit's whole table of extra rules (``scripts/extra_drc.sh``, the same
-deck and settings as ``make extra-drc``, 8 threads) was started at 15:14 UTC
-on the final GDS of PW2's working build, which ``strmcmp`` finds equal to
-SO9's hand-off GDS, so that its two hours would overlap the release build.
-Its outcome is added to this record when the deck ends.
+deck and settings as ``make extra-drc``, deep mode, 8 threads) ran on the
+final GDS of PW2's working build, which ``strmcmp`` finds equal to SO9's
+hand-off GDS, from 15:14 to 17:16 UTC, so that its two hours overlapped the
+release build. It spent 47 minutes reading the layout. All 292 rules ran, the
+deck ended with exit 0 and wrote its report, and one rule found violations:
+
+.. code-block:: text
+
+   16:17:51 Rule M2.c1: 4 error(s)
+   17:16:50 Number of DRC errors for maximum rule set: 4
+   17:16:50 ... KLayout DRC run for maximum ruleSet completed in 7337.96 s
+   extra_drc: the deck ended: 292 rules, 1 with violations
+
+``scripts/drc_markers.py`` places the four markers in the SRAM's row-decoder
+cell ``RM_IHPSG13_2P_ROWDEC7`` at (9.51, 5.14) and (9.99, 5.14) um in that
+cell, 40 places over the ten macros. They are the markers of 1.1 and 2.0,
+which the deck's hierarchical mode reports wherever the kit's unchanged macro
+is placed as an instance and not on the macro alone (``runs/so7-release.rst``).
+Nothing else was found. No waiver is written, and the markers stay open as
+in 2.0. Unlike 2.0's run, KLayout did not crash on exit.
 
 Not run
 -------
