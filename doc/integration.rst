@@ -155,7 +155,8 @@ What the chip provides
   twice, so 40 places over the ten macros. They appear wherever the unchanged
   macro is placed as an instance, also alone in an otherwise empty top cell,
   but not on the macro's own layout and not in the deck's flat mode, and our
-  layout does not touch them. No waiver is written (``runs/so7-release.rst``).
+  layout does not touch them. No waiver is written (``runs/so7-release.rst``,
+  and for 3.0 ``runs/so9-release-3.0.rst``).
 - The fuse bank's own routing below Metal5 inside the keep-out.
 - Frame parity on both pixel streams. The receiver and the frame store must
   give the two subframes of one frame the same ``f2_fid`` and ``f1_fid``, so

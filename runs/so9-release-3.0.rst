@@ -189,4 +189,5 @@ from a fresh clone with an empty HOME: 12 passed, 0 failed, in 9.7 minutes.
 The commits from 55baf9e to 1fe4242 add the clock gate's model for the
 simulator's builds outside sign-off (``tb/models``, which ``make
 check-search-x6`` uses and neither the flow nor sign-off reads) and a line
-in the tools' README.
+in the tools' README. CI ran again the same way on commit 30c0e65, after the
+release commit: 12 passed, 0 failed, in 7.7 minutes.
