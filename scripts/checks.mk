@@ -135,7 +135,7 @@ check-search-x6:
 	cd $(WIDE) && python3 model/make_cases.py --search-x 6 > make_cases.log
 	cd $(WIDE) && verilator --binary --timing -Wno-fatal -j 4 -Mdir build/tb/obj -f tb/puw_tb.f > build.log 2>&1
 	cd $(WIDE) && for test in workload gaps; do \
-	  build/tb/obj/Vpuw_tb +test=$$test +period_ns=8.333 > $$test.log 2>&1; \
+	  build/tb/obj/Vpuw_tb +test=$$test +period_ns=6.944 > $$test.log 2>&1; \
 	  { grep -q '^BENCH PASS' $$test.log && ! grep -q 'BENCH FAIL\|%Error' $$test.log; } || \
 	    { echo "$$test failed at SEARCH_X 6"; exit 1; }; \
 	  grep -H 'FIGURE latency_max_cycles\|BENCH PASS' $$test.log; \

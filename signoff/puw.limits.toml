@@ -6,9 +6,10 @@ kind = "block"
 kit = "ihp-sg13g2"
 
 # Planned size: about 31,000 standard cells. Trial synthesis gave 41,744 at the
-# smallest search range (SEARCH_X 3) in release 1, and 33,996 once the lanes
-# and the minimum tree worked in two halves of each slot (release 2), so the
-# planned size is about 34,000; the ceiling stays at 62,000.
+# smallest search range (SEARCH_X 3) in release 1, 33,996 once the lanes and the
+# minimum tree worked in two halves of each slot (release 2), and 28,888 once
+# clock gates replaced the enable multiplexers (release 3), so the planned size
+# is about 29,000; the ceiling stays at 62,000.
 cells = 62000
 
 [limits]
@@ -18,12 +19,13 @@ ir_drop_pct = 3.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# Core clock, 120 MHz at the slow corner; setup uncertainty 3% of the period, hold 50 ps.
+# Core clock, 144 MHz at the slow corner from release 4 (120 MHz before); setup
+# uncertainty 3% of the period, rounded up, hold 50 ps.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 8.333
-uncertainty_ns = [0.05, 0.25]
+period_ns = 6.944
+uncertainty_ns = [0.05, 0.209]
 
 # AHB clock, 60 MHz, asynchronous to the core clock.
 [[timing.clock]]
@@ -102,8 +104,9 @@ max = 2000
 figure = "bench_latency_max_cycles"
 max = 4512
 
-# Outline fixed at release 2's RTL freeze: 2566.08 x 1712.34 um (1.5:1), from
-# 52% starting utilization of that netlist (release 1: 2609.76 x 1738.80 um).
+# Outline fixed at release 3's RTL freeze: 2530.08 x 1685.88 um (1.5:1), from
+# 52% starting utilization of that netlist (release 1: 2609.76 x 1738.80 um,
+# release 2: 2566.08 x 1712.34 um).
 [[goal]]
 figure = "die_area_um2"
-max = 4394002
+max = 4265412
