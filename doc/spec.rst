@@ -8,8 +8,8 @@ vector for every 4x8 block of the first frequency, reads the second frequency's
 phase at that vector, unwraps each pixel over all wrap-count pairs of the
 frequency ratio, and settles each pixel between its two best distances by a
 3x3 vote. One depth pixel (16-bit distance, 8-bit confidence) leaves every two
-cycles of the 120 MHz core clock, which matches the sensor's 60 Mpixel/s
-subframe burst.
+cycles of the 144 MHz core clock, which carries a 72 Mpixel/s subframe burst.
+Releases up to 3.0 ran at 120 MHz, for the sensor's 60 Mpixel/s.
 
 The ports, the register map and everything that can be seen from outside are
 in :doc:`interface`. This document gives the function bit for bit, the
@@ -707,7 +707,7 @@ Clocks and test
      - Functional
      - Scan shift
    * - ``clk``
-     - 8.333 ns (120 MHz)
+     - 6.944 ns (144 MHz; 8.333 ns up to release 3.0)
      - 40 ns (25 MHz)
    * - ``hclk``
      - 16.667 ns (60 MHz), asynchronous to ``clk``
@@ -738,8 +738,10 @@ routed block (SO7) the lead is 0.89 to 0.94 ns at the slow corner and 0.37 to
 cell area) instead of the 1,300 budgeted, at the cost of about 2 ns of
 register clock latency (1.1: a lead of 0.92 to 1.00 ns and 85 buffers).
 
-The lead must stay between 0.60 and 2.40 ns at the slow corner, and the
-flow's lead report stops the flow outside that window. Hold sets the lower
+Up to release 3.0 the lead had to stay between 0.60 and 2.40 ns at the slow
+corner. At 144 MHz the window is 0.90 to 1.50 ns, derived in "Release 4.0:
+144 MHz" below, and the flow's lead report stops the flow outside it. The
+rest of this paragraph gives 3.0's figures. Hold sets the lower
 edge. At a lead of up to 1.00 ns the macros' input pins keep 0.45 ns of hold
 slack at the slow corner and 0.15 ns at the fast corner, where the lead is
 about 0.38 of the slow one, so the slow lead may fall by 0.40 ns. The reads
@@ -996,3 +998,271 @@ their goals, and so does every other target of 2.1. The remaining power is
 mostly the macros', whose accesses the schedule needs, and the vote macro's
 two ports in every cycle (9.6 mW) are the largest single part. With the goal
 met by 25 mW, no flow setting for smaller cells was tried.
+
+Release 4.0: 144 MHz
+--------------------
+
+Release 4.0 is a faster speed grade of release 3.0. The core clock runs at
+144 MHz (6.944 ns) at the slow corner, so one pixel every two cycles carries a
+72 Mpixel/s subframe burst. Function, ports, register map, schedule in cycles,
+outline and pin edges stay those of 3.0. It is a new build from the same RTL,
+not an ECO, and its constraints differ from 3.0's only in the ``clk`` period,
+its setup uncertainty (0.209 ns, 3% rounded up) and the bounds of one ``clk``
+period on the crossings and the reset.
+
+Measurement
+~~~~~~~~~~~
+
+We timed 3.0's routed database (SO9) with the 144 MHz constraints, with
+sign-off's extraction, in both modes at the slow and fast corners (run G0,
+``runs/g0-3.0-at-144mhz.rst``). Setup in ``func`` at the slow corner misses
+by 0.220 ns at 84 endpoints (TNS -4.624 ns). Everything else meets: setup at
+the fast corner by 3.9 ns, setup in ``shift`` by 16 ns, and hold at both
+corners in both modes by at least 0.075 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (func, slow)
+     - Worst (ns)
+     - Failing
+     - TNS (ns)
+   * - lanes into the tree
+     - -0.220
+     - 32
+     - -2.484
+   * - matcher and lanes
+     - -0.173
+     - 39
+     - -1.618
+   * - macro read into the pin registers
+     - -0.130
+     - 11
+     - -0.439
+   * - minimum tree
+     - -0.044
+     - 2
+     - -0.083
+   * - retry decision into port B
+     - +0.087
+     - 0
+     - 0
+   * - other macro address, enable and data
+     - +0.109
+     - 0
+     - 0
+   * - warp (vector look-up into the read addresses)
+     - +0.110
+     - 0
+     - 0
+   * - ports
+     - +0.116
+     - 0
+     - 0
+   * - clock-gate enables
+     - +0.233
+     - 0
+     - 0
+   * - residual test
+     - +0.481
+     - 0
+     - 0
+   * - reset recovery
+     - +1.171
+     - 0
+     - 0
+
+The vote (+1.897 ns), the tree into the warp (+5.760 ns) and the crossing
+bounds (+4.616 ns) have more. The classes come from ``make path-classes``
+(``scripts/path_ends.tcl`` and ``scripts/path_classes.py``), which takes the
+worst path to every endpoint and sorts it by its start and end.
+
+The first two classes are control registers of the matcher
+(``u_match.block_col``, ``u_match.lane_run``) that fan out to all 35 lanes
+and to the tree's group stage. At 120 MHz synthesis and repair had no reason
+to build them for speed. The macro reads are different in kind. A macro gives
+its read data 6.45 to 6.86 ns after its clock at the slow corner, 7.2 ns with
+the 5% derate, so only the lead of the macro clock and the wire to the pin
+register are left to work with. In 3.0 global placement put many pin
+registers next to their loads, 300 to 740 um from the pin and some across a
+gap of the next macro row, and a read then passed a capacitance buffer and reached the
+register with a slow edge that raised its setup time to 0.40 ns (worst path
+``u_f1_store.g_ram[2].u_ram.u_macro/B_DOUT[20]`` to
+``u_f1_store.g_ram[2].u_ram.b_rdata_q[20]``).
+
+Period budget
+~~~~~~~~~~~~~
+
+Of the 6.944 ns period, the setup uncertainty takes 0.209 ns and the 5% late
+and early derates take about 0.1 ns of each path's clock network beyond the
+common root, so a register-to-register path has about 6.6 ns for clock to
+output, logic, wire and setup. The unchanged external delays leave the
+following inside the block, before uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ns)
+     - Left inside at 144 MHz (ns)
+     - At 120 MHz (ns)
+   * - ``f2_*`` (west)
+     - 3.3
+     - 3.644
+     - 5.033
+   * - ``f1_*`` (north)
+     - 4.2
+     - 2.744
+     - 4.133
+   * - ``depth_*`` (east)
+     - 3.8
+     - 3.144
+     - 4.533
+   * - ``scan_*``, ``test_mode`` in ``func``
+     - 40% of the period, 2.778
+     - 4.166
+     - 5.000
+   * - ``h*``, ``irq`` (``hclk``, 60 MHz)
+     - 7.5
+     - 9.167
+     - 9.167
+
+Each stream port goes to or comes from one register next to its pin, so
+these budgets hold with more than 2 ns to spare for a register and its wire.
+The tightest port path in G0 is ``depth_ready`` into the output register
+(+0.116 ns), whose enable is the only logic that ``depth_ready`` reaches.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The macros are clocked a lead L ahead of the registers. A read is timed from
+the macro clock to the pin register one cycle later, so each nanosecond of
+lead adds to its slack. Address, enable and data are timed from the registers
+to the macro clock, and each nanosecond of lead comes off their slack. With
+``s_read`` and ``s_in`` the worst slacks of the two sides at the lead ``L0``
+of each macro, the lead may lie between ``L0 - s_read`` and ``L0 + s_in``.
+Hold sets a further lower edge at the macro inputs and an upper edge at the
+pin registers, both at the fast corner, where the lead is about 0.39 of the
+slow one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Path
+     - Slow corner
+     - Fast corner
+   * - lower, read
+     - macro clock to output, wire and setup of the pin register
+     - binds: 7.2 ns of derated read and about 0.2 ns of setup and wire
+       against 6.735 ns, so L must be at least about 0.85 ns with the
+       register at the pin
+     - setup slack over 4 ns
+   * - lower, hold
+     - registers into address, data and mask pins
+     - 0.45 ns of hold slack at a lead of 0.92 ns (3.0)
+     - 0.15 ns at a fast lead of 0.35 ns, so the slow lead may fall to about
+       0.55 ns
+   * - upper, setup
+     - registers into address, enable and data, the retry decision among them
+     - binds: ``L0 + s_in``, about 1.5 ns once synthesis builds the paths for
+       144 MHz (run G1: +0.638 ns at a lead of 0.87 to 0.93 ns)
+     - setup slack over 4 ns
+   * - upper, hold
+     - read data into the pin registers
+     - more than 5 ns of read delay against a lead under 1.6 ns
+     - the same at the fast corner
+
+So at 144 MHz the window is roughly 0.85 to 1.5 ns at the slow corner, where
+it was 0.60 to 2.40 ns at 120 MHz, and both of its edges are setup paths. The
+flow aims at its middle. The window is derived again from the routed
+layout's slacks and written into the flow's lead check (see Result).
+
+Retry path
+~~~~~~~~~~
+
+The retry decision runs from the residual registers (and the registered
+threshold) through the comparators of all wrap-count pairs and their OR to
+the port-B enables of the window macros, in one cycle and with no exception.
+Its budget is the period less the lead, the uncertainty, the macro's enable
+setup (0.40 ns) and the register's clock to output (0.40 ns), about
+6.944 - 1.2 - 0.209 - 0.40 - 0.40 = 4.7 ns of logic and wire at the slow
+corner. In 3.0's database it used 4.6 ns, so the threshold register's
+fan-out to the comparators (0.6 ns of buffers) and the comparator chain must
+get faster. Synthesis for 144 MHz builds the comparators for speed; run G1
+(3.0's RTL synthesized at 6.944 ns, 3.0's flow) gives +0.638 ns into the
+macro pins at a lead of 0.9 ns. ``make check-retry`` measures the path on the
+routed block.
+
+Measures
+~~~~~~~~
+
+No class misses by more than 0.22 ns, and no class needs a register stage
+that sizing cannot recover, so 4.0 changes no RTL and no latency in cycles.
+The schedule and pipeline stay those of 3.0, so there is no new design
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 14 22
+
+   * - Class
+     - Measure
+     - Expected gain (ns)
+     - Cost
+   * - lanes into the tree, matcher and lanes, minimum tree, warp
+     - Synthesis and timing repair against 6.944 ns: the fan-out of the
+       matcher's control registers gets buffer trees and faster adders.
+     - 0.4 to 0.6
+     - about 3% more cells (29,690 against 28,888 in G1's synthesis) and
+       1.3% more cell area
+   * - macro read into the pin registers
+     - Placement: each read-data register is held in the first free row in
+       front of its macro pin while the rest is placed, and freed for
+       legalization after global placement (``flow/pin_registers.tcl``).
+     - about 0.4, from the capacitance buffer and the register's setup
+     - longer wires from the pin registers to their loads, which have a
+       whole cycle
+   * - macro read and address, enable and data
+     - Clock tree: the lead moves to the middle of the window, about 1.2 ns
+       at the slow corner (``flow/cts_finish.tcl`` aims at 1.15 ns before
+       routing).
+     - 0.3 on the reads, taken from the address side's excess
+     - two or three more delay buffers at the root of the register trees
+   * - retry decision
+     - Synthesis for 144 MHz. No RTL change, since the path keeps the
+       registered residuals and the threshold test in one cycle.
+     - 0.5
+     - none beyond the synthesis row
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 3.0
+   * - ``power_mw`` (sign-off, workload at 144 MHz, no power settings)
+     - at most 72.0
+     - 54.86 at 120 MHz, 65.8 scaled to 144 MHz
+   * - ``synth_cells``
+     - at most 30,350
+     - 28,888
+   * - ``cell_area_um2``
+     - at most 677,000
+     - 645,192
+   * - ``die_area_um2``
+     - at most 4,265,412 (3.0's outline)
+     - 4,265,411
+
+The power goal keeps the energy per pixel within 10% of 3.0's, and the cell
+and area goals are 3.0's figures plus 5%. The synthesized netlist must start
+inside the floorplan check's 51% to 53% on 3.0's outline, which does not
+grow. Every other target of 3.0 stands unchanged: hold in both modes at both
+corners, port budgets, throughput and latency in cycles, hold buffers, IR
+drop, cell list, keep-out, pin sides, chains, DRC, LVS, antennas, coverage,
+mutants, equivalence, crossings, the four-state reset run, the shift run
+through eight chains, and the lead window as derived above. Pins keep 3.0's
+positions.

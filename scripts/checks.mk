@@ -140,3 +140,34 @@ check-search-x6:
 	    { echo "$$test failed at SEARCH_X 6"; exit 1; }; \
 	  grep -H 'FIGURE latency_max_cycles\|BENCH PASS' $$test.log; \
 	done
+
+# Worst slack by path class in each mode and corner, on the routed layout and
+# the parasitics that a sign-off run extracted from it
+CLASS_RUN ?= $(BUILD)/signoff/puw
+CLASS_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+CLASS_OUT ?= $(BUILD)/path-classes
+CLASS_TITLE ?= Worst slack by path class
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# $(call class_ends,MODE,CORNER,SPEF CORNER,SRAM LIBERTY,SDC FILES) lists the endpoints of one mode and corner
+class_ends = LEF_FILES="$(LAYOUT_LEFS)" \
+	LIB_FILES="$(PLATFORM_LIB)/sg13g2_stdcell_$(3).lib $(4)" \
+	LAYOUT_DEF=$(CLASS_DEF) \
+	SDC_FILES="$(5)" \
+	SPEF_FILE=$(CLASS_RUN)/parasitics/$(3).spef \
+	SLACK_LIMIT=1e9 \
+	ENDS_FILE=$(CLASS_OUT)/$(1)_$(2).tsv \
+	openroad -exit -no_init -threads 2 scripts/path_ends.tcl > $(CLASS_OUT)/$(1)_$(2).log 2>&1
+
+.PHONY: path-classes
+path-classes:
+	rm -rf $(CLASS_OUT)
+	mkdir -p $(CLASS_OUT)
+	$(call class_ends,func,slow,slow_1p08V_125C,$(SRAM_SLOW_LIB),$(FUNC_SDC)) & \
+	$(call class_ends,func,fast,fast_1p32V_m40C,$(SRAM_FAST_LIB),$(FUNC_SDC)) & \
+	$(call class_ends,shift,slow,slow_1p08V_125C,$(SRAM_SLOW_LIB),$(SHIFT_SDC)) & \
+	$(call class_ends,shift,fast,fast_1p32V_m40C,$(SRAM_FAST_LIB),$(SHIFT_SDC)) & \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	python3 scripts/path_classes.py "$(CLASS_TITLE)" $(CLASS_OUT)/func_slow.tsv $(CLASS_OUT)/func_fast.tsv \
+	  $(CLASS_OUT)/shift_slow.tsv $(CLASS_OUT)/shift_fast.tsv > $(CLASS_OUT)/classes.rst
+	cat $(CLASS_OUT)/classes.rst

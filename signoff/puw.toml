@@ -3,8 +3,8 @@
 include = ["signoff/puw.limits.toml", "signoff/puw_block.toml"]
 design = "design.json"
 
-# About 42,000 cells. The RTL-to-netlist proof takes about three minutes,
-# which the stock time-out cut off.
+# About 29,700 cells. The RTL-to-netlist proof took 161 s in SO9, longer
+# than the stock time-out allows.
 patience = 3
 
 [files]
@@ -13,15 +13,16 @@ def = "build/flow/results/ihp-sg13g2/puw/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/puw/base/6_final.gds"
 
 
-# Release 3.0: power on the workload, and cells and area within 3% of 2.1
+# Release 4.0 at 144 MHz: power on the workload within 10% of 3.0's energy
+# per pixel, and cells and area within 5% of 3.0
 [[goal]]
 figure = "power_mw"
-max = 80.0
+max = 72.0
 
 [[goal]]
 figure = "synth_cells"
-max = 35150
+max = 30350
 
 [[goal]]
 figure = "cell_area_um2"
-max = 720000
+max = 677000
