@@ -35,14 +35,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_chains.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_prepare.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_design.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
 # Clock tree
 # CTS_ARGS replaces the flow's other tree settings. Clusters of eight keep the

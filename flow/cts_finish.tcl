@@ -126,9 +126,10 @@ proc delay_tree_root {block port_net shortfall name} {
 # synchronizers' first stages between the two trees with hold, because the
 # tester drives both clocks from one source. Without the hclk stages those
 # paths would miss hold by about 0.5 ns at the fast corner.
-# The routed macro branch comes out about 0.1 ns faster than its estimate
-# here, so we aim at 0.85 ns for a lead of 0.95 ns after extraction.
-set macro_lead 0.85
+# The routed macro branch comes out about 0.08 ns faster than its estimate
+# here, so we aim at 1.15 ns for a lead of about 1.23 ns after extraction,
+# inside the window of 0.87 to 1.52 ns that 144 MHz leaves.
+set macro_lead 1.15
 set clk_arrival [register_arrival clk slow]
 set clk_delay [delay_tree_root $block $clk_net [expr {$macro_arrival + $macro_lead - $clk_arrival}] clk_root_delay]
 set hclk_arrival [register_arrival hclk slow]

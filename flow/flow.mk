@@ -42,7 +42,7 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
 
 # Placement: scan chains, pins, timing-driven global and detailed placement
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_chains.tcl flow/pins.tcl flow/check_design.tcl)
+	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk flow/place_prepare.tcl flow/pin_registers.tcl flow/scan_chains.tcl flow/pins.tcl flow/place_finish.tcl flow/check_design.tcl)
 
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_DIR)/place.sha256
 	$(LAYOUT_FLOW) do-place
@@ -79,10 +79,10 @@ check-lead-bad: $(LAYOUT_RESULTS)/6_final.odb
 	rm -rf $(LEAD_BAD) $(LAYOUT_DIR)/logs/ihp-sg13g2/puw/lead_bad $(LAYOUT_DIR)/reports/ihp-sg13g2/puw/lead_bad
 	mkdir -p $(LEAD_BAD)
 	cp $(LAYOUT_RESULTS)/6_1_fill.odb $(LAYOUT_RESULTS)/6_1_fill.sdc $(LEAD_BAD)/
-	if $(LAYOUT_FLOW) FLOW_VARIANT=lead_bad MACRO_LEAD_MIN=1.50 do-6_report > $(LAYOUT_DIR)/lead_bad.log 2>&1; then \
+	if $(LAYOUT_FLOW) FLOW_VARIANT=lead_bad MACRO_LEAD_MIN=1.40 do-6_report > $(LAYOUT_DIR)/lead_bad.log 2>&1; then \
 	  echo "the lead check passed a lead outside its window"; exit 1; \
 	fi
-	grep -h "window 1.50 to 2.40 ns: FAIL" $(LAYOUT_DIR)/logs/ihp-sg13g2/puw/lead_bad/6_report.log
+	grep -h "window 1.40 to 1.50 ns: FAIL" $(LAYOUT_DIR)/logs/ihp-sg13g2/puw/lead_bad/6_report.log
 	rm -rf $(LEAD_BAD)
 
 # Floorplan and scan targets on the placed design

@@ -5,11 +5,12 @@ source [file join [file dirname [info script]] .. flow clock_arrival.tcl]
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set macros [get_cells -filter "ref_name == $sram" *]
 
-# Lead window at the slow corner, from the hold and read margins (doc/spec.rst).
+# Lead window at the slow corner at 144 MHz, from the read data into the pin
+# registers and the address, enable and data into the macros (doc/spec.rst).
 # A lead outside it stops the flow. The limits can be overridden only to see
 # the check fail.
-set lead_min [expr {[info exists ::env(MACRO_LEAD_MIN)] ? $::env(MACRO_LEAD_MIN) : 0.60}]
-set lead_max [expr {[info exists ::env(MACRO_LEAD_MAX)] ? $::env(MACRO_LEAD_MAX) : 2.40}]
+set lead_min [expr {[info exists ::env(MACRO_LEAD_MIN)] ? $::env(MACRO_LEAD_MIN) : 0.90}]
+set lead_max [expr {[info exists ::env(MACRO_LEAD_MAX)] ? $::env(MACRO_LEAD_MAX) : 1.50}]
 
 foreach corner {slow fast} {
   set registers [register_arrival clk $corner]
