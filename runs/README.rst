@@ -225,6 +225,43 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0
      - 645,192
+   * - G0
+     - 8f9ed88
+     - 3.0's routed database (SO9) timed at 144 MHz, sign-off's timing
+       groups
+     - -0.220 (sign-off)
+     - -4.624
+     - +0.075 (sign-off)
+     - 0
+     - not run
+     - 645,192
+   * - G1
+     - 8f9ed88
+     - 4.0: synthesis at 6.944 ns and 3.0's flow, routed and GDS
+     - -0.018 (sign-off)
+     - -0.032
+     - +0.026 (sign-off)
+     - 4 (global route)
+     - 0 (router)
+     - 504,142 synthesized
+   * - G2
+     - between 5f13b09 and dfd2f22
+     - pin registers at their pins, routed and GDS
+     - +0.080 (sign-off)
+     - 0.00
+     - +0.050 (sign-off)
+     - 0
+     - 0 (router)
+     - 504,142 synthesized
+   * - G3
+     - dfd2f22
+     - pin registers and lead at 1.2 ns, routed and GDS
+     - +0.266 (sign-off)
+     - 0.00
+     - +0.032 (sign-off)
+     - 0
+     - 0 (router)
+     - 657,310 (flow report)
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -234,7 +271,9 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``so6-first-build-2.0.rst``, ``so7-release.rst``, ``e1-eco1.rst``,
 ``so8-release-2.1.rst``, ``pw1-power-2.1.rst`` (with its tables in
 ``pw1-power-2.1-tables.rst``, written by ``make power-breakdown``),
-``pw2-first-layout-3.0.rst``, ``so9-release-3.0.rst``. ``signoff.csv``
+``pw2-first-layout-3.0.rst``, ``so9-release-3.0.rst``,
+``g0-3.0-at-144mhz.rst`` (with its class tables in ``g0-classes.rst``,
+written by ``make path-classes``), ``g1-g3-layouts-4.0.rst``. ``signoff.csv``
 holds the figures of ``puw`` (SO9's, release 3.0) and of ``puw_eco1``
 (SO8's, release 2.1, which no configuration reads now), written by
 sign-off's record, which its record check compares with later runs. SO3 to
@@ -249,4 +288,5 @@ pixels, and ``make congestion-picture``, reduced to 64 colours).
 ``eco1-cells.png`` shows the ECO's new cells in SO8's layout, drawn by
 ``scripts/eco_picture.py`` at commit 34ee5bd. ``final-3.0.png`` is the
 routed layout of release 3.0, drawn by ``scripts/layout_picture.tcl`` from
-PW2's DEF and scaled to 700 pixels.
+PW2's DEF and scaled to 700 pixels, and ``final-4.0.png`` that of release
+4.0's layout G3, drawn the same way.
