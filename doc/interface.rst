@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 120 MHz
+     - core clock, 144 MHz (120 MHz up to release 3.0)
    * - ``rst_n``
      - in
      - 1

@@ -171,3 +171,20 @@ path-classes:
 	python3 scripts/path_classes.py "$(CLASS_TITLE)" $(CLASS_OUT)/func_slow.tsv $(CLASS_OUT)/func_fast.tsv \
 	  $(CLASS_OUT)/shift_slow.tsv $(CLASS_OUT)/shift_fast.tsv > $(CLASS_OUT)/classes.rst
 	cat $(CLASS_OUT)/classes.rst
+
+# The same tables against release 3.0's 120 MHz constraints, taken from its
+# release commit, to show whether this layout also serves the 120 MHz grade
+GRADE_120_COMMIT := d9c7d80
+GRADE_120_SDC := $(BUILD)/constraints-3.0
+
+.PHONY: path-classes-120
+path-classes-120:
+	mkdir -p $(GRADE_120_SDC)
+	for file in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  git show $(GRADE_120_COMMIT):$$file > $(GRADE_120_SDC)/$$(basename $$file) || exit 1; \
+	done
+	grep -q 'create_clock -name clk -period 8.333' $(GRADE_120_SDC)/func.sdc
+	$(MAKE) --no-print-directory path-classes CLASS_OUT=$(BUILD)/path-classes-120 \
+	  CLASS_TITLE="$(CLASS_TITLE) against 3.0's 120 MHz constraints" \
+	  FUNC_SDC="$(addprefix $(GRADE_120_SDC)/,$(notdir $(FUNC_SDC)))" \
+	  SHIFT_SDC="$(GRADE_120_SDC)/$(notdir $(SHIFT_SDC))"
