@@ -70,7 +70,8 @@
       "+test=framing",
       "+test=core_reset",
       "+test=ahb",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=ahb +period_ns=8.333"
     ],
     "timescale": "1ns/1ps"
   },
