@@ -65,6 +65,12 @@ module puw_win_store (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [179:0] warp_copy_q;
 
+  // Port-B macros of each row slot, written out for the assertions below
+  localparam logic [0:15][MACROS-1:0] ROW_MACROS = {
+    6'b000101, 6'b000101, 6'b001001, 6'b001001, 6'b011010, 6'b010010, 6'b010010, 6'b110010,
+    6'b100100, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 6'b000000, 6'b000000
+  };
+
   // Macros that hold a row slot's intensity and phase
   function automatic logic [MACROS-1:0] slot_macros(input logic [3:0] slot);
     slot_macros = '0;
@@ -142,6 +148,21 @@ module puw_win_store (
 
     assign b_en = (slot_go & warp_en & warp_macros[m]) | (slot_b & retry_en & retry_macros[m]);
     assign b_capture = (slot_b & warp_en & warp_macros[m]) | (slot_b_d & retry_taken_q[m]);
+
+    // A port-B read that nothing captures, or a capture with no read before
+    // it, changes no output, so only these assertions see it.
+    logic b_read_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        b_read_q <= 1'b0;
+      end else begin
+        a_b_read: assert (b_en == ((slot_go & warp_en & ROW_MACROS[warp_slot][m]) |
+                                   (slot_b & retry_en & ROW_MACROS[retry_slot][m])));
+        a_b_capture: assert (b_capture == b_read_q);
+        b_read_q <= b_en;
+      end
+    end
 
     puw_sram u_ram (
       .clk       (clk),
