@@ -8,11 +8,11 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 
-.PHONY: checks checks-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-shift check-shift-bad check-search-x6 \
+.PHONY: checks checks-bad check-xprop check-xprop-bad check-win-store-bad check-xprop-netlist check-xprop-netlist-bad check-shift check-shift-bad check-search-x6 \
 	check-hold-buffers check-hold-buffers-bad check-retry check-retry-bad
 
 checks: check-xprop check-shift check-hold-buffers check-retry
-checks-bad: check-xprop-bad check-xprop-netlist-bad check-shift-bad check-hold-buffers-bad check-retry-bad
+checks-bad: check-xprop-bad check-win-store-bad check-xprop-netlist-bad check-shift-bad check-hold-buffers-bad check-retry-bad
 
 # Four-state RTL run, no control output unknown after the resets
 XPROP_TB := tb/puw_tb_pkg.sv tb/puw_xprop_tb.sv
@@ -32,6 +32,22 @@ check-xprop-bad:
 	patch -d $(XPROP_BAD) -p1 < tests/cases/bad_xprop_reset.patch
 	! $(call rtl_sim,puw_xprop_tb,$(addprefix $(XPROP_BAD)/,$(RTL_FILES)) $(SRAM_MODELS) $(XPROP_TB),$(CELL_MODELS)) 2>&1 | tee $(XPROP_BAD)/xprop.log
 	grep -q '^XPROP FAIL' $(XPROP_BAD)/xprop.log
+
+# The workload run on two copies of the RTL, one whose retry pins capture
+# after every slot and one that reads window macro 2 in every cycle. Neither
+# changes an output, so only the window store's port-B assertions can fail.
+WIN_STORE_BAD := $(CHECKS)/win-store-bad
+
+check-win-store-bad:
+	rm -rf $(WIN_STORE_BAD)
+	for fault in retry_capture retry_read; do \
+	  copy=$(WIN_STORE_BAD)/$$fault; \
+	  mkdir -p $$copy && cp -r rtl tb $$copy/ && \
+	  patch -d $$copy -p1 < tests/cases/bad_win_store_$$fault.patch && \
+	  (cd $$copy && verilator --binary --timing -Wno-fatal -j 4 -Mdir obj -f tb/puw_tb.f > build.log 2>&1) || exit 1; \
+	  ! $$copy/obj/Vpuw_tb +test=workload +period_ns=6.944 > $$copy/workload.log 2>&1 || exit 1; \
+	  grep -H 'u_win_store.g_ram.*a_b_' $$copy/workload.log || { echo "$$fault was not caught"; exit 1; }; \
+	done
 
 # The same run on a layout netlist, with the kit's cell models, the placed
 # one unless XPROP_NETLIST names another
