@@ -511,7 +511,9 @@ AND term with a settled mask. The retry's mask is registered with its read,
 because its data is captured in the next cycle, when the unwrapper's slot
 register already holds the next pixel's. Only the macros read capture their
 pins, and the first try's copy is taken by macro, so the bits of other macros
-in ``warp_word`` and ``retry_word`` are stale and never selected.
+in ``warp_word`` and ``retry_word`` are stale and never selected. Assertions
+check that port B enables these macros and no others, and that a macro's pins
+capture in the cycle after its read and at no other time.
 
 First-frequency store
 ~~~~~~~~~~~~~~~~~~~~~
