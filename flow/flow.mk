@@ -42,7 +42,7 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
 
 # Placement: scan chains, pins, timing-driven global and detailed placement
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk flow/place_prepare.tcl flow/pin_registers.tcl flow/scan_chains.tcl flow/pins.tcl flow/place_finish.tcl flow/check_design.tcl)
+	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk flow/place_prepare.tcl flow/pin_registers.tcl flow/scan_chains.tcl flow/pins.tcl flow/pin_places.txt flow/place_finish.tcl flow/check_design.tcl)
 
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_DIR)/place.sha256
 	$(LAYOUT_FLOW) do-place
@@ -146,3 +146,11 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb
 	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/puw_shift.sdc shift $(SHIFT_SDC)
 	cp scripts/cell_list.tcl $(HANDOFF_DIR)/
 	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RUN)
+
+# The pin table from a routed DEF, release 3.0's (SO9's) in the committed file
+PIN_PLACES_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+
+.PHONY: pin-places
+pin-places:
+	LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PIN_PLACES_DEF) PLACES_FILE=flow/pin_places.txt \
+	openroad -exit -no_init scripts/pin_places.tcl

@@ -59,3 +59,21 @@ set_io_pin_constraint -pin_names {depth_*} -region [span right $band_east]
 set_io_pin_constraint -pin_names {f1_*} -region [span top $west_gap]
 set_io_pin_constraint -pin_names {h* irq} -region [span top $east_gap]
 set_io_pin_constraint -pin_names {test_mode scan_*} -region [span bottom $test_span]
+
+# Pins at release 3.0's places
+# The outline is 3.0's, and the chip's routing to the block expects its pins
+# where 3.0 put them, so each pin in the table is placed there. The pin
+# placer then leaves it, and places only a pin that the table lacks.
+set table [open [file join [file dirname [info script]] pin_places.txt]]
+set fixed 0
+foreach line [split [read $table] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign $line name layer x y
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 752 "Pin $name of the table is not a port of the design"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  incr fixed
+}
+close $table
+puts "Pins placed from the table: $fixed"
