@@ -7,6 +7,7 @@ read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 0
     odb::dbBTerm_destroy $bterm
   }
 }
