@@ -115,11 +115,14 @@ check-hold-buffers-bad:
 
 # Retry decision in one clk cycle with no exception, at the slow corner.
 # Clocks are ideal before the tree and propagated after it, and RETRY_SPEF
-# takes extracted parasitics in place of the placement estimate.
+# takes extracted parasitics in place of the placement estimate. The flow
+# repairs timing only after the clock tree, so on the placed design the
+# slack is reported and only the structure is judged.
 RETRY_DEF ?= $(PLACED_DEF)
 RETRY_SPEF ?=
 RETRY_PROPAGATED ?= $(if $(filter %/3_place.def,$(RETRY_DEF)),0,1)
 RETRY_CHECK = LEF_FILES="$(LAYOUT_LEFS)" \
+	JUDGE_SLACK=$(RETRY_PROPAGATED) \
 	LIB_FILES="$(SLOW_LIB) $(SRAM_SLOW_LIB)" \
 	LAYOUT_DEF=$(RETRY_DEF) \
 	SPEF_FILE=$(RETRY_SPEF) \

@@ -93,7 +93,7 @@ foreach entry $retry_pins {
         fault "$pair: $delay check at [format %.3f $edge] ns, not at [format %.3f $wanted] ns"
       }
       set slack [expr {[$end slack] * 1e9}]
-      if {$slack < 0} {
+      if {$slack < 0 && $::env(JUDGE_SLACK)} {
         fault "$pair: $delay slack [format %.3f $slack] ns"
       }
       if {[dict get $worst $delay] eq "" || $slack < [dict get $worst $delay]} {
@@ -104,8 +104,9 @@ foreach entry $retry_pins {
 }
 
 if {[dict get $worst max] ne ""} {
-  puts [format "Retry path worst slack: setup %.3f ns in one cycle of %.3f ns, hold %.3f ns" \
-    [dict get $worst max] $period [dict get $worst min]]
+  puts [format "Retry path worst slack: setup %.3f ns in one cycle of %.3f ns, hold %.3f ns%s" \
+    [dict get $worst max] $period [dict get $worst min] \
+    [expr {$::env(JUDGE_SLACK) ? "" : " (reported, not judged before the tree and its repair)"}]]
 }
 if {$failures > 0} {
   puts "Retry path: FAIL ($failures faults)"
