@@ -17,7 +17,11 @@ resets, scan, frame edges and the budgets. Testbench runs are named by their
 to SR-5 passed in the release builds SO4 and SO5 (``runs/so4-release.rst``,
 ``runs/so5-release.rst``), which also give the figures quoted, except
 ``make check-search-x6``, which passed on the same sources outside those
-builds. The RV rows name the run that covers them.
+builds. The RV rows name the run that covers them. Release 4.0 (144 MHz)
+changes no pipeline stage, schedule or memory access, only synthesis, the
+placement of the macro pin registers and the macro clock lead, so it had no
+review of its own. Its lead window replaces the edges that RV3-4 names
+(section "Release 4.0: 144 MHz" of :doc:`spec`).
 
 .. list-table::
    :header-rows: 1

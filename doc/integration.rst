@@ -5,17 +5,17 @@ The depth processor carries one Rembang-PUW. This page is for the chip team
 that places it: what the hand-off contains, how the block is clocked, reset,
 powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
-:doc:`spec`. Figures come from the release build SO9 of release 3.0
-(``runs/so9-release-3.0.rst``) unless they name another run.
+:doc:`spec`. Figures come from the release build SO11 of release 4.0
+(``runs/so11-release-4.0.rst``) unless they name another run.
 
-Release 3.0 has release 2.1's function, confidence rule, register map,
-ports and timing budgets, so software and the neighbouring blocks see no
-change. It draws 54.9 mW on
-the sustained workload against 2.1's 88.1 mW, because most registers are now
-clock-gated and a window read enables only the macros it needs. The gating
-made the block smaller, so 3.0 has a new outline (2530.08 x 1685.88 um
-against 2566.08 x 1712.34 um) and every view is new, the LEF included: the
-pins keep their edges and order, but not their positions.
+Release 4.0 is the 144 MHz speed grade of release 3.0. Its ``clk`` runs at
+6.944 ns at the slow corner, so one depth pixel every two cycles carries a
+72 Mpixel/s burst. Function, confidence rule, register map, ports, schedule
+in cycles, port budgets in nanoseconds, outline and pins are 3.0's, so
+software and the neighbouring blocks see no change but the faster clock.
+The same layout also meets 3.0's 120 MHz constraints (see Clock grades).
+It draws 66.5 mW on the sustained workload at 144 MHz, against 3.0's
+54.9 mW at 120 MHz, which is 65.8 mW scaled to 144 MHz.
 
 Hand-off views
 --------------
@@ -23,9 +23,9 @@ Hand-off views
 ``make handoff HANDOFF_RUN=NAME`` writes the views of one build into
 ``build/handoff``, from that build's routed database, with a ``MANIFEST.rst``
 that gives each file's corner, size and SHA-256, and the commit and run that
-made them. Release 3.0's views came from the routed database of the build
-SO9. ``make handoff-readback`` then reads every view back with open tools
-only, as SO9 did (``runs/so9-release-3.0.rst``).
+made them. Release 4.0's views came from the routed database of the build
+SO11. ``make handoff-readback`` then reads every view back with open tools
+only, as SO11 did (``runs/so11-release-4.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -71,22 +71,51 @@ sign-off measures it, is:
      - Slow corner
      - Fast corner
    * - ``clk`` registers
-     - 2.136 ns
-     - 0.915 ns
+     - 2.475 ns
+     - 1.067 ns
    * - ``hclk`` registers
-     - 2.244 ns
-     - 0.938 ns
+     - 2.577 ns
+     - 1.089 ns
    * - SRAM clock pins, lead on the ``clk`` registers (flow report)
-     - 0.918 to 0.968 ns
-     - 0.303 to 0.360 ns
+     - 1.255 to 1.321 ns
+     - 0.469 to 0.517 ns
 
 So an input budget of 3.3 ns on ``f2_*`` means that the data may arrive 3.3 ns
 after the block's registers are clocked, which at the slow corner is
-3.3 + 2.136 = 5.436 ns after the edge at the ``clk`` pin. The Liberty models
+3.3 + 2.475 = 5.775 ns after the edge at the ``clk`` pin. The register
+arrival grew by 0.34 ns against 3.0's 2.136 ns, because the macro clock now
+leads the registers by about 1.3 ns where it led by 0.9 ns. The Liberty models
 already contain this insertion delay, so a chip that times the block by its
 models needs no adjustment. A chip that budgets from the SDC files alone must
 add the table's arrival to each input delay and subtract it from each output
 delay at that corner.
+
+Clock grades
+------------
+
+The block is built and signed off at 144 MHz. ``constraints/func.sdc`` gives
+``clk`` 6.944 ns with 0.209 ns of setup uncertainty and bounds the crossings
+and the reset to one ``clk`` period, and the hand-off SDC files and Liberty
+models follow these constraints. The port budgets in nanoseconds are 3.0's,
+so at 144 MHz the block keeps less time for each port path inside (for
+example 6.944 - 3.8 = 3.144 ns behind the depth outputs, against 4.533 ns at
+120 MHz), and every port path meets it.
+
+The same layout also meets release 3.0's 120 MHz constraints, which ``make
+path-classes-120`` takes from 3.0's release commit d9c7d80 and times on
+SO11's extracted parasitics in both modes at both corners: setup +1.589 ns
+slow and +3.048 ns fast, hold +0.299 ns slow and +0.060 ns fast in ``func``,
+and in ``shift``, which is the same in both grades, hold +0.030 ns at the
+fast corner. This is our own timing run with sign-off's parasitics, not a
+sign-off run, since the locked limits now give 144 MHz. A chip that clocks
+4.0 at 120 MHz uses its own 8.333 ns clock with 4.0's views.
+
+Against 3.0's hand-off, every view but the LEF is new: the GDS, the
+netlist, the SPEF, the Liberty models (timed with the 144 MHz constraints)
+and the SDC files (6.944 ns). The LEF equals 3.0's in every pin, shape and
+obstruction, because the flow places the pins at 3.0's places
+(``flow/pin_places.txt``), and it differs only in the pins' antenna areas,
+which follow the new routing. No pin moved.
 
 Outline and keep-out
 --------------------
@@ -115,27 +144,31 @@ Power
 Signals use Metal1 to Metal5. The block's supply pins (VDD, VSS) are
 TopMetal1 stripes across the whole block, and the chip connects them from
 TopMetal2, which the block leaves free. The static drop inside the block is
-0.096% of the supply when it is fed at all of its TopMetal1 pins (SO9), so
-the chip's grid, bumps and package may take up to 2.9% of the 3% limit.
+0.114% of the supply when it is fed at all of its TopMetal1 pins (SO11), so
+the chip's grid, bumps and package may take up to 2.8% of the 3% limit.
 
-Power on the sustained workload is 54.9 mW (2.1: 88.1 mW): 28.9 mW in the
-ten SRAMs, 6.9 mW in the clock network, 13.6 mW in the registers and 5.4 mW
-in the logic. The figure is sign-off's. It runs the testbench's workload
-(two frames back to back at full rate, 311,203 cycles at 120 MHz) on the routed netlist, takes every pin's toggle rate and high
+Power on the sustained workload at 144 MHz is 66.5 mW (3.0: 54.9 mW at
+120 MHz): 34.7 mW in the ten SRAMs, 8.9 mW in the clock network, 16.3 mW in
+the registers and 6.5 mW in the logic. The figure is sign-off's. It runs the
+testbench's workload (two frames back to back at full rate, 311,211 cycles at
+144 MHz) on the routed netlist, takes every pin's toggle rate and high
 time over the whole run, and computes each instance's power at the typical
 corner (1.20 V, 25 C) with the extracted parasitics. Idle time, stalls or a
 lower pixel rate in the camera lower it, since most registers and the SRAMs
-then stand still. ``runs/pw2-first-layout-3.0.rst`` breaks it down by unit.
+then stand still. The energy of the workload is 143.6 uJ against 3.0's
+142.3 uJ, so the energy per pixel is within 1% of 3.0's.
+``runs/pw2-first-layout-3.0.rst`` breaks 3.0's figure down by unit.
 
 What the chip provides
 ----------------------
 
-- Two clock networks, one to ``clk`` (120 MHz) and one to ``hclk`` (60 MHz),
+- Two clock networks, one to ``clk`` (144 MHz, or 120 MHz for that grade)
+  and one to ``hclk`` (60 MHz),
   asynchronous to each other in normal operation. In scan test both come
   from one tester source at 25 MHz. The shift mode times the paths between
   the two trees (the synchronizers' first stages) as if both pins were
-  clocked together. In SO9 every hold path of the shift mode keeps at least
-  0.075 ns of slack at the fast corner.
+  clocked together. In SO11 every hold path of the shift mode keeps at least
+  0.030 ns of slack at the fast corner.
   A chip that skews the two pins further in test must keep the capture
   pulses of the two clocks apart.
 - ``rst_n``, which may be asserted at any time for 1 ns or more and is
@@ -202,16 +235,18 @@ the changed RTL and the names of the changed registers (``ECO_NETLIST`` and
 then exchanges the cones in a copy of the routed database (``5_route.odb``),
 places the new cells and routes their nets with every other wire held, before
 the flow's final stage. The two scripts stay as the block's ECO stage for
-the next ECO, which would run on release 3.0's routed database with a make
+the next ECO, which would run on release 4.0's routed database with a make
 stage written for it. Both ran this way for ECO 1 on release 2.0, and
-neither has been run on release 3.0's database.
+neither has been run on release 3.0's or 4.0's database.
 
 Known limits
 ------------
 
-The block has 28,888 synthesized cells at the smallest legal search range
-(``SEARCH_X`` = 3), against 34,124 in release 2.1 and 41,739 in release 1.1.
-The first estimate was 31,000 cells. The block is signed off:
-the release build SO9 and its release run ended SIGNOFF PASS. Three
-survivors of the mutant draw, which the check's bars allow, and a weakness
-of the testbench at ``SEARCH_X`` = 3 are listed in ``signoff/pending``.
+The block has 29,690 synthesized cells at the smallest legal search range
+(``SEARCH_X`` = 3), against 28,888 in release 3.0 (synthesized for 120 MHz),
+34,124 in release 2.1 and 41,739 in release 1.1. The first estimate was
+31,000 cells. The block is signed off: the release build SO11 and its
+release run ended SIGNOFF PASS. Three survivors of the mutant draw, which the
+check's bars allow, and a weakness of the testbench at ``SEARCH_X`` = 3 are
+listed in ``signoff/pending``. The smallest hold margin is 0.030 ns, in the
+shift mode at the fast corner, on ``rst_n`` into the reset synchronizer.

@@ -1268,3 +1268,39 @@ drop, cell list, keep-out, pin sides, chains, DRC, LVS, antennas, coverage,
 mutants, equivalence, crossings, the four-state reset run, the shift run
 through eight chains, and the lead window as derived above. Pins keep 3.0's
 positions.
+
+Result
+~~~~~~
+
+The measures closed 144 MHz without an RTL change (``runs/g1-g3-layouts-4.0.rst``,
+``runs/g4-g5-pins-4.0.rst`` and the release build
+``runs/so11-release-4.0.rst``). Synthesis for the new clock closed the
+lanes, the tree and the retry decision in G1, holding the pin registers at
+their pins brought the reads from -0.018 to +0.080 ns in G2, and the lead in
+the middle of the window gave G3 +0.266 ns. The first release build (SO10)
+showed that the pin placer had moved 127 pins along their edges, so the
+flow now places every pin at 3.0's place from ``flow/pin_places.txt``
+(written from SO9's routed DEF by ``make pin-places``), and it holds each
+port's buffer after global placement, because repair had hung logic on one
+port's net once the pins were fixed (G4). The release build SO11 meets setup
+by +0.241 ns at the slow corner and hold by +0.030 ns (``shift``, the reset
+synchronizer's removal check at the fast corner), +0.060 ns in ``func``.
+
+The window derived from SO11 at the slow corner runs from 1.256 - 0.371 =
+0.885 ns, where the reads of window macro 0 end, to 1.290 + 0.528 =
+1.818 ns, where the retry decision into window macro 2 ends. The other
+address and enable paths allow 1.255 + 0.647 = 1.902 ns, and hold at the
+macro inputs (0.248 ns at a fast lead of 0.47 ns) allows the slow lead to
+fall to about 0.63 ns. The flow's lead check stops outside 0.90 to
+1.50 ns, which G3 first gave (0.864 to 1.526 ns) and which lies inside the
+window of every later build. The routed lead is 1.255 to 1.321 ns at the slow
+corner and 0.469 to 0.517 ns at the fast corner. In the retry decision the
+path from the registered threshold (``u_unwrap.residual_thresh_q``) binds,
+with +0.528 ns in sign-off's timing. ``make check-retry`` times the paths
+from the residual registers alone, with the kit's own revision of the cell
+library and the flow's parasitics, and finds +0.718 ns in one cycle.
+
+The block draws 66.5 mW on the workload at 144 MHz, 0.6 mW over the scaled
+3.0 figure and 5.5 mW under the goal. The workload's energy is 143.6 uJ
+against 3.0's 142.3 uJ (+0.9%). It has 29,690 synthesized cells and
+655,100 um2 of cells after routing, and starts at 52.16% on 3.0's outline.

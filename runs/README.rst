@@ -262,6 +262,46 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0 (router)
      - 657,310 (flow report)
+   * - SO10
+     - 976f96b
+     - 4.0's first release build from a fresh clone, signed off and
+       recorded (PASS), hand-off views, release run (PASS); not released,
+       because 127 pins had moved from 3.0's places
+     - +0.266
+     - 0.00
+     - +0.032
+     - 0
+     - 0
+     - 657,310
+   * - G4
+     - between 976f96b and 21989ab
+     - pins at 3.0's places, routed and GDS; electrical fails on
+       ``f1_valid``'s port buffer
+     - +0.169 (sign-off)
+     - 0.00
+     - +0.023 (sign-off)
+     - 0
+     - 0 (router)
+     - 504,142 synthesized
+   * - G5
+     - 21989ab
+     - pins at 3.0's places and port buffers held, routed and GDS
+     - +0.241 (sign-off)
+     - 0.00
+     - +0.030 (sign-off)
+     - 0
+     - 0 (router)
+     - 504,142 synthesized
+   * - SO11
+     - 21989ab
+     - 4.0 release build from a fresh clone, signed off and recorded
+       (PASS), hand-off views, release run (PASS)
+     - +0.241
+     - 0.00
+     - +0.030
+     - 0
+     - 0
+     - 655,100
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -273,8 +313,10 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``pw1-power-2.1-tables.rst``, written by ``make power-breakdown``),
 ``pw2-first-layout-3.0.rst``, ``so9-release-3.0.rst``,
 ``g0-3.0-at-144mhz.rst`` (with its class tables in ``g0-classes.rst``,
-written by ``make path-classes``), ``g1-g3-layouts-4.0.rst``. ``signoff.csv``
-holds the figures of ``puw`` (SO9's, release 3.0) and of ``puw_eco1``
+written by ``make path-classes``), ``g1-g3-layouts-4.0.rst``,
+``so10-first-release-build-4.0.rst``, ``g4-g5-pins-4.0.rst``,
+``so11-release-4.0.rst`` (with its class tables in ``so11-classes.rst``). ``signoff.csv``
+holds the figures of ``puw`` (SO11's, release 4.0) and of ``puw_eco1``
 (SO8's, release 2.1, which no configuration reads now), written by
 sign-off's record, which its record check compares with later runs. SO3 to
 SO5 had written 1.1's. In SO8's row, the first figure is 2.0's level and the
@@ -289,4 +331,4 @@ pixels, and ``make congestion-picture``, reduced to 64 colours).
 ``scripts/eco_picture.py`` at commit 34ee5bd. ``final-3.0.png`` is the
 routed layout of release 3.0, drawn by ``scripts/layout_picture.tcl`` from
 PW2's DEF and scaled to 700 pixels, and ``final-4.0.png`` that of release
-4.0's layout G3, drawn the same way.
+4.0's build SO11, drawn the same way.

@@ -156,9 +156,10 @@ added 24 buffers at the floorplan, 149 after the tree and 30 after global
 routing. The standard-cell area after
 routing is 657,310 um2 in the flow's report.
 
-The layout picture ``final-4.0.png`` is G3's, drawn by
-``scripts/layout_picture.tcl``. A second build of commit dfd2f22 gave a GDS
+G3's layout picture was drawn by ``scripts/layout_picture.tcl`` as
+``final-4.0.png``, which now shows SO11's layout. A second build of commit dfd2f22 gave a GDS
 that KLayout's ``strmcmp`` finds equal to G3's, so the flow repeats. The
-kit's extra DRC rules started on that GDS (``runs/so10-release-4.0.rst``).
+kit's extra DRC rules started on that GDS, and were stopped when the pins
+changed (``runs/so10-first-release-build-4.0.rst``).
 G2's class tables were made before the crossing bounds had a class of their
 own, which moves only paths with more than 4 ns of slack.

@@ -1,22 +1,22 @@
 name,figure,value
-puw,bench_cycles,311203
+puw,bench_cycles,311211
 puw,bench_latency_max_cycles,3913
 puw,bench_pixel_interval_x1000,2000
-puw,bench_strip_end_ns,800993
-puw,bench_strip_start_ns,544989
-puw,cell_area_um2,645192
+puw,bench_strip_end_ns,667384
+puw,bench_strip_start_ns,454079
+puw,cell_area_um2,655100
 puw,core_area_um2,4.20149e+06
 puw,die_area_um2,4.26541e+06
 puw,excepted_endpoints,180
 puw,exceptions,9
-puw,hold_slack_ns,0.075074
-puw,max_delays_ns,8.333
-puw,period_ns,8.333
-puw,power_mw,54.8602
-puw,setup_slack_ns,1.12797
-puw,synth_cells,28888
+puw,hold_slack_ns,0.029886
+puw,max_delays_ns,6.944
+puw,period_ns,6.944
+puw,power_mw,66.4718
+puw,setup_slack_ns,0.241002
+puw,synth_cells,29690
 puw,timed_endpoints,38651
-puw,wire_length_um,2.45246e+06
+puw,wire_length_um,2.49848e+06
 puw_eco1,bench_cycles,311203
 puw_eco1,bench_latency_max_cycles,3913
 puw_eco1,bench_pixel_interval_x1000,2000
