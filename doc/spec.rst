@@ -1007,8 +1007,9 @@ Release 4.0: 144 MHz
 Release 4.0 is a faster speed grade of release 3.0. The core clock runs at
 144 MHz (6.944 ns) at the slow corner, so one pixel every two cycles carries a
 72 Mpixel/s subframe burst. Function, ports, register map, schedule in cycles,
-outline and pin edges stay those of 3.0. It is a new build from the same RTL,
-not an ECO, and its constraints differ from 3.0's only in the ``clk`` period,
+outline and pin edges stay those of 3.0. It is a new build from the same RTL
+(the window store gains two assertions, which synthesis leaves out), not an
+ECO, and its constraints differ from 3.0's only in the ``clk`` period,
 its setup uncertainty (0.209 ns, 3% rounded up) and the bounds of one ``clk``
 period on the crossings and the reset.
 

@@ -193,6 +193,18 @@ where 3.0 has them. It differs only in the pins' antenna areas (680 of its
 the SPEF, both Liberty models (timed with the 144 MHz constraints) and the
 SDC files (6.944 ns) are new.
 
+Continuous integration
+----------------------
+
+``.ci/run`` ran in a fresh clone of 7876c88 with an empty ``HOME`` and
+``CI=true``, beside a read-only copy of the lock: ``12 passed, 0 failed`` in
+13.2 minutes. A run on 21989ab had failed two checks that only CI runs on
+the placed design. The placed netlist for the equivalence check could not
+drop the scan outputs' ports, whose nets placement now holds, and the retry
+check judged the placed design's slack, -0.234 ns before the repair that
+follows the clock tree. Commits f8f9ee8 and b25d468 fixed both, and the
+routed layout's retry check is judged as before.
+
 The kit's extra DRC rules
 -------------------------
 
