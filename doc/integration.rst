@@ -189,7 +189,8 @@ What the chip provides
   macro is placed as an instance, also alone in an otherwise empty top cell,
   but not on the macro's own layout and not in the deck's flat mode, and our
   layout does not touch them. No waiver is written (``runs/so7-release.rst``,
-  and for 3.0 ``runs/so9-release-3.0.rst``).
+  for 3.0 ``runs/so9-release-3.0.rst`` and for 4.0
+  ``runs/so11-release-4.0.rst``).
 - The fuse bank's own routing below Metal5 inside the keep-out.
 - Frame parity on both pixel streams. The receiver and the frame store must
   give the two subframes of one frame the same ``f2_fid`` and ``f1_fid``, so

@@ -1010,8 +1010,9 @@ Release 4.0 is a faster speed grade of release 3.0. The core clock runs at
 outline and pin edges stay those of 3.0. It is a new build from the same RTL
 (the window store gains two assertions, which synthesis leaves out), not an
 ECO, and its constraints differ from 3.0's only in the ``clk`` period,
-its setup uncertainty (0.209 ns, 3% rounded up) and the bounds of one ``clk``
-period on the crossings and the reset.
+its setup uncertainty (0.209 ns, 3% rounded up), the bounds of one ``clk``
+period on the crossings and the reset, and the test ports' delays of 40% of
+the period.
 
 Measurement
 ~~~~~~~~~~~

@@ -208,8 +208,27 @@ routed layout's retry check is judged as before.
 The kit's extra DRC rules
 -------------------------
 
-The rules started on G5's GDS, which equals SO11's, at 20:09 UTC and take
-about two hours on one core. Their result is recorded here when they end.
+The kit's whole table of extra rules (``scripts/extra_drc.sh``, the same
+deck and settings as ``make extra-drc``, deep mode, 4 threads) ran on G5's
+final GDS, which ``strmcmp`` finds equal to SO11's hand-off GDS, from 20:09
+to 22:24 UTC. All 292 rules ran, the deck ended with exit 0 and wrote its
+report, and one rule found violations:
+
+.. code-block:: text
+
+   21:25:32 Rule M2.c1: 4 error(s)
+   22:24:51 Number of DRC errors for maximum rule set: 4
+   22:24:51 ... KLayout DRC run for maximum ruleSet completed in 8097.3 se
+   extra_drc: the deck ended: 292 rules, 1 with violations
+
+``scripts/drc_markers.py`` places the four markers in the SRAM's row-decoder
+cell ``RM_IHPSG13_2P_ROWDEC7`` at (9.51, 5.14) and (9.99, 5.14) um in that
+cell, 40 places over the ten macros, the same markers as on 2.0 and 3.0,
+which the deck's hierarchical mode reports wherever the kit's unchanged macro
+is placed as an instance (``runs/so7-release.rst``). Nothing else was found,
+and KLayout did not crash. No waiver is written, and the markers stay open
+as in 3.0. An earlier start of the rules on G3's GDS was stopped after 83
+minutes, before any rule had ended, when the pins changed.
 
 Open and weak
 -------------
@@ -228,3 +247,5 @@ Open and weak
   reset synchronizer's second stage), the smallest margin of the build.
 - The power figure is sign-off's, at the typical corner and without glitch
   power. The density deck was not run, since fill is the chip's.
+- The kit's extra rules' four M2.c1 markers in the SRAM's row decoder (40
+  places) stay open with no waiver, as in 2.0 and 3.0.
