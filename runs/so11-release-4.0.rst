@@ -228,7 +228,8 @@ which the deck's hierarchical mode reports wherever the kit's unchanged macro
 is placed as an instance (``runs/so7-release.rst``). Nothing else was found,
 and KLayout did not crash. No waiver is written, and the markers stay open
 as in 3.0. An earlier start of the rules on G3's GDS was stopped after 83
-minutes, before any rule had ended, when the pins changed.
+minutes, when the pins changed, with 231 of the 292 rules ended and the same
+four M2.c1 markers as their only finding.
 
 Open and weak
 -------------
