@@ -166,11 +166,17 @@ CLASS_RUN ?= $(BUILD)/signoff/puw
 CLASS_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 CLASS_OUT ?= $(BUILD)/path-classes
 CLASS_TITLE ?= Worst slack by path class
-PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# The standard-cell Liberty: the flow platform's copy (revision 0.1.3), which
+# release 4.0 was signed off on, or the kit's own (0.1.4) with CLASS_LIBRARY=kit
+CLASS_LIBRARY ?= platform
+CLASS_LIB_DIR_platform := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CLASS_LIB_DIR_kit := $(KIT)/sg13g2_stdcell/lib
+CLASS_LIB_DIR = $(or $(CLASS_LIB_DIR_$(CLASS_LIBRARY)),$(error CLASS_LIBRARY is platform or kit, not $(CLASS_LIBRARY)))
 
 # $(call class_ends,MODE,CORNER,SPEF CORNER,SRAM LIBERTY,SDC FILES) lists the endpoints of one mode and corner
 class_ends = LEF_FILES="$(LAYOUT_LEFS)" \
-	LIB_FILES="$(PLATFORM_LIB)/sg13g2_stdcell_$(3).lib $(4)" \
+	LIB_FILES="$(CLASS_LIB_DIR)/sg13g2_stdcell_$(3).lib $(4)" \
 	LAYOUT_DEF=$(CLASS_DEF) \
 	SDC_FILES="$(5)" \
 	SPEF_FILE=$(CLASS_RUN)/parasitics/$(3).spef \
