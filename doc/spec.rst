@@ -1306,3 +1306,179 @@ The block draws 66.5 mW on the workload at 144 MHz, 0.6 mW over the scaled
 3.0 figure and 5.5 mW under the goal. The workload's energy is 143.6 uJ
 against 3.0's 142.3 uJ (+0.9%). It has 29,690 synthesized cells and
 655,100 um2 of cells after routing, and starts at 52.16% on 3.0's outline.
+
+Release 4.1: library revision
+-----------------------------
+
+Release 4.1 is release 4.0 timed and closed on the kit's current
+standard-cell Liberty. The block was built from two revisions of the same
+library. Synthesis and the cell-list script read the kit's own copy
+(revision 0.1.4), while placement and routing repair, the clock tree,
+sign-off's timing and power, the hand-off timing models and our path-class
+tables read the flow platform's copy (revision 0.1.3). The cell LEF is the
+same in both but for the bus-bit characters, so the change is one of timing
+alone. Release 4.1 keeps 4.0's function, pins, outline, macros, grid and
+clock tree, and changes cells in place by an engineering change order on
+4.0's routed database.
+
+Which library each step reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 4.0
+     - Release 4.1
+   * - synthesis, cell list, equivalence
+     - kit, 0.1.4
+     - kit, 0.1.4 (the same netlist)
+   * - placement repair, clock tree, routing repair
+     - platform, 0.1.3
+     - platform, 0.1.3, in 4.0's frozen build
+   * - the ECO and the final stage of its variant
+     - none
+     - kit, 0.1.4
+   * - sign-off's timing and power
+     - platform, 0.1.3 (``signoff/puw.toml``)
+     - kit, 0.1.4 (``signoff/puw_eco2.toml``, through the corners of
+       ``signoff/kit_corners.toml``)
+   * - hand-off timing models
+     - platform, 0.1.3
+     - kit, 0.1.4
+   * - ``make path-classes``
+     - platform, 0.1.3
+     - either, by ``CLASS_LIBRARY`` (``platform`` or ``kit``)
+   * - ``make check-retry``
+     - kit, 0.1.4
+     - kit, 0.1.4
+
+Measurement
+~~~~~~~~~~~
+
+Run G6 (``runs/g6-4.0-on-kit-liberty.rst``) timed 4.0's routed database,
+rebuilt equal to SO11, on the kit's revision with sign-off's extraction.
+Two classes fail, each by less than 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Mode and corner
+     - Worst (ns)
+     - Failing
+     - TNS (ns)
+   * - matcher and lanes (``u_match.lane_run[3]`` to seven lanes' sum and
+       bank registers)
+     - func, slow, setup
+     - -0.077
+     - 6
+     - -0.323
+   * - reset removal (``rst_n`` into both stages of ``u_rst_sync``)
+     - shift, fast, hold
+     - -0.007
+     - 2
+     - -0.014
+
+Everything else meets. Hold in ``func`` at the fast corner falls from
++0.060 to +0.023 ns and setup in ``func`` at the slow corner elsewhere keeps
+at least +0.108 ns. Slew, capacitance and fanout pass at every corner, and
+the workload draws 66.93 mW. The delay tables of the cells on the failing
+paths are the same in both revisions. The later one gives every input pin a
+range of capacitance around the same nominal value, and the timer takes its
+top for late paths and its bottom for early ones. A setup path therefore
+drives about 10% more pin load at each stage, and a hold path about 12%
+less.
+
+Measures
+~~~~~~~~
+
+Both misses can be reached in place. The setup paths run through a fan-out
+of the lane-run register in which single cells (an ``a21oi_1`` driving
+30 fF, ``buf_1`` cells driving seven loads) set most of the delay, and
+20 endpoints lie below +0.05 ns. The removal miss needs some 10 ps more on
+the reset pin's net into the synchronizer, which one buffer gives. So 4.1 is
+an ECO, not a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Class
+     - Measure
+     - Aim
+   * - matcher and lanes, and every other ``func`` setup path
+     - Timing repair at the slow corner by cell sizing alone, within each
+       cell's footprint. No buffer is added or removed and no gate is
+       copied.
+     - setup slack of at least +0.05 ns, about 0.7% of the period, for the
+       wires that are routed again
+   * - reset removal in ``shift``, and every other hold path in both modes
+     - Hold buffers (``sg13g2_buf_*``) at the fast corner, only on the ends
+       that have less than the aim. No delay cells, which the cell list
+       excludes.
+     - hold slack of at least +0.03 ns
+
+The ECO may change cell sizes, add hold buffers, and move the changed cells
+into legal sites. It changes no RTL, removes no cell and swaps no register.
+Ports, pins and their order, the outline, the macros, the grid with all of
+TopMetal1, and the clock tree with every buffer and clock gate on it stay as
+4.0 has them (the stage holds the clock network untouched), and every cell
+that the repair does not change is locked in its place. Only the nets whose
+pins change lose their wires and are routed again.
+
+The stage (``make eco-route eco-final``, ``flow/eco_timing.tcl`` and
+``flow/eco.mk``) starts from the routed database ``5_route.odb`` that make
+rebuilds for 4.0. It reads the kit's Liberty at the slow and fast corners
+and the parasitics that sign-off extracts from 4.0's routed layout
+(``signoff/puw_kit.toml --only parasitics``). It repairs hold in ``shift``
+first and then setup and hold in ``func``, legalizes the changed cells with
+every other cell locked, routes their nets incrementally, and puts the fill
+back. The flow's final stage then writes the GDS, reading the same library.
+
+Goals
+~~~~~
+
+The stage's own goals follow from G6: one changed cell for each endpoint
+below the setup aim, at most two hold buffers for each of the six ends below
+the hold aim, and at most three nets for each resized cell and two for each
+buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - From
+   * - ``cells_resized``
+     - at most 20
+     - 20 endpoints under +0.05 ns
+   * - ``cells_added``
+     - at most 12
+     - 6 ends under +0.03 ns of hold
+   * - ``cells_removed``
+     - 0
+     - no cell is removed
+   * - ``cells_moved``
+     - at most 20
+     - only resized cells may move
+   * - ``nets_rerouted``
+     - at most 84
+     - 3 for each resized cell, 2 for each buffer
+
+Release 4.0's goals hold on the kit's revision: power on the workload at
+144 MHz at most 72.0 mW at the typical corner, cell area at most
+677,000 um2, and the synthesized netlist unchanged at 29,690 cells. Every
+other target of 4.0 stands: setup and hold in both modes at both corners,
+port budgets, the clock checks, slew, capacitance and fanout, hold buffers,
+IR drop, the cell list, the floorplan, the scan shift run, the four-state
+reset run, the retry decision in one cycle, DRC, LVS and antennas.
+
+If nothing had failed on the kit's revision there would be no ECO, and 4.1
+would be 4.0 signed off on that revision. Misses that sizing and buffers in
+place could not reach would have made 4.1 a new layout of 4.0's RTL with
+every step on the kit's revision and 4.0's pin table.
+
+Two trial runs of the stage (E1 and E2, ``runs/e1-e2-eco2.rst``) came
+before this plan was written. E1 showed that hold repair pads every end
+near its margin unless told to pad only the ends that miss it.
