@@ -8,6 +8,11 @@ EQUIV_EXE := eqcheck
 # The flow scripts run the layout tool in place of OpenROAD
 OPENROAD_EXE := $(PNR_EXE)
 
+# Hold repair in the ECO pads only the ends under its margin. Without this
+# option the tool keeps slack in hand at every near end as well, which took
+# 65 hold buffers in place of 5 on release 4.0's layout in the shift mode.
+PNR_ECO_HOLD_ARGS := -hold_missed_only
+
 # Synthesis
 synth_env = SEARCH_X=$(SEARCH_X) \
 	RTL_FILES="$(RTL_FILES)" \
