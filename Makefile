@@ -37,6 +37,7 @@ content_stamp = mkdir -p $(@D) && { sha256sum $(1) </dev/null && echo "$(2)"; } 
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
@@ -69,15 +70,15 @@ $(FLOW_SDC): constraints/func.sdc constraints/flow_scan.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 
-# Whole sign-off: the build to GDS, the sign-off command and our own checks on
-# its routed layout
+# Whole sign-off: the build to GDS, the ECO on its routed database, the
+# sign-off command at both levels and our own checks on both routed layouts
 FINAL := $(LAYOUT_RESULTS)/6_final
 
 # The floorplan targets are read from the routed layout, because the final
 # report removes the keep-out's routing blockages before the GDS is written.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL).odb
+signoff: $(FINAL).odb $(ECO_FINAL).odb
 	status=0; \
 	signoff run signoff/puw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw || status=1; \
 	tclsh scripts/cell_list.tcl check $(FINAL).v $(CELLS)/allowed.txt || status=1; \
@@ -85,6 +86,8 @@ signoff: $(FINAL).odb
 	$(MAKE) --no-print-directory check-lead-bad || status=1; \
 	$(MAKE) --no-print-directory checks SHIFT_NETLIST=$(FINAL).v HOLD_DEF=$(FINAL).def \
 	  RETRY_DEF=$(FINAL).def RETRY_SPEF=$(FINAL).spef || status=1; \
+	signoff run signoff/puw_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw_eco2 || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Constraints against the limits, on the synthesized netlist

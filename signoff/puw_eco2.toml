@@ -15,6 +15,16 @@ synth = "build/synth/puw.v"
 def = "build/flow/results/ihp-sg13g2/puw/eco2/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/puw/eco2/6_final.gds"
 
+# Release 4.0's routed database, as make rebuilds it. Resized cells that keep
+# their place and the added hold buffers pass the logic check and count
+# nowhere else.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/puw/base/5_route.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+layers = ["TopMetal1"]
+except = ["fanout14748", "rebuffer4767", "remap13734"]
+reason = "three cells that the ECO resized and that no longer fit their old sites; the detailed placer moved them by at most 5 um, every other cell locked (5_4_eco.rpt lists every change)"
+
 # Goals of the ECO's plan (doc/spec.rst, Release 4.1)
 [[goal]]
 figure = "cells_resized"
