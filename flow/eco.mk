@@ -9,11 +9,11 @@ ECO_FINAL := $(ECO_RESULTS)/6_final
 # Every step of the variant reads the kit's own standard-cell Liberty
 KIT_LIB_DIR := $(KIT)/sg13g2_stdcell/lib
 SRAM_TYP_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT) \
-	SLOW_LIB_FILES="$(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB)" \
+KIT_LIB_ARGS = SLOW_LIB_FILES="$(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB)" \
 	FAST_LIB_FILES="$(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB)" \
 	TYP_LIB_FILES="$(KIT_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIB)" \
 	LIB_FILES="$(KIT_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIB)"
+ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT) $(KIT_LIB_ARGS)
 
 # Slack that the repair aims to keep in hand (doc/spec.rst, Release 4.1)
 ECO_SETUP_MARGIN := 0.05

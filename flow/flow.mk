@@ -120,9 +120,13 @@ check-floorplan-bad:
 # Hand-off views: GDS, LEF, a Liberty model for each corner, netlist, SPEF and constraints
 HANDOFF_DIR ?= $(BUILD)/handoff
 
-# The views come from this build's own routed database
-HANDOFF_VARIANT ?= base
+# The views come from this build's own routed database, release 4.1's ECO
+# unless HANDOFF_VARIANT=base names release 4.0's. Each variant's timing
+# models read the standard-cell Liberty that it was signed off on.
+HANDOFF_VARIANT ?= eco2
 HANDOFF_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/puw/$(HANDOFF_VARIANT)
+HANDOFF_FLOW = $(LAYOUT_FLOW) $(if $(filter eco2,$(HANDOFF_VARIANT)),$(KIT_LIB_ARGS))
+HANDOFF_CELL_LIB = $(if $(filter eco2,$(HANDOFF_VARIANT)),$(SLOW_LIB),$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib)
 
 # The timing models come from a copy of the final layout whose constraints
 # drop set_driving_cell: those lines name the slow library, which a fast-corner
@@ -134,7 +138,7 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb
 	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_RESULTS)/6_handoff.spef
 	grep -v '^set_driving_cell' $(HANDOFF_RESULTS)/6_final.sdc > $(HANDOFF_RESULTS)/6_handoff.sdc
 	for corner in slow fast; do \
-	  $(LAYOUT_FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_handoff CORNERS=$$corner || exit 1; \
+	  $(HANDOFF_FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_handoff CORNERS=$$corner || exit 1; \
 	  cp $(HANDOFF_RESULTS)/puw_$$corner.lib $(HANDOFF_DIR)/; \
 	done
 	tclsh flow/handoff_lef.tcl $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/puw.lef $(HANDOFF_DIR)/puw.lef
@@ -145,7 +149,7 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb
 	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/puw_func.sdc func $(FUNC_SDC)
 	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/puw_shift.sdc shift $(SHIFT_SDC)
 	cp scripts/cell_list.tcl $(HANDOFF_DIR)/
-	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RUN)
+	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_CELL_LIB)
 
 # The pin table from a routed DEF, release 3.0's (SO9's) in the committed file
 PIN_PLACES_DEF ?= $(LAYOUT_RESULTS)/6_final.def

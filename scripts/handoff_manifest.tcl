@@ -1,9 +1,9 @@
 # Manifest of the hand-off folder
-#   tclsh scripts/handoff_manifest.tcl HANDOFF_DIR RUN_NAME
+#   tclsh scripts/handoff_manifest.tcl HANDOFF_DIR RUN_NAME CELL_LIBERTY
 
-lassign $argv handoff_dir run_name
-if {$handoff_dir eq "" || $run_name eq ""} {
-  puts stderr "usage: tclsh scripts/handoff_manifest.tcl HANDOFF_DIR RUN_NAME"
+lassign $argv handoff_dir run_name cell_lib
+if {$handoff_dir eq "" || $run_name eq "" || $cell_lib eq ""} {
+  puts stderr "usage: tclsh scripts/handoff_manifest.tcl HANDOFF_DIR RUN_NAME CELL_LIBERTY"
   exit 1
 }
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -36,11 +36,20 @@ proc sram_corner {corner} {
   return "$volts.$decimals V, [expr {$minus eq "m" ? "-" : ""}]$degrees C"
 }
 
+# Revision of the standard-cell Liberty that the timing models were written with
+set channel [open $cell_lib]
+set header [read $channel 4000]
+close $channel
+if {![regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)} $header -> cell_revision]} {
+  error "no revision in the header of $cell_lib"
+}
+set model "timing model from the routed layout and its parasitics, on revision $cell_revision of the standard-cell Liberty"
+
 set views [list \
   puw.gds "layout, with the kit's SRAM and standard-cell layouts merged" "" \
   puw.lef "abstract: pins and obstructions, the fuse keep-out open on Metal1 to Metal4" "" \
-  puw_slow.lib "timing model from the routed layout and its parasitics" slow \
-  puw_fast.lib "timing model from the routed layout and its parasitics" fast \
+  puw_slow.lib $model slow \
+  puw_fast.lib $model fast \
   puw.v "routed netlist, without fill and antenna cells" "" \
   puw.spef "parasitics of the routed layout" "one extraction, read at both corners" \
   puw_func.sdc "stand-alone constraints of the functional mode" "" \
