@@ -39,8 +39,10 @@ $(ECO_DIR)/start/parasitics/slow_1p08V_125C.spef: $(ECO_DIR)/start.sha256
 $(ECO_DIR)/route.sha256: $(ECO_DIR)/start/parasitics/slow_1p08V_125C.spef FORCE
 	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc \
 	  $(ECO_DIR)/start/parasitics/slow_1p08V_125C.spef $(ECO_DIR)/start/parasitics/fast_1p32V_m40C.spef \
-	  flow/eco_timing.tcl flow/eco.mk flow/config.mk flow/route_layers.tcl \
-	  constraints/func.sdc constraints/func_test_off.sdc constraints/shift.sdc)
+	  flow/eco_timing.tcl flow/config.mk flow/route_layers.tcl $(CELLS)/dont_use.txt \
+	  constraints/func.sdc constraints/func_test_off.sdc constraints/shift.sdc \
+	  $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	  $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PNR_ECO_HOLD_ARGS))
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/route.sha256
 	rm -rf $(ECO_RESULTS)
