@@ -21,7 +21,9 @@ builds. The RV rows name the run that covers them. Release 4.0 (144 MHz)
 changes no pipeline stage, schedule or memory access, only synthesis, the
 placement of the macro pin registers and the macro clock lead, so it had no
 review of its own. Its lead window replaces the edges that RV3-4 names
-(section "Release 4.0: 144 MHz" of :doc:`spec`).
+(section "Release 4.0: 144 MHz" of :doc:`spec`). R4-1 comes from the review
+of release 4.0, which is covered by release 4.1 (section "Release 4.1:
+library revision").
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +260,21 @@ review of its own. Its lead window replaces the edges that RV3-4 names
        record gives the retry share from port B's duty.
      - ``make power-breakdown`` on 2.1's sign-off run, which rewrites
        ``runs/pw1-power-2.1-tables.rst``.
+   * - R4-1
+     - The block was built and signed off on two revisions of the
+       standard-cell Liberty. Synthesis read the kit's own copy (0.1.4),
+       while repair, the clock tree, sign-off's timing and power and the
+       timing models read the flow platform's (0.1.3). On the kit's revision
+       G0 timed 3.0's layout at 144 MHz at -0.543 ns and 647 endpoints
+       against -0.220 ns and 84 on the platform's, so 4.0's +0.241 ns did
+       not show the grade on the kit's current characterization.
+     - serious
+     - Release 4.1 times 4.0 on the kit's revision (G6: -0.077 ns in
+       ``func`` setup, -0.007 ns in ``shift`` removal) and closes it by ECO 2
+       on 4.0's routed database, with sign-off, the ECO and the hand-off
+       models on the kit's revision.
+     - G6, the trial runs E1 and E2, and the release build SO12, whose
+       level ``puw_eco2`` is signed off on the kit's revision.
 
 Known blemishes
 ---------------

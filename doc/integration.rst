@@ -5,8 +5,22 @@ The depth processor carries one Rembang-PUW. This page is for the chip team
 that places it: what the hand-off contains, how the block is clocked, reset,
 powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
-:doc:`spec`. Figures come from the release build SO11 of release 4.0
-(``runs/so11-release-4.0.rst``) unless they name another run.
+:doc:`spec`. Figures come from the release build SO12 of release 4.1
+(``runs/so12-release-4.1.rst``) unless they name another run.
+
+Release 4.1 is release 4.0 timed and closed on the kit's own standard-cell
+Liberty, revision 0.1.4, where 4.0 was signed off on the flow platform's
+copy, revision 0.1.3. The two revisions have the same delay tables but
+different input capacitance: 0.1.4 gives each pin a range, and the timer
+loads late paths with its top and early paths with its bottom. On 0.1.4,
+4.0 missed setup by 0.077 ns at six lane registers and the reset pin's
+removal check in the scan shift mode by 0.007 ns. An ECO on 4.0's routed
+database resized 13 cells and added 5 hold buffers, so 4.1 meets setup by
++0.053 ns and hold by +0.033 ns on 0.1.4. Its function, netlist, pins, LEF
+and outline are 4.0's, and the chip sees no change but new timing models
+and a layout with 18 changed cells. A chip that times the block with the
+kit's current library takes 4.1's views. Everything below holds for both
+releases unless it names one.
 
 Release 4.0 is the 144 MHz speed grade of release 3.0. Its ``clk`` runs at
 6.944 ns at the slow corner, so one depth pixel every two cycles carries a
@@ -14,8 +28,9 @@ Release 4.0 is the 144 MHz speed grade of release 3.0. Its ``clk`` runs at
 in cycles, port budgets in nanoseconds, outline and pins are 3.0's, so
 software and the neighbouring blocks see no change but the faster clock.
 The same layout also meets 3.0's 120 MHz constraints (see Clock grades).
-It draws 66.5 mW on the sustained workload at 144 MHz, against 3.0's
-54.9 mW at 120 MHz, which is 65.8 mW scaled to 144 MHz.
+It draws 66.5 mW on the sustained workload at 144 MHz on revision 0.1.3
+(66.9 mW on 0.1.4, release 4.1), against 3.0's 54.9 mW at 120 MHz, which is
+65.8 mW scaled to 144 MHz.
 
 Hand-off views
 --------------
@@ -23,9 +38,13 @@ Hand-off views
 ``make handoff HANDOFF_RUN=NAME`` writes the views of one build into
 ``build/handoff``, from that build's routed database, with a ``MANIFEST.rst``
 that gives each file's corner, size and SHA-256, and the commit and run that
-made them. Release 4.0's views came from the routed database of the build
-SO11. ``make handoff-readback`` then reads every view back with open tools
-only, as SO11 did (``runs/so11-release-4.0.rst``).
+made them, and the revision of the standard-cell Liberty that the timing
+models were written on. Release 4.1's views come from the ECO's routed
+database of the build SO12, with models on revision 0.1.4, and release
+4.0's came from SO11's, with models on 0.1.3 (``make handoff
+HANDOFF_VARIANT=base`` writes those). ``make handoff-readback`` then reads
+every view back with open tools only, as SO12 did
+(``runs/so12-release-4.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +81,8 @@ arrival at its registers, not from the clock port. The hand-off SDC files
 write the same budgets against the clock ports with ideal clocks, which is
 how they read before the clock tree exists, and they read back exactly as
 our constraints do then. The mean register arrival after the clock port, as
-sign-off measures it, is:
+sign-off measures it for release 4.1 on the kit's revision, is (4.0 on the
+platform's revision, SO11: 2.475, 1.067, 2.577 and 1.089 ns):
 
 .. list-table::
    :header-rows: 1
@@ -71,18 +91,18 @@ sign-off measures it, is:
      - Slow corner
      - Fast corner
    * - ``clk`` registers
-     - 2.475 ns
-     - 1.067 ns
+     - 2.474 ns
+     - 1.065 ns
    * - ``hclk`` registers
-     - 2.577 ns
-     - 1.089 ns
+     - 2.575 ns
+     - 1.087 ns
    * - SRAM clock pins, lead on the ``clk`` registers (flow report)
-     - 1.255 to 1.321 ns
-     - 0.469 to 0.517 ns
+     - 1.255 to 1.320 ns
+     - 0.468 to 0.516 ns
 
 So an input budget of 3.3 ns on ``f2_*`` means that the data may arrive 3.3 ns
 after the block's registers are clocked, which at the slow corner is
-3.3 + 2.475 = 5.775 ns after the edge at the ``clk`` pin. The register
+3.3 + 2.474 = 5.774 ns after the edge at the ``clk`` pin. The register
 arrival grew by 0.34 ns against 3.0's 2.136 ns, because the macro clock now
 leads the registers by about 1.3 ns where it led by 0.9 ns. The Liberty models
 already contain this insertion delay, so a chip that times the block by its
@@ -103,14 +123,21 @@ example 6.944 - 3.8 = 3.144 ns behind the depth outputs, against 4.533 ns at
 
 The same layout also meets release 3.0's 120 MHz constraints, which ``make
 path-classes-120`` takes from 3.0's release commit d9c7d80 and times on
-SO11's extracted parasitics in both modes at both corners: setup +1.589 ns
-slow and +3.048 ns fast, hold +0.299 ns slow and +0.060 ns fast in ``func``,
-and in ``shift``, which is the same in both grades, hold +0.030 ns at the
-fast corner. This is our own timing run with sign-off's parasitics, not a
+sign-off's extracted parasitics in both modes at both corners. Release 4.1
+on the kit's revision (SO12) has setup +1.401 ns slow and +2.972 ns fast,
+hold +0.236 ns slow and +0.033 ns fast in ``func``, and in ``shift``, which
+is the same in both grades, hold +0.033 ns at the fast corner. Release 4.0
+on the platform's revision (SO11) had +1.589, +3.048, +0.299, +0.060 and
++0.030 ns. This is our own timing run with sign-off's parasitics, not a
 sign-off run, since the locked limits now give 144 MHz. A chip that clocks
-4.0 at 120 MHz uses its own 8.333 ns clock with 4.0's views.
+the block at 120 MHz uses its own 8.333 ns clock with the release's views.
 
-Against 3.0's hand-off, every view but the LEF is new: the GDS, the
+Against 4.0's hand-off, release 4.1 changes the GDS, the netlist and the
+SPEF (13 cells resized, 5 hold buffers added, 45 nets routed again) and the
+Liberty models, which are written on the kit's revision 0.1.4. The LEF
+equals 4.0's byte for byte, and the SDC files are the same.
+
+Against 3.0's hand-off, 4.0 changed every view but the LEF: the GDS, the
 netlist, the SPEF, the Liberty models (timed with the 144 MHz constraints)
 and the SDC files (6.944 ns). The LEF equals 3.0's in every pin, shape and
 obstruction, because the flow places the pins at 3.0's places
@@ -144,19 +171,21 @@ Power
 Signals use Metal1 to Metal5. The block's supply pins (VDD, VSS) are
 TopMetal1 stripes across the whole block, and the chip connects them from
 TopMetal2, which the block leaves free. The static drop inside the block is
-0.114% of the supply when it is fed at all of its TopMetal1 pins (SO11), so
+0.115% of the supply when it is fed at all of its TopMetal1 pins (SO12), so
 the chip's grid, bumps and package may take up to 2.8% of the 3% limit.
 
-Power on the sustained workload at 144 MHz is 66.5 mW (3.0: 54.9 mW at
-120 MHz): 34.7 mW in the ten SRAMs, 8.9 mW in the clock network, 16.3 mW in
-the registers and 6.5 mW in the logic. The figure is sign-off's. It runs the
+Power on the sustained workload at 144 MHz is 66.9 mW on the kit's revision
+(4.0 on the platform's: 66.5 mW; 3.0: 54.9 mW at 120 MHz): 34.7 mW in the
+ten SRAMs, 9.1 mW in the clock network, 16.4 mW in the registers and
+6.7 mW in the logic. The later revision's larger pin loads account for the
+0.5 mW, almost all of it in the clock network and the logic. The figure is sign-off's. It runs the
 testbench's workload (two frames back to back at full rate, 311,211 cycles at
 144 MHz) on the routed netlist, takes every pin's toggle rate and high
 time over the whole run, and computes each instance's power at the typical
 corner (1.20 V, 25 C) with the extracted parasitics. Idle time, stalls or a
 lower pixel rate in the camera lower it, since most registers and the SRAMs
-then stand still. The energy of the workload is 143.6 uJ against 3.0's
-142.3 uJ, so the energy per pixel is within 1% of 3.0's.
+then stand still. The energy of the workload is 144.6 uJ on the kit's
+revision (143.6 uJ for 4.0 on the platform's) against 3.0's 142.3 uJ.
 ``runs/pw2-first-layout-3.0.rst`` breaks 3.0's figure down by unit.
 
 What the chip provides
@@ -167,8 +196,8 @@ What the chip provides
   asynchronous to each other in normal operation. In scan test both come
   from one tester source at 25 MHz. The shift mode times the paths between
   the two trees (the synchronizers' first stages) as if both pins were
-  clocked together. In SO11 every hold path of the shift mode keeps at least
-  0.030 ns of slack at the fast corner.
+  clocked together. In SO12 every hold path of the shift mode keeps at least
+  0.033 ns of slack at the fast corner on the kit's revision.
   A chip that skews the two pins further in test must keep the capture
   pulses of the two clocks apart.
 - ``rst_n``, which may be asserted at any time for 1 ns or more and is
@@ -189,8 +218,8 @@ What the chip provides
   macro is placed as an instance, also alone in an otherwise empty top cell,
   but not on the macro's own layout and not in the deck's flat mode, and our
   layout does not touch them. No waiver is written (``runs/so7-release.rst``,
-  for 3.0 ``runs/so9-release-3.0.rst`` and for 4.0
-  ``runs/so11-release-4.0.rst``).
+  for 3.0 ``runs/so9-release-3.0.rst``, for 4.0
+  ``runs/so11-release-4.0.rst`` and for 4.1 ``runs/so12-release-4.1.rst``).
 - The fuse bank's own routing below Metal5 inside the keep-out.
 - Frame parity on both pixel streams. The receiver and the frame store must
   give the two subframes of one frame the same ``f2_fid`` and ``f1_fid``, so
@@ -229,6 +258,11 @@ chain crosses between the two clock trees. There are no lockup latches.
 Later changes
 -------------
 
+Release 4.1 is itself an ECO on 4.0's routed database: ``flow/eco_timing.tcl``
+resizes cells and adds hold buffers on the kit's revision, with every other
+cell locked, and routes only the changed nets (``make eco-route eco-final``).
+A later timing change runs the same way.
+
 A later change of the function can be made as an ECO on this build's routed
 database. ``flow/eco_cone.tcl`` takes the netlist that synthesis makes from
 the changed RTL and the names of the changed registers (``ECO_NETLIST`` and
@@ -236,9 +270,9 @@ the changed RTL and the names of the changed registers (``ECO_NETLIST`` and
 then exchanges the cones in a copy of the routed database (``5_route.odb``),
 places the new cells and routes their nets with every other wire held, before
 the flow's final stage. The two scripts stay as the block's ECO stage for
-the next ECO, which would run on release 4.0's routed database with a make
-stage written for it. Both ran this way for ECO 1 on release 2.0, and
-neither has been run on release 3.0's or 4.0's database.
+the next functional ECO, which would run on release 4.1's routed database
+with a make stage written for it. Both ran this way for ECO 1 on release
+2.0, and neither has been run on release 3.0's, 4.0's or 4.1's database.
 
 Known limits
 ------------
@@ -246,8 +280,10 @@ Known limits
 The block has 29,690 synthesized cells at the smallest legal search range
 (``SEARCH_X`` = 3), against 28,888 in release 3.0 (synthesized for 120 MHz),
 34,124 in release 2.1 and 41,739 in release 1.1. The first estimate was
-31,000 cells. The block is signed off: the release build SO11 and its
-release run ended SIGNOFF PASS. Three survivors of the mutant draw, which the
-check's bars allow, and a weakness of the testbench at ``SEARCH_X`` = 3 are
-listed in ``signoff/pending``. The smallest hold margin is 0.030 ns, in the
-shift mode at the fast corner, on ``rst_n`` into the reset synchronizer.
+31,000 cells. Release 4.1 adds 5 hold buffers in layout. The block is
+signed off: the release build SO12 and its release run ended SIGNOFF PASS.
+Three survivors of the mutant draw, which the check's bars allow, and a
+weakness of the testbench at ``SEARCH_X`` = 3 are listed in
+``signoff/pending``. The smallest margins on the kit's revision are setup
++0.053 ns into the lanes and hold +0.033 ns at the fast corner, on
+``scan_in[2]`` into a macro pin register.

@@ -1482,3 +1482,21 @@ every step on the kit's revision and 4.0's pin table.
 Two trial runs of the stage (E1 and E2, ``runs/e1-e2-eco2.rst``) came
 before this plan was written. E1 showed that hold repair pads every end
 near its margin unless told to pad only the ends that miss it.
+
+Result
+~~~~~~
+
+ECO 2 met its goals (``runs/so12-release-4.1.rst``). It resized 13 cells
+on the lane-run fan-out, all within their footprints, and added 5 hold
+buffers: one on ``rst_n``'s net into the reset synchronizer, one before
+each event synchronizer's first stage and one behind ``scan_in[5]``. Three
+resized cells no longer fit their sites and moved by at most 5 um. Sign-off
+counts 45 rerouted nets and no removed cell. Setup now meets by +0.053 ns at
+the slow corner, in the lanes' bank registers behind ``u_match.lane_run[3]``,
+and hold by +0.033 ns at the fast corner in both modes. The macro clock lead
+on the kit's revision is 1.255 to 1.320 ns at the slow corner and 0.468 to
+0.516 ns at the fast corner, inside the flow's window of 0.90 to 1.50 ns.
+The block draws 66.93 mW on the workload at the typical corner of the kit's
+revision, against 66.47 mW for 4.0 on the platform's, and has 655,174 um2
+of cells. The LEF written from the ECO's database equals 4.0's byte for
+byte.

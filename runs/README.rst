@@ -302,6 +302,48 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0
      - 655,100
+   * - G6
+     - 0d2cda0
+     - 4.0's routed database rebuilt (equal to SO11's) and timed on the
+       kit's Liberty, sign-off's timing and power groups
+     - -0.077 (sign-off)
+     - -0.323
+     - -0.007 (sign-off)
+     - 0
+     - not run
+     - 655,100
+   * - E1
+     - before 0d2cda0
+     - ECO 2 trial on 4.0's routed database, hold repair padding every
+       near end; timing and power on the kit's Liberty
+     - +0.053 (sign-off)
+     - 0.00
+     - +0.068 (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+   * - E2
+     - ab683ef
+     - ECO 2 padding only the ends that miss; timing, power and frozen on
+       the kit's Liberty, then a whole sign-off of ``puw_eco2`` (all but
+       record passed)
+     - +0.053 (sign-off)
+     - 0.00
+     - +0.033 (sign-off)
+     - 0
+     - 0
+     - 655,174
+   * - SO12
+     - e7ea67c
+     - 4.1 release build from a fresh clone: 4.0 rebuilt and ECO 2 applied,
+       both levels signed off and recorded (PASS), hand-off views, release
+       run of ``puw_eco2`` (PASS)
+     - +0.053
+     - 0.00
+     - +0.033
+     - 0
+     - 0
+     - 655,174
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -315,8 +357,13 @@ Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``g0-3.0-at-144mhz.rst`` (with its class tables in ``g0-classes.rst``,
 written by ``make path-classes``), ``g1-g3-layouts-4.0.rst``,
 ``so10-first-release-build-4.0.rst``, ``g4-g5-pins-4.0.rst``,
-``so11-release-4.0.rst`` (with its class tables in ``so11-classes.rst``). ``signoff.csv``
-holds the figures of ``puw`` (SO11's, release 4.0) and of ``puw_eco1``
+``so11-release-4.0.rst`` (with its class tables in ``so11-classes.rst``),
+``g6-4.0-on-kit-liberty.rst`` (with its class tables in ``g6-classes.rst``,
+written by ``make path-classes CLASS_LIBRARY=kit``), ``e1-e2-eco2.rst``,
+``so12-release-4.1.rst`` (with its class tables in ``so12-classes.rst``,
+written by ``make eco-classes``). ``signoff.csv``
+holds the figures of ``puw`` (SO11's and SO12's, release 4.0), of
+``puw_eco2`` (SO12's, release 4.1) and of ``puw_eco1``
 (SO8's, release 2.1, which no configuration reads now), written by
 sign-off's record, which its record check compares with later runs. SO3 to
 SO5 had written 1.1's. In SO8's row, the first figure is 2.0's level and the
@@ -330,5 +377,7 @@ pixels, and ``make congestion-picture``, reduced to 64 colours).
 ``eco1-cells.png`` shows the ECO's new cells in SO8's layout, drawn by
 ``scripts/eco_picture.py`` at commit 34ee5bd. ``final-3.0.png`` is the
 routed layout of release 3.0, drawn by ``scripts/layout_picture.tcl`` from
-PW2's DEF and scaled to 700 pixels, and ``final-4.0.png`` that of release
-4.0's build SO11, drawn the same way.
+PW2's DEF and scaled to 700 pixels, ``final-4.0.png`` that of release
+4.0's build SO11 and ``final-4.1.png`` that of release 4.1's build SO12,
+drawn the same way. ``eco2-cells.png`` shows where ECO 2 changed cells in
+SO12's layout, drawn by ``make eco-picture``.

@@ -35,3 +35,21 @@ puw_eco1,setup_slack_ns,0.851452
 puw_eco1,synth_cells,34124
 puw_eco1,timed_endpoints,38204
 puw_eco1,wire_length_um,2.68794e+06
+puw_eco2,bench_cycles,311211
+puw_eco2,bench_latency_max_cycles,3913
+puw_eco2,bench_pixel_interval_x1000,2000
+puw_eco2,bench_strip_end_ns,667384
+puw_eco2,bench_strip_start_ns,454079
+puw_eco2,cell_area_um2,655174
+puw_eco2,core_area_um2,4.20149e+06
+puw_eco2,die_area_um2,4.26541e+06
+puw_eco2,excepted_endpoints,180
+puw_eco2,exceptions,9
+puw_eco2,hold_slack_ns,0.033249
+puw_eco2,max_delays_ns,6.944
+puw_eco2,period_ns,6.944
+puw_eco2,power_mw,66.9339
+puw_eco2,setup_slack_ns,0.053263
+puw_eco2,synth_cells,29690
+puw_eco2,timed_endpoints,38651
+puw_eco2,wire_length_um,2.49854e+06
