@@ -237,7 +237,24 @@ north edge and by the test ports' macro register at the south.
 The kit's extra DRC rules
 -------------------------
 
-EXTRA_DRC_SECTION
+The kit's whole table of extra rules (``scripts/extra_drc.sh``, the same
+deck and settings as ``make extra-drc``, deep mode, 4 threads) ran on E2's
+final GDS, which ``strmcmp`` finds equal to SO12's hand-off GDS, from 23:40
+to 01:46 UTC. All 292 rules ran, the deck ended with exit 0 and wrote its
+report, and one rule found violations:
+
+.. code-block:: text
+
+   00:46:36 Rule M2.c1: 4 error(s)
+   01:46:37 Number of DRC errors for maximum rule set: 4
+   01:46:37 ... KLayout DRC run for maximum ruleSet completed in 7552.49 s
+   extra_drc: the deck ended: 292 rules, 1 with violations
+
+``scripts/drc_markers.py`` places the four markers in the SRAM's row-decoder
+cell ``RM_IHPSG13_2P_ROWDEC7`` at (9.51, 5.14) and (9.99, 5.14) um in that
+cell, 40 places over the ten macros, the same markers as on 2.0, 3.0 and
+4.0. Nothing else was found. No waiver is written, and the markers stay
+open as before.
 
 Finding R4-1
 ------------
