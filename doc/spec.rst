@@ -1490,7 +1490,7 @@ ECO 2 met its goals (``runs/so12-release-4.1.rst``). It resized 13 cells
 on the lane-run fan-out, all within their footprints, and added 5 hold
 buffers: one on ``rst_n``'s net into the reset synchronizer, one before
 each event synchronizer's first stage and one behind ``scan_in[5]``. Three
-resized cells no longer fit their sites and moved by at most 5 um. Sign-off
+resized cells no longer fit their sites and moved one row (3.78 um). Sign-off
 counts 45 rerouted nets and no removed cell. Setup now meets by +0.053 ns at
 the slow corner, in the lanes' bank registers behind ``u_match.lane_run[3]``,
 and hold by +0.033 ns at the fast corner in both modes. The macro clock lead

@@ -62,7 +62,8 @@ The hold buffers (``hold14806`` to ``hold14810``, all ``buf_1``) are one on
 ``rst_n``'s net into both stages of the reset synchronizer, one before each
 of the three event synchronizers' first stages, and one behind
 ``scan_in[5]``'s port buffer into window macro 2's pin register. Three resized cells no longer fit their sites, and the
-detailed placer moved them by at most 5 um with every other cell locked.
+detailed placer moved each one row (3.78 um) up or down and at most 1.44 um
+along it, with every other cell locked.
 Sign-off's frozen check found exactly these three and nothing else:
 
 .. code-block:: text

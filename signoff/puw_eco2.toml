@@ -23,7 +23,7 @@ start = "build/flow/results/ihp-sg13g2/puw/base/5_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
 layers = ["TopMetal1"]
 except = ["fanout14748", "rebuffer4767", "remap13734"]
-reason = "three cells that the ECO resized and that no longer fit their old sites; the detailed placer moved them by at most 5 um, every other cell locked (5_4_eco.rpt lists every change)"
+reason = "three cells that the ECO resized and that no longer fit their old sites; the detailed placer moved each one row (3.78 um), every other cell locked (5_4_eco.rpt lists every change)"
 
 # Goals of the ECO's plan (doc/spec.rst, Release 4.1)
 [[goal]]
