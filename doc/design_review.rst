@@ -273,7 +273,7 @@ library revision").
        ``func`` setup, -0.007 ns in ``shift`` removal) and closes it by ECO 2
        on 4.0's routed database, with sign-off, the ECO and the hand-off
        models on the kit's revision.
-     - G6, the trial runs E1 and E2, and the release build SO12, whose
+     - G6, the trial runs E2 and E3, and the release build SO12, whose
        level ``puw_eco2`` is signed off on the kit's revision.
 
 Known blemishes

@@ -1479,8 +1479,8 @@ would be 4.0 signed off on that revision. Misses that sizing and buffers in
 place could not reach would have made 4.1 a new layout of 4.0's RTL with
 every step on the kit's revision and 4.0's pin table.
 
-Two trial runs of the stage (E1 and E2, ``runs/e1-e2-eco2.rst``) came
-before this plan was written. E1 showed that hold repair pads every end
+Two trial runs of the stage (E2 and E3, ``runs/e2-e3-eco2.rst``) came
+before this plan was written. E2 showed that hold repair pads every end
 near its margin unless told to pad only the ends that miss it.
 
 Result

@@ -312,7 +312,7 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - not run
      - 655,100
-   * - E1
+   * - E2
      - before 0d2cda0
      - ECO 2 trial on 4.0's routed database, hold repair padding every
        near end; timing and power on the kit's Liberty
@@ -322,7 +322,7 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0 (router)
      - not read
-   * - E2
+   * - E3
      - ab683ef
      - ECO 2 padding only the ends that miss; timing, power and frozen on
        the kit's Liberty, then a whole sign-off of ``puw_eco2`` (all but
@@ -359,7 +359,7 @@ written by ``make path-classes``), ``g1-g3-layouts-4.0.rst``,
 ``so10-first-release-build-4.0.rst``, ``g4-g5-pins-4.0.rst``,
 ``so11-release-4.0.rst`` (with its class tables in ``so11-classes.rst``),
 ``g6-4.0-on-kit-liberty.rst`` (with its class tables in ``g6-classes.rst``,
-written by ``make path-classes CLASS_LIBRARY=kit``), ``e1-e2-eco2.rst``,
+written by ``make path-classes CLASS_LIBRARY=kit``), ``e2-e3-eco2.rst``,
 ``so12-release-4.1.rst`` (with its class tables in ``so12-classes.rst``,
 written by ``make eco-classes``). ``signoff.csv``
 holds the figures of ``puw`` (SO11's and SO12's, release 4.0), of
@@ -380,4 +380,5 @@ routed layout of release 3.0, drawn by ``scripts/layout_picture.tcl`` from
 PW2's DEF and scaled to 700 pixels, ``final-4.0.png`` that of release
 4.0's build SO11 and ``final-4.1.png`` that of release 4.1's build SO12,
 drawn the same way. ``eco2-cells.png`` shows where ECO 2 changed cells in
-SO12's layout, drawn by ``make eco-picture``.
+SO12's layout and ``eco2-e2-cells.png`` those of the trial run E2, both
+drawn by ``make eco-picture``.

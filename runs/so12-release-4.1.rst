@@ -19,7 +19,7 @@ routed database and ran the final stage of the ECO's variant, then signed
 off both levels and ran our own checks on both routed layouts. Release 4.0's
 ``5_route.def``, ``6_final.def`` and ``6_final.v`` equal SO11's byte for
 byte, and the ECO's ``5_route.odb``, ``6_final.def``, ``6_final.v`` and
-report equal those of the working build E2 and of a second fresh clone.
+report equal those of the working build E3 and of a second fresh clone.
 ``strmcmp`` finds SO12's hand-off GDS equal to the GDS on which the kit's
 extra DRC rules ran.
 
@@ -238,7 +238,7 @@ The kit's extra DRC rules
 -------------------------
 
 The kit's whole table of extra rules (``scripts/extra_drc.sh``, the same
-deck and settings as ``make extra-drc``, deep mode, 4 threads) ran on E2's
+deck and settings as ``make extra-drc``, deep mode, 4 threads) ran on E3's
 final GDS, which ``strmcmp`` finds equal to SO12's hand-off GDS, from 23:40
 to 01:46 UTC. All 292 rules ran, the deck ended with exit 0 and wrote its
 report, and one rule found violations:
@@ -264,7 +264,7 @@ of the standard-cell Liberty (R4-1 in ``doc/design_review.rst``). Its
 failing case is run G0, which timed 3.0's layout at 144 MHz at -0.543 ns and
 647 endpoints on the kit's revision against -0.220 ns and 84 endpoints on
 the platform's. G6 measured 4.0 on the kit's revision (-0.077 ns), the trial
-runs E1 and E2 and this build closed it by the ECO, and the level
+runs E2 and E3 and this build closed it by the ECO, and the level
 ``puw_eco2`` is now signed off on that revision, with the hand-off models
 written on it.
 

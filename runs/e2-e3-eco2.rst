@@ -1,5 +1,8 @@
-E1 and E2: trial runs of ECO 2
+E2 and E3: trial runs of ECO 2
 ==============================
+
+ECO 1's run was E1 (``runs/e1-eco1.rst``), so ECO 2's trial runs are E2 and
+E3. The commit messages up to c3662b4 call them E1 and E2.
 
 Both runs applied the ECO stage (``make eco-route eco-final``,
 ``flow/eco_timing.tcl``) to release 4.0's routed database as make rebuilds
@@ -8,19 +11,23 @@ that sign-off extracted from 4.0's layout. The stage repairs hold in
 ``shift`` first and then setup and hold in ``func``, with a setup aim of
 +0.05 ns and a hold aim of +0.03 ns. Sign-off then timed each result on
 the kit's Liberty (``signoff run signoff/puw_eco2.toml --only
-timing,power``, E2 also ``frozen``). The edit itself takes about 2 minutes
+timing,power``, E3 also ``frozen``). The edit itself takes about 2 minutes
 and the final stage half a minute.
 
-E1: hold repair pads too much
+E2: hold repair pads too much
 -----------------------------
 
 In ``shift`` hold repair started from -0.006 ns and ended at +0.063 ns with
 65 hold buffers. It had padded every end below about +0.06 ns, far more than
-the six ends under the aim, and most of the buffers stood in chains of three
-or four on the AHB write data into the register file (``hwdata`` into
-``u_regs.word_q``, ``res_thresh_q`` and ``amp_min_q``). In ``func`` sizing
-raised setup from -0.078 to +0.053 ns with 13 cells resized and no buffer,
-and hold repair then added 18 more buffers where no end was below the aim.
+the six ends under the aim. In ``func`` sizing raised setup from -0.078 to
++0.053 ns with 13 cells resized and no buffer, and hold repair then added 18
+more buffers where no end was below the aim. All 83 are ``buf_1``. About 35
+stand on the second-frequency stream's inputs into ``u_f2_in``'s head and
+second registers by the west edge, about 20 in chains of up to three before
+the register file's synchronizers, 3 on ``rst_n``, 10 on scan data inputs,
+3 on depth outputs and the rest on the AHB write data and controls
+(``runs/eco2-e2-cells.png``, drawn by ``make eco-picture`` on the rebuilt
+E2 below).
 
 .. code-block:: text
 
@@ -32,13 +39,13 @@ and hold repair then added 18 more buffers where no end was below the aim.
    ECO: 83 cells added, 13 resized, 0 removed, 177 nets rerouted
 
 Sign-off passed every slack item (setup +0.053 ns, hold +0.068 ns, power
-66.94 mW), but 83 new cells and 177 rerouted nets were out of proportion to
-two small misses. Trials of the hold repair alone on 4.0's database in
+66.94 mW), but 83 new cells and 177 rerouted nets (202 by sign-off's count)
+were out of proportion to two small misses. Trials of the hold repair alone on 4.0's database in
 ``shift`` gave 65, 36 and 22 buffers at aims of 0.03, 0.01 and 0 ns, and 5 at
 0.03 ns once it was told to pad only the ends that miss the aim (the layout
 tool's option, kept in ``tools/tools.mk``).
 
-E2: only the ends that miss
+E3: only the ends that miss
 ---------------------------
 
 With that option, ``shift`` took 5 hold buffers and ended at +0.035 ns, and
@@ -84,8 +91,8 @@ also moved a few wires next to the new ones.
 
    * - Figure
      - G6 (4.0)
-     - E1
      - E2
+     - E3
    * - setup, func, slow (ns)
      - -0.077
      - +0.053
@@ -96,11 +103,11 @@ also moved a few wires next to the new ones.
      - +0.033
    * - hold, shift, fast (ns)
      - -0.007
-     - not read
+     - +0.068
      - +0.033
    * - cells added, resized, moved
      - 
-     - 83, 13, not read
+     - 83, 13, 3
      - 5, 13, 3
    * - nets rerouted (stage's count)
      - 
@@ -111,8 +118,49 @@ also moved a few wires next to the new ones.
      - 66.94
      - 66.93
 
-A fresh clone of commit ab683ef built E2's database again byte for byte
+Both modes at both corners, from sign-off on the kit's revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - G6 setup / hold (ns)
+     - E2 setup / hold (ns)
+     - E3 setup / hold (ns)
+   * - func, slow
+     - -0.077 / +0.236
+     - +0.053 / +0.256
+     - +0.053 / +0.237
+   * - func, fast
+     - +1.624 / +0.023
+     - +1.622 / +0.068
+     - +1.624 / +0.033
+   * - shift, slow
+     - +16.584 / +0.075
+     - +16.612 / +0.256
+     - +16.612 / +0.172
+   * - shift, fast
+     - +20.313 / -0.007
+     - +20.323 / +0.068
+     - +20.325 / +0.033
+
+The cells resized by kind are the same in both runs: 5 inverters one size
+up and 1 one size down, 3 ``buf_1`` to ``buf_2``, 2 ``a21oi_1`` to
+``a21oi_2``, 1 ``a21o_1`` to ``a21o_2`` and 1 ``nand2_1`` to ``nand2_2``.
+The worst path by class before (G6, ``runs/g6-classes.rst``) and after
+(E3, whose layout SO12 rebuilt, ``runs/so12-classes.rst``) is compared in
+``runs/so12-release-4.1.rst``. In E2 setup by class is the same as in E3,
+since the sizing is the same, and only hold differs.
+
+E2's database was later rebuilt at commit 3c20729 with the router's hold
+option left out (``make eco-final eco-picture PNR_ECO_HOLD_ARGS=``). It gave
+the same counts (83 added, 13 resized, 177 nets) and the same sign-off
+slacks in both modes at both corners, and its frozen check passed with the
+same three moved cells. The picture and the buffers' places above come from
+that rebuild.
+
+A fresh clone of commit ab683ef built E3's database again byte for byte
 (``5_route.odb``, ``6_final.def``, ``6_final.v`` and the stage's report),
 so the listed cells are the ones that every build of this commit changes.
-E2 became the release's ECO; its full sign-off and own checks are in the
+E3 became the release's ECO; its full sign-off and own checks are in the
 release record.
