@@ -234,6 +234,15 @@ part of the main band, west of the middle, and the 5 hold buffers in yellow
 by the reset synchronizer at the west edge, by the register file near the
 north edge and by the test ports' macro register at the south.
 
+Continuous integration
+----------------------
+
+``.ci/run`` (which calls ``make test``) ran in a fresh clone with an empty
+``HOME`` and ``CI=true``, beside a read-only copy of the lock, on c3662b4
+and again on e5e8369: ``13 passed, 0 failed`` in 13.5 and 11.9 minutes. The
+thirteenth check is new, sign-off's early checks at the level ``puw_eco2``
+on the placed layout.
+
 The kit's extra DRC rules
 -------------------------
 
