@@ -1500,3 +1500,546 @@ The block draws 66.93 mW on the workload at the typical corner of the kit's
 revision, against 66.47 mW for 4.0 on the platform's, and has 655,174 um2
 of cells. The LEF written from the ECO's database equals 4.0's byte for
 byte.
+
+Derivative puw_vga
+------------------
+
+A second camera product carries a 640x480 iToF sensor with the same
+60 Mpixel/s subframe burst, and its depth processor needs this block at that
+frame size. We build it from the product's RTL, with the frame size as a
+parameter, as a level of its own: ``puw_vga``, with top module ``puw_vga``.
+It keeps ``SEARCH_X`` = 3 and runs at 120 MHz, where one pixel every two
+cycles carries 60 Mpixel/s. Its ports, port budgets, register map, modes,
+clock names and cell list are the product's, and so are the function, the
+schedule in slots and the word layouts of the memories. What changes is the
+number of columns and rows, and with it the depth of the memories and the
+width of the counts that run over a row or a frame.
+
+.. list-table:: Clocks of ``puw_vga``
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+   * - ``clk``
+     - 8.333 ns (120 MHz), setup uncertainty 0.25 ns, hold 0.05 ns
+     - 40 ns (25 MHz)
+   * - ``hclk``
+     - 16.667 ns (60 MHz), asynchronous to ``clk``
+     - 40 ns, from the same tester source as ``clk``
+
+Frame size
+~~~~~~~~~~
+
+Module ``puw`` takes the parameters ``FRAME_WIDTH`` and ``FRAME_HEIGHT``,
+320 and 240 by default, which are the product's values. ``rtl/puw_vga.sv`` is
+the derivative's top. It has the product's ports and instantiates ``puw`` as
+``u_puw`` with 640 and 480, so the derivative's flat instance names start
+with ``u_puw.`` (window macro 3, for example, is
+``u_puw.u_win_store.g_ram[3].u_ram.u_macro``). The SRAM wrapper takes the
+depth as a parameter and instantiates ``RM_IHPSG13_2P_512x32_c2_bm_bist`` for
+512 words and ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` for 1024. At 320 x 240 the
+parameterized RTL must describe the product's logic, and an equivalence proof
+against release 4.1's synthesized netlist shows that it does.
+
+The width must be a multiple of 8 (blocks of eight columns) and the height a
+multiple of 4 (blocks of four rows) and of 6 (the first-frequency ring, see
+below). 640 x 480 meets all three. Everything that counts slots inside a row
+stays as it is: the lanes, the tree's read window of 16 - 2R slots, the
+retry spacing T = 7, the warp lag L = 18 and the pipeline depths. The
+counts, addresses and bounds that follow the frame size widen as below, with
+W the width and H the height.
+
+.. list-table:: Counts, addresses and bounds
+   :header-rows: 1
+   :widths: 40 18 6 18 6
+
+   * - Quantity
+     - Product
+     - Bits
+     - Derivative
+     - Bits
+   * - column of the input and of each stage (0 to W - 1)
+     - 0 to 319
+     - 9
+     - 0 to 639
+     - 10
+   * - matching step of a block row (0 to W + 2R)
+     - 0 to 326
+     - 9
+     - 0 to 646
+     - 10
+   * - macro address, both ports of each macro
+     - 0 to 479
+     - 9
+     - 0 to 959
+     - 10
+   * - upper-half word W + c/2 (ring slots 4 and 5, the vote's output row)
+     - 320 to 479
+     - 9
+     - 640 to 959
+     - 10
+   * - input row count (0 to H - 1)
+     - 0 to 239
+     - 8
+     - 0 to 479
+     - 9
+   * - row count of each stage
+     - 0 to 239
+     - 9
+     - 0 to 479
+     - 9
+   * - block row k (0 to H/4 - 1)
+     - 0 to 59
+     - 6
+     - 0 to 119
+     - 7
+   * - block column b (0 to W/8 - 1), and entries of the vector store
+     - 0 to 39, 40 entries
+     - 6
+     - 0 to 79, 80 entries
+     - 7
+   * - virtual row that the last block row's matching waits for
+       (4 x (H/4 - 1) + 5)
+     - 241
+     -
+     - 481
+     -
+   * - frame position P, the slot count of a frame context
+     - 0 to 78,753
+     - 17
+     - 0 to 311,073
+     - 19
+   * - pixels in a frame (W x H)
+     - 76,800
+     -
+     - 307,200
+     -
+
+The stage counters already hold nine bits of row in the product, so only the
+input's row count grows there. The frame position needs 19 bits because
+2^18 = 262,144 falls short of the last position. Assertions that compare a
+column with the frame's width, or count the words of a row, take it from the
+parameters too.
+
+The stage lags that are counted in rows scale with W:
+
+.. list-table:: Stage lags at R = 3 (slots)
+   :header-rows: 1
+
+   * - Stage
+     - Lag
+     - Product
+     - Derivative
+   * - first-frequency accept
+     - W
+     - 320
+     - 640
+   * - matching of block row k, column c
+     - 5W + 4Wk + c
+     - 1,600 + 1,280k + c
+     - 3,200 + 2,560k + c
+   * - warp, first try
+     - 5W + L
+     - 1,618
+     - 3,218
+   * - candidates out
+     - 5W + L + T + 5
+     - 1,630
+     - 3,230
+   * - vote
+     - candidates + W + 1
+     - 1,951
+     - 3,871
+   * - depth word in the output buffer
+     - vote + 3
+     - 1,954
+     - 3,874
+   * - last slot of the frame's context
+     - vote + WH - 1 + 3
+     - 78,753
+     - 311,073
+
+A stage's work for one frame then spans at most 307,200 consecutive slots,
+and the rules for two frames in flight hold as in the product. The old tail's
+last warp reads rows 475 to 479 while the new frame writes rows 0 to 4 into
+the slots of rows 471 to 475.
+
+Memories
+~~~~~~~~
+
+All ten macros become ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 685.49 x
+385.37 um (264,167 um2, 1.75 times the 512x32), behind the same wrapper. The
+word layouts are those of the section "Memories" above, except that the
+upper-half words start at 640 in place of 320.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Product (512x32)
+     - Derivative (1024x32)
+   * - window store, six macros, word c
+     - 320 of 512 words
+     - 640 of 1024 words
+   * - first-frequency ring, three macros, words c and W + c/2
+     - 38,400 of 49,152 bits (six rows x 320 x 20 bits)
+     - 76,800 of 98,304 bits (six rows x 640 x 20 bits)
+   * - vote macro, candidate words c and output words W + c/2
+     - 480 of 512 words
+     - 960 of 1024 words
+
+The first-frequency ring holds row j in slot j mod 6 and starts every frame at
+slot 0, which the ring counter's assertion checks at row 0. The counter runs
+on across frames, so this holds only when the height is a multiple of 6.
+480 is (and 240 is). The window store's row slot is the running row count
+mod 9, which also runs on across frames as in the product, so nothing in it
+depends on the height (480 mod 9 is 3, 240 mod 9 is 6).
+
+Latency
+~~~~~~~
+
+The bound is seven rows of 1,280 cycles plus 32, so 8,992 cycles. We derive
+the expected figure as "Sizes and margins" does for the product. There the
+depth word enters the output buffer 1,945 + 3R slots after its pixel, where
+1,945 = 6 x 320 + 25, and twice that plus the buffers gives 3,913 cycles. At
+640 the lag is 6 x 640 + 25 + 3R = 3,874 slots, and 2 x 3,874 cycles plus
+the buffers' five give about 7,750 cycles. That is well inside 8,992 and
+leaves about 1,240 cycles for stalls, against about 600 in the product. The
+derivative's ``workload`` run measures it (``FIGURE latency_max_cycles``).
+
+Timing at 120 MHz
+~~~~~~~~~~~~~~~~~
+
+The deeper macro reads later. Its setup and hold tables on address, data and
+mask are the 512x32's, so only the read changes.
+
+.. list-table:: Macro timing in the kit's Liberty
+   :header-rows: 1
+
+   * - Figure
+     - 512x32
+     - 1024x32
+   * - clock to output, slow corner, over the load range
+     - 6.56 to 6.70 ns
+     - 7.41 to 7.55 ns
+   * - hold on ``A_DIN`` and ``A_BM``, slow and fast corner
+     - 1.03 and 0.40 ns
+     - 1.03 and 0.40 ns
+   * - hold on the address, slow and fast corner
+     - 0.85 and 0.34 ns
+     - 0.85 and 0.34 ns
+
+The figures are those of the sharpest clock edge in the tables, and they grow
+with the clock's slew.
+
+A register-to-register path has 8.333 - 0.25 = 8.08 ns. With the 5% late
+derate the read takes 1.05 x 7.55 = 7.93 ns of it, so without a lead the read
+to the pin registers keeps about 0.15 ns for the register's setup and the
+wire, where the product's derivation counts about 0.2 ns. We keep the
+product's macro clock lead of 0.90 to 1.50 ns at the slow corner. It gives
+the read about 1 ns more, and it takes the macros' input hold as in the
+product, since those tables have not changed. The paths into the macro pins,
+the retry decision among them, lose the lead out of 8.08 ns, where the
+product has 6.74 ns at 144 MHz. The retry decision thus gets about
+8.333 - 1.2 - 0.25 - 0.40 - 0.40 = 6.1 ns of logic and wire at a lead of
+1.2 ns, against 4.7 ns in the product.
+
+The external delays are the product's, so what they leave inside the block is
+the column "At 120 MHz" of the period budget in "Release 4.0: 144 MHz". The
+test ports in ``func`` get 40% of the period, 3.333 ns.
+
+Outline
+~~~~~~~
+
+The derivative keeps the product's outline rules: a 1.5:1 rectangle with the
+wide side horizontal, the southwest keep-out of a quarter of the width by a
+third of the height with no cells and no Metal1 to Metal4, signals on Metal1
+to Metal5, the grid on Metal5 and TopMetal1, and the same edge for every
+interface. The starting utilization is 52%, taken as synthesized cell area
+plus macro area over the core less the keep-out, with the core 7.68 um and
+7.56 um inside the die.
+
+Ten macros of 685.49 x 385.37 um are 2,641,673 um2. With about 505,000 um2
+of standard cells (release 4.0's netlist has 504,142 um2, and the trial
+synthesis at 120 MHz gives the derivative's figure) the free core must hold
+3,146,673 / 0.52 = 6,051,000 um2. The product's search (see "Floorplan"
+above) then gives:
+
+.. list-table:: Estimated outline
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Area
+   * - die
+     - 3165.60 x 2109.24
+     - 6.68 mm2
+   * - core
+     - 3150.24 x 2094.12
+     - 6.60 mm2
+   * - keep-out, a quarter by a third
+     - 791.40 x 703.08
+     - 0.56 mm2
+   * - keep-out as placed, rounded out to sites and rows
+     - 791.52 x 706.86
+     -
+
+At this height a third falls on a row edge, so the placed keep-out takes one
+more row, as at 2.0's outline. The derivative's logic (see "Size" below)
+may come to some 35,000 um2 more, which would widen the die by about 18 um.
+
+An earlier estimate gave about 6.4 mm2 (3,090 x 2,060 um, keep-out 772 x
+687 um). It divided the macro area and about 0.66 mm2 of cells (the product's
+cell area after routing) by 0.52 and took the result as the whole die, so it
+left the keep-out and the margins out of the free core. The two errors
+partly cancel, but the figure is too small. The outline is fixed at the
+derivative's RTL freeze from its own netlist, by the same search, and then
+joins the limits of ``puw_vga`` as a goal on die area.
+
+Floorplan
+~~~~~~~~~
+
+The product's four macro rows do not carry over. Four rows of 385.37 um take
+1,541 um of the core's 2,094 um height, and with two 120-um channels that
+leaves a main band of about 312 um, against 575 um in the product. The core
+is now wide enough for four macros in a row, so the derivative uses three
+macro rows. No macro is rotated, so the pins on its long edge are reached on
+Metal2 in its preferred direction. Metal5 is the only signal layer above the
+macros and runs east-west, so every north-south connection uses a vertical
+gap.
+
+.. code-block:: text
+
+                 f1_*         h*, irq        h*, irq
+      +--------+     +--------+     +--------+     +--------+
+      | win 3  |     | win 4  |     | win 5  |     |  vote  |   N1
+      +--------+     +--------+     +--------+     +--------+
+         north channel: N1's pin registers and write drivers
+      +--------+     +--------+     +--------+
+      | win 0  |     | win 1  |     | win 2  |        open       N2
+      +--------+     +--------+     +--------+
+
+    f2_*   input,    lanes        tree, warp,       vote,      depth_*
+    clk    control                unwrapper         output
+
+      +-------------+
+      |  keep-out   |  +--------+    +--------+    +--------+
+      |             |  |   F0   |    |   F1   |    |   F2   |   S1
+      +-------------+--+--------+----+--------+----+--------+
+                       test pins
+
+The rows, from north to south:
+
+- **N1**, at the top of the core with pins facing south: window macros 3, 4
+  and 5 (phase) in columns 0 to 2, and the vote macro in column 3 at the east
+  end. Four macros of 685.49 um across the core's 3,150 um leave three gaps of
+  about 136 um, 56 um between the 40-um halos.
+- **The north channel**, 120 um (two halos and 40 um of cells), holds N1's pin
+  registers and write drivers.
+- **N2**, below it with pins facing south onto the main band: window macros
+  0, 1 and 2 (intensity, with slot 8's intensity and phase slots 0 and 1 in
+  macro 2) under N1's columns 0 to 2, so the gaps run straight. Column 3 of
+  N2 stays open, so the vote macro faces the east end of the main band,
+  where the vote and the output sit.
+- **The main band**, between N2 and S1, is 2,094 - 3 x 385.37 - 120 = 818 um
+  high (738 um between the halos), and about 500 um above the keep-out. From
+  west to east it holds input and control, the lanes (under window macros 0
+  and 1), the tree, warp and unwrapper (under macro 2 and N2's gaps), and the
+  vote and output.
+- **S1**, at the bottom of the core east of the keep-out, with pins facing
+  north straight onto the main band, so there is no south channel:
+  first-frequency macros F0 (intensity, toward the lanes), F1 and F2 (phase,
+  toward the unwrapper). They are mirrored, not rotated. The 2,366 um east of
+  the keep-out hold 2,056 um of macros, and the rest is spread evenly with F2
+  at the core's east edge, about 103 um before F0 and between each pair.
+
+The 180-bit window bus now splits. The 72 intensity bits and phase slots 0
+and 1 come from N2's macros 0 to 2 straight into the band, so the intensity
+that fans out to all 35 lanes crosses no channel. The 84 phase bits of macros
+3 to 5 are captured at their pins in the north channel and go down through
+N2's two gaps and the open column 3. Each 1024x32 macro has 380 signal pins,
+all on Metal2 along one long edge. They are
+2 x (10 address + 32 data + 32 mask + 32 read data + 5 control) = 222
+functional pins, with ``A_DLY`` and ``B_DLY`` among the control, and 158 BIST
+pins, which are tied inactive beside the macro. Counting every pin as a wire
+of its own, a phase macro needs these signals between the north channel and
+the band:
+
+.. list-table:: Signals of one phase macro (window macro 3, 4 or 5)
+   :header-rows: 1
+
+   * - Group
+     - Signals
+   * - port-A address, write data and mask
+     - 10, 32, 32
+   * - port-A enables (``A_MEN``, ``A_WEN``, ``A_REN``)
+     - 3
+   * - port-B address and enable (the enable ends the retry decision)
+     - 10, 1
+   * - captured port-B read data
+     - 32
+   * - capture enable and macro clock
+     - 2
+   * - one macro
+     - 122
+   * - macros 3 to 5
+     - 366
+
+This is an upper bound. The six window macros share one port-A and one port-B
+address, the phase macros' data pins carry copies of the 12-bit phase and
+their masks decode the row slot, so only about 140 distinct nets cross if the
+fan-out of the shared ones stays in the channel. The vote macro counts the
+same way, about 120 signals. The warp's copy of the first-try word belongs in
+the band beside its loads, or 84 more signals cross.
+
+.. list-table:: Crossings between the north channel and the main band
+   :header-rows: 1
+
+   * - Crossing
+     - Width
+     - Metal2 and Metal4 tracks (0.48 um)
+     - Seen by the global router
+     - Planned signals
+   * - N2's gap between columns 0 and 1
+     - 136 um
+     - 283 + 283
+     - about 340
+     - macro 3 (122), ``f1_*`` (27)
+   * - N2's gap between columns 1 and 2
+     - 136 um
+     - 283 + 283
+     - about 340
+     - macro 4 (122)
+   * - N2's open column 3, under the vote macro
+     - 685 um
+     - 1,428 + 1,428
+     - about 1,710
+     - macro 5 (122), the vote macro (122), ``h*`` and ``irq`` (89)
+
+The two gaps hold 1,132 tracks for about 270 signals. The global router sees
+only 35% of Metal2 and 85% of Metal4 (the flow's layer adjustments), and the
+gaps are still less than half full in its view. The register file sits in
+the open column, where the bus arrives from N1's middle and east gaps along
+the north channel.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge and place
+     - Ports
+     - Pins
+     - Span
+     - Places
+   * - west, main band above the keep-out (``clk`` in its middle, at the
+       root of its tree)
+     - ``clk``, ``rst_n``, ``f2_*``
+     - 29
+     - 427 um
+     - 508 at 0.84 um (Metal3)
+   * - east, main band
+     - ``depth_*``
+     - 28
+     - 737 um
+     - 877 at 0.84 um
+   * - north, N1's west gap
+     - ``f1_*``
+     - 27
+     - 116 um
+     - 120 at 0.96 um (Metal4)
+   * - north, N1's middle and east gaps
+     - ``h*``, ``irq``
+     - 89
+     - 232 um
+     - 241 at 0.96 um
+   * - south, between the keep-out and F0
+     - ``test_mode``, ``scan_*``
+     - 18
+     - 83 um
+     - 86 at 0.96 um
+
+The north gaps keep 10 um of clearance at each macro, as in the product.
+The south span keeps 10 um at the keep-out and at F0 too, because with the
+product's 40 um there only 23 um (24 places) would remain for the 18 pins.
+
+The grid is the product's: Metal5 straps over the macros to their Metal4
+supply pins, TopMetal1 stripes, and the block's supply pins on TopMetal1.
+The macros' ``VDD`` pins cover only the 47 um next to the pin edge, and at
+the new height of 385.37 um the power straps at 5 + 40n um still cross them
+in both orientations (the one at 365 um lies in the top 47 um of a mirrored
+macro).
+
+The first placement judges this floorplan with the congestion map and the
+layout picture, and the floorplan moves if they say so.
+
+Clocks and test
+~~~~~~~~~~~~~~~
+
+Clocks and test follow the product. The macro clock lead stays at 0.90 to
+1.50 ns at the slow corner, and the flow's lead check stops outside it at any
+of the twenty macro clock pins, which now spread over a core 25% wider than
+the product's. Full scan uses eight chains with the ``hclk`` flops in chain
+7, and no chain ends on a synchronizer's first stage.
+
+Size
+~~~~
+
+The planned size is about 30,500 standard cells and 540,000 um2. Release
+3.0's RTL, which is 4.0's without its assertions, synthesized at 120 MHz to
+28,888 cells and 497,884 um2. The frame size adds two things. The vector
+store holds one block row, so it doubles from 40 to 80 blocks and gains 480
+registers with their load and read multiplexers, about 1,400 cells and
+38,000 um2. One more bit in some 100 column, row and address registers, with
+their adders and comparators, adds about 200 cells. At 540,000 um2 the
+outline search gives about 3,183 x 2,121 um (6.75 mm2), with N1's gaps at
+about 142 um and the main band at about 829 um. The trial synthesis at
+120 MHz gives the figure, and this section will be corrected then. The
+locked ceiling of 62,000 cells stays far above it.
+
+One library for every step
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels run every step on the kit's own standard-cell Liberty, revision
+0.1.4, from one setting of the flow, and each run record names the Liberty
+files that each step's log shows it read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 4.1
+     - ``puw`` and ``puw_vga`` from here
+   * - synthesis, cell list, equivalence
+     - kit, 0.1.4
+     - kit, 0.1.4
+   * - placement and routing repair, clock tree
+     - platform, 0.1.3 (4.0's frozen build)
+     - kit, 0.1.4
+   * - the ECO stage, the closing stage of either level
+     - kit, 0.1.4
+     - kit, 0.1.4
+   * - sign-off's corners, timing and power
+     - platform at ``puw``, kit at ``puw_eco2``
+     - kit, 0.1.4
+   * - hand-off timing models
+     - kit, 0.1.4
+     - kit, 0.1.4
+   * - our timing scripts (path classes, retry check)
+     - either for path classes, kit for the retry check
+     - kit, 0.1.4
+
+This closes finding R41-1 for the product. ``puw`` is laid out anew from the
+parameterized RTL at 144 MHz, in its outline and at release 4.0's pin
+places, with every step on the kit's revision, and its margins are recorded
+beside 4.1's. Release 4.1 stays the signed-off product until release 5.0 and
+rebuilds from its commit c3662b4.
+
+Bench runs
+~~~~~~~~~~
+
+A derivative row takes 1,280 cycles, twice the product's, and a whole frame
+614,400. The product's runs, mostly whole frames, took 43 s together in SO12,
+where sign-off advises 40 s. The derivative's runs are therefore strips of 48
+rows or fewer, about 69,000 cycles each with the latency. A whole frame is
+used only where the frame wrap at 480 rows needs it, and the bench time is
+recorded at each level.
