@@ -23,7 +23,11 @@ placement of the macro pin registers and the macro clock lead, so it had no
 review of its own. Its lead window replaces the edges that RV3-4 names
 (section "Release 4.0: 144 MHz" of :doc:`spec`). R4-1 comes from the review
 of release 4.0, which is covered by release 4.1 (section "Release 4.1:
-library revision").
+library revision"). R41-1 to R41-3 come from the review of release 4.1. They
+are covered by the work on the derivative ``puw_vga``, which also lays the
+product out again (section "Derivative puw_vga" of :doc:`spec`): R41-1 by
+that new layout on the kit's Liberty, R41-2 by the order of the release
+steps, and R41-3 by the plan of the derivative's bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +279,45 @@ library revision").
        models on the kit's revision.
      - G6, the trial runs E2 and E3, and the release build SO12, whose
        level ``puw_eco2`` is signed off on the kit's revision.
+   * - R41-1
+     - Release 4.1 keeps 4.0's placement, clock tree and routing repair,
+       which ran on the flow platform's Liberty (0.1.3), and closes on the
+       kit's revision (0.1.4) only by ECO 2, with +0.053 ns of setup and
+       +0.033 ns of hold. The layout was never built on the library that it
+       is signed off on. Before ECO 2, G6 missed setup by 0.077 ns at six
+       lane registers.
+     - serious
+     - Every step of both levels reads the kit's revision from one setting
+       of the flow: synthesis, the cell list, placement and routing repair,
+       the clock tree, the ECO stage, sign-off's corners, the hand-off
+       models and our timing scripts. ``puw`` is laid out anew from the
+       parameterized RTL at 144 MHz in its outline and at release 4.0's pin
+       places.
+     - The first full pass of ``puw`` on the kit's revision, whose record
+       lists the Liberty files that each step's log shows it read and sets
+       its margins beside 4.1's in ``runs/``.
+   * - R41-2
+     - The hand-off manifest of 4.1 names commit ``e7ea67c-dirty``, because
+       sign-off's ``--record`` rewrote ``runs/signoff.csv`` in the clone
+       before the views were written. The views cannot be tied to a clean
+       commit.
+     - serious
+     - The release steps write the hand-off views before sign-off's record
+       rewrites ``runs/signoff.csv``, so the manifest names the commit that
+       the views were built from, without local changes.
+     - The release build of release 5.0, whose manifest must name its commit
+       without ``-dirty``.
+   * - R41-3
+     - The product's bench runs took 43 s and 47 s together at its two
+       levels in SO12, against sign-off's advice of 40 s. A 640x480 row
+       takes twice as long and a frame four times, so the product's
+       whole-frame runs at the derivative's size would take about three
+       minutes.
+     - minor
+     - The derivative's runs are strips of 48 rows or fewer, with a whole
+       frame only where the frame wrap at 480 rows needs it.
+     - The bench time at each level, recorded with the first full passes of
+       ``puw`` and ``puw_vga``.
 
 Known blemishes
 ---------------

@@ -355,3 +355,38 @@ Requests that meet
    * - Several events of one kind before the bus has seen the first
      - They merge into one STATUS bit; FRAME_COUNT counts frames, which are
        always far apart.
+
+Derivative puw_vga
+------------------
+
+The derivative ``puw_vga`` has the ports, widths and register map above,
+and every rule of this document holds for it with the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``puw``
+     - ``puw_vga``
+   * - frame
+     - 320 x 240, 76,800 pixels
+     - 640 x 480, 307,200 pixels
+   * - last column (``f2_eol``, ``f1_eol``, ``depth_eol``)
+     - 319
+     - 639
+   * - last first-frequency row, taken after the second-frequency frame
+     - 239
+     - 479
+   * - ``clk``
+     - 144 MHz
+     - 120 MHz
+   * - latency bound, from the first cycle of the offer
+     - 4,512 cycles (about 3,913 without stalls)
+     - 8,992 cycles (about 7,750 without stalls)
+
+No register field has a range that depends on the frame size. RATIO,
+RES_THRESH and AMP_MIN configure the arithmetic of a pixel, and FRAME_COUNT
+counts frames, not pixels, so it wraps after 65,536 frames at either size.
+The counts that widen with the frame are inside the block. ID reads
+0x50555701 at both levels, so the frame size cannot be read from the block.
