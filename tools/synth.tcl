@@ -1,4 +1,4 @@
-# Synthesis of puw with gatesyn
+# Synthesis of one level with gatesyn
 
 set out $::env(SYNTH_OUT)
 file mkdir $out
@@ -13,7 +13,9 @@ set_dont_use $excluded
 read_lef $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF)
 
 # Design
-read_rtl -top puw -parameter SEARCH_X=$::env(SEARCH_X) {*}$::env(RTL_FILES)
+set top $::env(SYNTH_TOP)
+set parameters [lmap assignment $::env(SYNTH_PARAMETERS) {list -parameter $assignment}]
+read_rtl -top $top {*}[concat {*}$parameters] {*}$::env(RTL_FILES)
 
 # Settings
 set_thread_count 4
@@ -66,7 +68,7 @@ foreach net [lsort -unique $freed] {
     regsub "\n\\s*wire $name;" $text {} text
 }
 
-set channel [open $out/puw.v w]
+set channel [open $out/$top.v w]
 puts -nonewline $channel $text
 close $channel
 puts "clock gates moved to scan_en: [llength $freed], tie cells removed: $ties_removed"
@@ -104,7 +106,8 @@ dict for {master count} $masters {
 dict set figures registers [llength [get_cells -filter "is_macro == 0" [all_registers -cells -edge_triggered]]]
 dict set figures stdcell_area_um2 [format %.1f $stdcell_area]
 dict set figures macro_area_um2 [format %.1f $macro_area]
-dict set figures search_x $::env(SEARCH_X)
+dict set figures top $top
+dict set figures parameters [join $::env(SYNTH_PARAMETERS) ,]
 dict set figures synthesis_seconds [format %.1f $seconds]
 
 set channel [open $out/counts.txt w]

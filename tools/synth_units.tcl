@@ -14,7 +14,8 @@ read_lef $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF)
 # Units stay as modules, placed where they stand and timed with the whole design
 set_keep_hierarchy -in_place {puw_regs puw_ctrl puw_f2_in puw_win_store puw_f1_in puw_f1_store
     puw_match puw_min_tree puw_warp puw_unwrap puw_vote puw_out puw_sad_lane}
-read_rtl -top puw -parameter SEARCH_X=$::env(SEARCH_X) {*}$::env(RTL_FILES)
+set parameters [lmap assignment $::env(SYNTH_PARAMETERS) {list -parameter $assignment}]
+read_rtl -top $::env(SYNTH_TOP) {*}[concat {*}$parameters] {*}$::env(RTL_FILES)
 
 set_thread_count 4
 set_reset_inputs {rst_n hresetn}

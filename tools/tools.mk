@@ -13,8 +13,11 @@ OPENROAD_EXE := $(PNR_EXE)
 # 65 hold buffers in place of 5 on release 4.0's layout in the shift mode.
 PNR_ECO_HOLD_ARGS := -hold_missed_only
 
-# Synthesis
-synth_env = SEARCH_X=$(SEARCH_X) \
+# Synthesis. The derivative's top sets its own parameters.
+SYNTH_PARAMETERS = $(if $(filter puw,$(LEVEL)),SEARCH_X=$(SEARCH_X))
+
+synth_env = SYNTH_TOP=$(LEVEL) \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	RTL_FILES="$(RTL_FILES)" \
 	SYNTH_SDC="$(FUNC_SDC)" \
 	SLOW_LIB=$(SLOW_LIB) \
@@ -27,20 +30,11 @@ synth_env = SEARCH_X=$(SEARCH_X) \
 $(SYNTH_NETLIST) &: $(SYNTH)/inputs.sha256
 	$(if $(RTL_FILES),,$(error no RTL files in rtl/))
 	rm -rf $(SYNTH)/hints
-	SYNTH_OUT=$(SYNTH) \
-	SEARCH_X=$(SEARCH_X) \
-	RTL_FILES="$(RTL_FILES)" \
-	SYNTH_SDC="$(FUNC_SDC)" \
-	SLOW_LIB=$(SLOW_LIB) \
-	SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
-	TECH_LEF=$(TECH_LEF) \
-	CELL_LEF=$(CELL_LEF) \
-	SRAM_LEF=$(SRAM_LEF) \
-	DONT_USE_LIST=$(CELLS)/dont_use.txt \
+	SYNTH_OUT=$(SYNTH) $(synth_env) \
 	$(SYNTH_EXE) --run-record $(SYNTH)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH)/synth.log
 
 # Trial synthesis with the units kept apart, for the area of each unit
-UNITS := $(BUILD)/units
+UNITS := $(LEVEL_BUILD)/units
 
 .PHONY: units
 units: $(UNITS)/table.rst
@@ -50,7 +44,7 @@ $(UNITS)/table.rst: $(SYNTH)/inputs.sha256 tools/synth_units.tcl tools/unit_tabl
 	mkdir -p $(UNITS)
 	SYNTH_OUT=$(UNITS) $(synth_env) $(SYNTH_EXE) tools/synth_units.tcl > $(UNITS)/synth.log 2>&1
 	grep 'FLOW-040' $(UNITS)/synth.log
-	python3 tools/unit_table.py $(UNITS)/cell_usage.txt "Standard cells by unit, SEARCH_X = $(SEARCH_X)" > $@
+	python3 tools/unit_table.py $(UNITS)/cell_usage.txt "Standard cells of $(LEVEL) by unit, SEARCH_X = $(SEARCH_X)" > $@
 
 # Equivalence with the RTL
 # The checker refuses inputs reached through a symbolic link or lying in its working folder,
@@ -60,9 +54,9 @@ $(UNITS)/table.rst: $(SYNTH)/inputs.sha256 tools/synth_units.tcl tools/unit_tabl
 define equiv_job
 { echo "input_paths:"; \
   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-  echo "  - ['in/puw.v', 'in/reference.v.boxes']"; \
-  echo "verilog_design1_top: puw"; \
-  echo "verilog_design2_top: puw"; \
+  echo "  - ['in/$(LEVEL).v', 'in/reference.v.boxes']"; \
+  echo "verilog_design1_top: $(LEVEL)"; \
+  echo "verilog_design2_top: $(LEVEL)"; \
   echo "liberty_files: ['$(SLOW_LIB)', '$(SRAM_SLOW_LIB)']"; \
   echo "mode: replace"; \
   echo "golden_x: free"; \
@@ -86,7 +80,7 @@ equiv_run = cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml | tail -n 3
 $(SYNTH)/equiv/report.json: $(SYNTH_NETLIST)
 	rm -rf $(SYNTH)/equiv
 	mkdir -p $(SYNTH)/equiv/in
-	cp -r $(SYNTH)/puw.v $(SYNTH)/reference.v $(SYNTH)/reference.v.boxes $(SYNTH)/hints $(SYNTH)/equiv/in/
+	cp -r $(SYNTH)/$(LEVEL).v $(SYNTH)/reference.v $(SYNTH)/reference.v.boxes $(SYNTH)/hints $(SYNTH)/equiv/in/
 	$(call equiv_job,$(SYNTH)/equiv)
 	$(call equiv_run,$(SYNTH)/equiv)
 
@@ -95,9 +89,9 @@ $(EQUIV_PLACE)/report.json: $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_PLACE)
 	mkdir -p $(EQUIV_PLACE)/in
 	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb \
-	NETLIST_FILE=$(EQUIV_PLACE)/in/puw.v \
+	NETLIST_FILE=$(EQUIV_PLACE)/in/$(LEVEL).v \
 	$(PNR_EXE) -exit -no_init -threads 4 tools/place_netlist.tcl
-	$(SYNTH_EXE) ref --top puw -G SEARCH_X=$(SEARCH_X) \
+	$(SYNTH_EXE) ref --top $(LEVEL) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
 	  --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
 	  --remove-port scan_out \
 	  -o $(EQUIV_PLACE)/in/reference.v $(RTL_FILES)
