@@ -7,27 +7,45 @@ SHELL := /bin/bash
 BUILD ?= build
 SEARCH_X ?= 3
 
-# Kit views
+# Level: the product puw (320x240) or its derivative puw_vga (640x480). Each
+# level builds in a folder of its own, the product's at the top of the build.
+LEVEL ?= puw
+ifeq ($(LEVEL),puw)
+LEVEL_BUILD := $(BUILD)
+SRAM_MASTER := RM_IHPSG13_2P_512x32_c2_bm_bist
+else ifeq ($(LEVEL),puw_vga)
+LEVEL_BUILD := $(BUILD)/puw_vga
+SRAM_MASTER := RM_IHPSG13_2P_1024x32_c2_bm_bist
+else
+$(error LEVEL is puw or puw_vga, not $(LEVEL))
+endif
+
+# Kit views. The standard-cell Liberty of every step comes from flow/libraries.mk.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-SRAM_FAST_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+include flow/libraries.mk
+SLOW_LIB := $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB := $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB := $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+STDCELL_LIBS := $(SLOW_LIB) $(FAST_LIB) $(TYP_LIB)
+SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+SRAM_FAST_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+SRAM_TYP_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM_MASTER).lef
 
 # Sources and constraints
 RTL_FILES ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
-FUNC_SDC := constraints/func.sdc constraints/func_test_off.sdc
+CLOCKS_SDC := constraints/$(LEVEL)_clocks.sdc
+FUNC_SDC := $(CLOCKS_SDC) constraints/func.sdc constraints/func_test_off.sdc
 SHIFT_SDC := constraints/shift.sdc
-FLOW_SDC := $(BUILD)/constraints/flow.sdc
+FLOW_SDC := $(LEVEL_BUILD)/constraints/flow.sdc
 
 # Results
-CELLS := $(BUILD)/cells
-SYNTH := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH)/puw.v $(SYNTH)/counts.txt
-EQUIV_PLACE := $(BUILD)/equiv-place
+CELLS := $(LEVEL_BUILD)/cells
+SYNTH := $(LEVEL_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH)/$(LEVEL).v $(SYNTH)/counts.txt
+EQUIV_PLACE := $(LEVEL_BUILD)/equiv-place
 
 .PHONY: all cells synth equiv equiv-place check-cells flow early cases test signoff clean FORCE
 all: synth
@@ -51,7 +69,7 @@ $(CELLS)/allowed.txt $(CELLS)/dont_use.txt &: scripts/cell_list.tcl $(SLOW_LIB) 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH)/inputs.sha256: $(CELLS)/dont_use.txt FORCE
-	@$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELLS)/dont_use.txt $(SLOW_LIB) $(SRAM_SLOW_LIB),SEARCH_X=$(SEARCH_X))
+	@$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELLS)/dont_use.txt $(SLOW_LIB) $(SRAM_SLOW_LIB),LEVEL=$(LEVEL) SEARCH_X=$(SEARCH_X))
 
 equiv: $(SYNTH)/equiv/report.json
 
@@ -59,43 +77,50 @@ equiv-place: $(EQUIV_PLACE)/report.json
 
 $(EQUIV_PLACE)/report.json: $(LAYOUT_RESULTS)/3_place.odb
 
-check-cells: $(CELLS)/allowed.txt $(SYNTH)/puw.v
-	tclsh scripts/cell_list.tcl check $(SYNTH)/puw.v $(CELLS)/allowed.txt
+check-cells: $(CELLS)/allowed.txt $(SYNTH)/$(LEVEL).v
+	tclsh scripts/cell_list.tcl check $(SYNTH)/$(LEVEL).v $(CELLS)/allowed.txt
 
 # Layout, defined in flow/flow.mk
 flow: place
 
 # The flow times the functional mode with the test inputs free
-$(FLOW_SDC): constraints/func.sdc constraints/flow_scan.sdc
+$(FLOW_SDC): $(CLOCKS_SDC) constraints/func.sdc constraints/flow_scan.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 
-# Whole sign-off: the build to GDS, the ECO on its routed database, the
-# sign-off command at both levels and our own checks on both routed layouts
-FINAL := $(LAYOUT_RESULTS)/6_final
+# Whole sign-off of one level: the build to GDS, the sign-off command and
+# our own checks on the routed layout. SIGNOFF_VARIANT=eco signs off the
+# layout that the ECO stage closed, in place of the flow's own (base).
+SIGNOFF_VARIANT ?= base
+FINAL = $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(SIGNOFF_VARIANT)/6_final
+SIGNOFF_FLAGS ?=
 
 # The floorplan targets are read from the routed layout, because the final
 # report removes the keep-out's routing blockages before the GDS is written.
-SIGNOFF_FLAGS ?=
-
-signoff: $(FINAL).odb $(ECO_FINAL).odb
+.PHONY: signoff-level
+signoff-level: $(FINAL).odb
 	status=0; \
-	signoff run signoff/puw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw || status=1; \
+	signoff run signoff/$(LEVEL).toml -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LEVEL) || status=1; \
 	tclsh scripts/cell_list.tcl check $(FINAL).v $(CELLS)/allowed.txt || status=1; \
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=5_route || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(SIGNOFF_VARIANT)/5_route.def || status=1; \
 	$(MAKE) --no-print-directory check-lead-bad || status=1; \
 	$(MAKE) --no-print-directory checks SHIFT_NETLIST=$(FINAL).v HOLD_DEF=$(FINAL).def \
 	  RETRY_DEF=$(FINAL).def RETRY_SPEF=$(FINAL).spef || status=1; \
-	signoff run signoff/puw_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/puw_eco2 || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# Both levels, one after the other
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=puw || status=1; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=puw_vga || status=1; \
 	exit $$status
 
 # Constraints against the limits, on the synthesized netlist
-early: $(SYNTH)/puw.v
-	signoff run signoff/puw.toml --early $(SYNTH)/puw.v --out $(BUILD)/signoff/puw.early
+early: $(SYNTH)/$(LEVEL).v
+	signoff run signoff/$(LEVEL).toml --early $(SYNTH)/$(LEVEL).v --out $(BUILD)/signoff/$(LEVEL).early
 
 # Power of a sign-off run by group and unit, with the activity behind it
-POWER_RUN ?= $(BUILD)/signoff/puw
+POWER_RUN ?= $(BUILD)/signoff/$(LEVEL)
 
 .PHONY: power-breakdown
 power-breakdown:
@@ -111,4 +136,4 @@ test:
 	BUILD=$(BUILD) scripts/run_checks.sh
 
 clean:
-	rm -rf $(CELLS) $(SYNTH) $(FLOW_SDC) $(BUILD)/signoff/puw.early
+	rm -rf $(CELLS) $(SYNTH) $(FLOW_SDC) $(BUILD)/signoff/$(LEVEL).early

@@ -84,6 +84,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/puw_clocks.sdc",
       "constraints/func.sdc",
       "constraints/func_test_off.sdc"
     ]

@@ -1,9 +1,7 @@
-# Functional mode
+# Functional mode, after the level's core clock
 
-# Core clock, 144 MHz
-create_clock -name clk -period 6.944 [get_ports clk]
-set_clock_uncertainty -setup 0.209 [get_clocks clk]
-set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# The level's clock file creates clk. Bounds and test budgets below follow its period.
+set core_period [get_property [get_clocks clk] period]
 
 # AHB clock, 60 MHz, asynchronous
 create_clock -name hclk -period 16.667 [get_ports hclk]
@@ -48,10 +46,11 @@ set_output_delay {*}$core -min 0.0 $depth_outputs
 
 # Test ports on clk
 set test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core -max 2.778 $test_inputs
+set test_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core -max $test_budget $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core -max 2.778 $test_outputs
+set_output_delay {*}$core -max $test_budget $test_outputs
 set_output_delay {*}$core -min 0.0 $test_outputs
 
 # AHB-Lite slave and interrupt, north edge
@@ -74,19 +73,19 @@ set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[7]}]
 set first_stages [get_pins -hierarchical *stage1_q*/D]
 # Every crossing enters a synchronizer. We bound its path to one period of the faster clock, so a
 # value is never older than one clk cycle when it is sampled.
-set_max_delay 6.944 -ignore_clock_latency -to $first_stages
+set_max_delay $core_period -ignore_clock_latency -to $first_stages
 # Hold has no meaning between unrelated clocks.
 set_false_path -hold -to $first_stages
 
-set holding [get_cells u_regs.hold_*]
+set holding [get_cells *u_regs.hold_*]
 # The core copies the holding set only after the apply request has passed its synchronizer, and the
 # set does not change while a request is out. It is bounded like a synchronizer input.
-set_max_delay 6.944 -ignore_clock_latency -from $holding -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $holding -to [get_clocks clk]
 # Hold has no meaning between unrelated clocks.
 set_false_path -hold -from $holding -to [get_clocks clk]
 
 # Core reset
 # rst_n is asynchronous, so every path from it is bounded to one clk period like a crossing.
-set_max_delay 6.944 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The release is synchronous to clk inside the block, so removal from the pin is not checked.
 set_false_path -hold -from [get_ports rst_n]

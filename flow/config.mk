@@ -1,66 +1,15 @@
-# Layout settings for puw on IHP SG13G2
+# Layout settings of puw, the product, on IHP SG13G2
 
 export DESIGN_NAME = puw
 export DESIGN_NICKNAME = puw
-export PLATFORM = ihp-sg13g2
-
-PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
-FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
-SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# Netlist, constraints and cell list
-export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/puw.v
-export SDC_FILE ?= $(PROJECT_ROOT)/build/constraints/flow.sdc
-export FLOW_SDC_FILE = $(SDC_FILE)
-DONT_USE_LIST ?= $(PROJECT_ROOT)/build/cells/dont_use.txt
-export DONT_USE_CELLS = $(shell cat $(DONT_USE_LIST))
+# Release 3.0's outline, frozen at its RTL freeze, and its pin places
+export FROZEN_DIE_WIDTH = 2530.08
+export FROZEN_DIE_HEIGHT = 1685.88
+export MACRO_ROWS_TCL = $(abspath $(dir $(DESIGN_CONFIG)))/macros_puw.tcl
+export PIN_PLACES = $(abspath $(dir $(DESIGN_CONFIG)))/pin_places.txt
 
-# Corners, with the SRAM in both
-export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
-export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
-export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
-
-export NUM_CORES = 4
-
-# Floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
-export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
-export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-
-# Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_prepare.tcl
-export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
-export IO_PLACER_H = Metal3
-export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
-# Clock tree
-# CTS_ARGS replaces the flow's other tree settings. Clusters of eight keep the
-# tree within the cells' fanout limit.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
-# Repair runs in the POST_CTS_TCL hook, once the constraints are read against
-# the built tree.
-export SKIP_CTS_REPAIR_TIMING = 1
-# Hold repair keeps 0.1 ns in hand, which the extracted wires take up at the
-# fast corner.
-export HOLD_SLACK_MARGIN = 0.1
-
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
-# Fill without decap cells, which break the kit's rule M1.b
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-
-# Final reports
-export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/scripts/clock_lead.tcl
+include $(abspath $(dir $(DESIGN_CONFIG)))/common.mk

@@ -46,8 +46,7 @@ while {[llength $nets] > 0} {
 set_dont_touch [concat macro_clock_root $branch]
 
 # Mean macro clock arrival
-set sram RM_IHPSG13_2P_512x32_c2_bm_bist
-set macros [get_cells -filter "ref_name == $sram" *]
+set macros [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *]
 set macro_pins [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK || lib_pin_name == B_CLK"]
 set macro_arrival 0.0
 foreach pin $macro_pins {

@@ -1,19 +1,12 @@
-# ECO 2: release 4.0's routed database repaired on the kit's Liberty, then
-# the final stage
+# ECO stage: the routed database of either level repaired in place on
+# sign-off's parasitics, then the final stage. It closes a level whose flow
+# leaves a few misses, as ECO 2 closed release 4.1.
 
-ECO_VARIANT := eco2
-ECO_DIR := $(BUILD)/eco2
-ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/puw/$(ECO_VARIANT)
+ECO_VARIANT := eco
+ECO_DIR := $(LEVEL_BUILD)/eco
+ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(ECO_VARIANT)
 ECO_FINAL := $(ECO_RESULTS)/6_final
-
-# Every step of the variant reads the kit's own standard-cell Liberty
-KIT_LIB_DIR := $(KIT)/sg13g2_stdcell/lib
-SRAM_TYP_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-KIT_LIB_ARGS = SLOW_LIB_FILES="$(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB)" \
-	FAST_LIB_FILES="$(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB)" \
-	TYP_LIB_FILES="$(KIT_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIB)" \
-	LIB_FILES="$(KIT_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIB)"
-ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT) $(KIT_LIB_ARGS)
+ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 
 # Slack that the repair aims to keep in hand (doc/spec.rst, Release 4.1)
 ECO_SETUP_MARGIN := 0.05
@@ -25,12 +18,12 @@ eco-start: $(ECO_DIR)/start/parasitics/slow_1p08V_125C.spef
 eco-route: $(ECO_RESULTS)/5_route.odb
 eco-final: $(ECO_FINAL).odb
 
-# Sign-off's extraction of release 4.0's routed layout, which the repair reads
+# Sign-off's extraction of the flow's routed layout, which the repair reads
 $(ECO_DIR)/start.sha256: $(LAYOUT_RESULTS)/6_final.odb FORCE
-	$(call content_stamp,$(LAYOUT_RESULTS)/6_final.def signoff/puw_kit.toml signoff/kit_corners.toml)
+	$(call content_stamp,$(LAYOUT_RESULTS)/6_final.def signoff/$(LEVEL).toml signoff/kit_corners.toml)
 
 $(ECO_DIR)/start/parasitics/slow_1p08V_125C.spef: $(ECO_DIR)/start.sha256
-	signoff run signoff/puw_kit.toml --only parasitics --out $(ECO_DIR)/start > $(ECO_DIR)/start.log 2>&1 || \
+	signoff run signoff/$(LEVEL).toml -D variant=base --only parasitics --out $(ECO_DIR)/start > $(ECO_DIR)/start.log 2>&1 || \
 	  { tail -n 20 $(ECO_DIR)/start.log; exit 1; }
 	test -s $(ECO_DIR)/start/parasitics/fast_1p32V_m40C.spef
 
@@ -39,10 +32,8 @@ $(ECO_DIR)/start/parasitics/slow_1p08V_125C.spef: $(ECO_DIR)/start.sha256
 $(ECO_DIR)/route.sha256: $(ECO_DIR)/start/parasitics/slow_1p08V_125C.spef FORCE
 	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc \
 	  $(ECO_DIR)/start/parasitics/slow_1p08V_125C.spef $(ECO_DIR)/start/parasitics/fast_1p32V_m40C.spef \
-	  flow/eco_timing.tcl flow/config.mk flow/route_layers.tcl $(CELLS)/dont_use.txt \
-	  constraints/func.sdc constraints/func_test_off.sdc constraints/shift.sdc \
-	  $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	  $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PNR_ECO_HOLD_ARGS))
+	  flow/eco_timing.tcl $(LAYOUT_SETTINGS) flow/route_layers.tcl $(CELLS)/dont_use.txt \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PNR_ECO_HOLD_ARGS))
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/route.sha256
 	rm -rf $(ECO_RESULTS)
@@ -51,6 +42,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/route.sha256
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_DIR=$(abspath $(ECO_DIR)/start/parasitics) \
+	  ECO_FUNC_SDC="$(abspath $(FUNC_SDC))" ECO_SHIFT_SDC="$(abspath $(SHIFT_SDC))" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)"
 	test -s $@
 
@@ -65,14 +57,14 @@ $(ECO_RESULTS)/5_route.def: $(ECO_RESULTS)/5_route.odb
 # Own checks on the ECO's routed layout: the cell list, the floorplan and
 # scan targets, the four-state reset run on its netlist, the scan shift
 # through every chain, the hold-buffer share and the retry path
-ECO_CHECKS := $(BUILD)/checks-$(ECO_VARIANT)
+ECO_CHECKS := $(LEVEL_BUILD)/checks-$(ECO_VARIANT)
 
 .PHONY: eco-checks eco-picture eco-classes
 
 eco-checks: $(ECO_FINAL).odb $(ECO_RESULTS)/5_route.def $(CELLS)/allowed.txt
 	tclsh scripts/cell_list.tcl check $(ECO_FINAL).v $(CELLS)/allowed.txt
 	LEF_FILES="$(LAYOUT_LEFS)" PLACED_DEF=$(ECO_RESULTS)/5_route.def SYNTH_NETLIST=$(LAYOUT_NETLIST) \
-	FLOW_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+	FLOW_CONFIG="$(LAYOUT_SETTINGS)" openroad -exit -no_init scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory check-xprop-netlist CHECKS=$(ECO_CHECKS) XPROP_NETLIST=$(ECO_FINAL).v
 	$(MAKE) --no-print-directory check-shift check-hold-buffers check-retry CHECKS=$(ECO_CHECKS) \
 	  SHIFT_NETLIST=$(ECO_FINAL).v HOLD_DEF=$(ECO_FINAL).def \
@@ -80,12 +72,12 @@ eco-checks: $(ECO_FINAL).odb $(ECO_RESULTS)/5_route.def $(CELLS)/allowed.txt
 
 # Where the changed cells are
 eco-picture: $(ECO_FINAL).odb
-	python3 scripts/eco_picture.py $(ECO_FINAL).def $(LAYOUT_DIR)/reports/ihp-sg13g2/puw/$(ECO_VARIANT)/5_4_eco.rpt \
+	python3 scripts/eco_picture.py $(ECO_FINAL).def $(LAYOUT_REPORTS)/$(ECO_VARIANT)/5_4_eco.rpt \
 	  $(ECO_DIR)/eco-cells.png --lef $(LAYOUT_LEFS)
 
-# Worst slack by path class of the ECO's layout on the kit's Liberty, from
-# the parasitics of its sign-off run
+# Worst slack by path class of the ECO's layout, from the parasitics of its
+# sign-off run
 eco-classes: $(ECO_FINAL).odb
-	$(MAKE) --no-print-directory path-classes CLASS_LIBRARY=kit CLASS_RUN=$(BUILD)/signoff/puw_eco2 \
-	  CLASS_DEF=$(ECO_FINAL).def CLASS_OUT=$(BUILD)/path-classes-eco2 \
-	  CLASS_TITLE="$(CLASS_TITLE) after ECO 2, on the kit's Liberty"
+	$(MAKE) --no-print-directory path-classes CLASS_RUN=$(BUILD)/signoff/$(LEVEL) \
+	  CLASS_DEF=$(ECO_FINAL).def CLASS_OUT=$(LEVEL_BUILD)/path-classes-eco \
+	  CLASS_TITLE="$(CLASS_TITLE) after the ECO stage"

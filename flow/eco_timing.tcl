@@ -1,5 +1,5 @@
-# ECO 2: the routed database repaired on the kit's Liberty, cells sized and
-# buffers added in place, the changed nets routed again
+# ECO stage: the routed database repaired in place on sign-off's parasitics,
+# cells sized and buffers added, the changed nets routed again
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -8,7 +8,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-set project [file normalize [file join [file dirname [info script]] ..]]
 
 # Cells and connections as routed
 set start_cells {}
@@ -55,7 +54,9 @@ proc read_extraction {} {
 # Shift mode first: hold at the fast corner, where the reset pin's removal
 # check into the synchronizer misses
 set ::clock_tree_built 1
-read_sdc $project/constraints/shift.sdc
+foreach sdc $::env(ECO_SHIFT_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 read_extraction
 report_worst_slack -min -digits 3
@@ -75,8 +76,9 @@ report_worst_slack -min -digits 3
 # Functional mode: setup at the slow corner by sizing, then hold
 # The first mode of the session is replaced, so only the functional constraints remain.
 set_mode func
-read_sdc $project/constraints/func.sdc
-read_sdc $project/constraints/func_test_off.sdc
+foreach sdc $::env(ECO_FUNC_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

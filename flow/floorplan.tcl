@@ -7,7 +7,6 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set site_width [expr {round(0.48 * $dbu)}]
 set row_height [expr {round(3.78 * $dbu)}]
-set halo [expr {40 * $dbu}]
 
 # Fuse keep-out, rounded out to whole sites and rows
 #
@@ -44,10 +43,9 @@ foreach row [$block getRows] {
 }
 
 # Macros by name
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set macro_names {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
+  if {[[$inst getMaster] isBlock]} {
     lappend macro_names [$inst getName]
   }
 }
@@ -59,40 +57,13 @@ if {[llength $window] != 6 || [llength $first] != 3 || [llength $vote] != 1} {
   utl::error FLW 701 "Expected 6 window, 3 first-frequency and 1 vote macro, found $macro_names"
 }
 
-# Row and column places
-set sram [[ord::get_db] findMaster $sram_master]
+set sram [[$block findInst [lindex $macro_names 0]] getMaster]
 set macro_width [$sram getWidth]
 set macro_height [$sram getHeight]
+set halo [expr {40 * $dbu}]
 
-set west_x [$core xMin]
-set east_x [expr {$west_x + ([$core xMax] - $macro_width - $west_x) / $site_width * $site_width}]
-set middle_x [expr {$west_x + ($east_x - $west_x) / 2 / $site_width * $site_width}]
-if {$middle_x < $keepout_x + $halo} {
-  utl::error FLW 702 "South macro rows reach into the keep-out"
-}
-
-# Channels of two halos and 40 um of cells
-set channel [expr {120 * $dbu}]
-
-set north1_y [expr {[$core yMin] + ([$core yMax] - $macro_height - [$core yMin]) / $row_height * $row_height}]
-set north2_y [expr {[$core yMin] + ($north1_y - $channel - $macro_height - [$core yMin]) / $row_height * $row_height}]
-set south1_y [$core yMin]
-set south2_y [expr {[$core yMin] + int(ceil(double($macro_height + $channel) / $row_height)) * $row_height}]
-
-# Phase macros on top, intensity macros facing the lanes; both rows face south.
-# The first-frequency and vote rows sit east of the keep-out, under the middle
-# and east columns, and face north, so each gap runs straight through its pair.
-set places [list \
-  [lindex $window 3] $west_x $north1_y R0 \
-  [lindex $window 4] $middle_x $north1_y R0 \
-  [lindex $window 5] $east_x $north1_y R0 \
-  [lindex $window 0] $west_x $north2_y R0 \
-  [lindex $window 1] $middle_x $north2_y R0 \
-  [lindex $window 2] $east_x $north2_y R0 \
-  [lindex $first 0] $middle_x $south2_y MX \
-  [lindex $vote 0] $east_x $south2_y MX \
-  [lindex $first 1] $middle_x $south1_y MX \
-  [lindex $first 2] $east_x $south1_y MX]
+# Macro rows of the level: a list of name, x, y and orientation
+source $::env(MACRO_ROWS_TCL)
 
 foreach {name x y orient} $places {
   place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

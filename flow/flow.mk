@@ -1,16 +1,24 @@
 # Layout stages, each from the saved database of the one before
 
-LAYOUT_DIR ?= $(BUILD)/flow
-LAYOUT_NETLIST ?= $(SYNTH)/puw.v
+LAYOUT_DIR ?= $(LEVEL_BUILD)/flow
+LAYOUT_CONFIG_puw := flow/config.mk
+LAYOUT_CONFIG_puw_vga := flow/puw_vga.mk
+LAYOUT_CONFIG := $(LAYOUT_CONFIG_$(LEVEL))
+LAYOUT_NETLIST ?= $(SYNTH)/$(LEVEL).v
 LAYOUT_SDC ?= $(FLOW_SDC)
 LAYOUT_DONT_USE ?= $(CELLS)/dont_use.txt
-LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/puw/base
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/$(LEVEL)
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/$(LEVEL)
+LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/base
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+	$(SRAM_LEF)
+
+# Every file of the flow's settings, which each stage's stamp counts
+LAYOUT_SETTINGS := $(LAYOUT_CONFIG) flow/common.mk flow/libraries.mk
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
@@ -31,7 +39,7 @@ final: $(LAYOUT_RESULTS)/6_final.odb
 
 # Floorplan: outline, keep-out, macros, scan flops, grid
 $(LAYOUT_DIR)/floorplan.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE) FORCE
-	$(call content_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE) flow/config.mk flow/outline.tcl flow/tracks.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
+	$(call content_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE) $(LAYOUT_SETTINGS) $(STDCELL_LIBS) flow/outline.tcl flow/tracks.tcl flow/floorplan.tcl flow/macros_$(LEVEL).tcl flow/scan_swap.tcl flow/pdn.tcl)
 
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
 	mkdir -p $(LAYOUT_RESULTS)
@@ -42,7 +50,7 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
 
 # Placement: scan chains, pins, timing-driven global and detailed placement
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk flow/place_prepare.tcl flow/pin_registers.tcl flow/scan_chains.tcl flow/pins.tcl flow/pin_places.txt flow/place_finish.tcl flow/check_design.tcl)
+	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) flow/place_prepare.tcl flow/pin_registers.tcl flow/scan_chains.tcl flow/pins.tcl flow/pin_places.txt flow/place_finish.tcl flow/check_design.tcl)
 
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_DIR)/place.sha256
 	$(LAYOUT_FLOW) do-place
@@ -50,7 +58,7 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_DIR)/place.sha256
 
 # Clock tree: register trees, macro branch, root delays, repair
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_RESULTS)/3_place.odb FORCE
-	$(call content_stamp,$(LAYOUT_RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_arrival.tcl scripts/clock_lead.tcl)
+	$(call content_stamp,$(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_SETTINGS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_arrival.tcl scripts/clock_lead.tcl)
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_DIR)/cts.sha256
 	$(LAYOUT_FLOW) do-cts
@@ -58,7 +66,7 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_DIR)/cts.sha256
 
 # Routing: global route, repair, antennas, detailed route, fill
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$(LAYOUT_RESULTS)/4_cts.odb flow/config.mk flow/route_layers.tcl)
+	$(call content_stamp,$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/route_layers.tcl)
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_DIR)/route.sha256
 	$(LAYOUT_FLOW) do-route
@@ -66,33 +74,33 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_DIR)/route.sha256
 
 # Extraction, reports, DEF and GDS
 $(LAYOUT_DIR)/final.sha256: $(LAYOUT_RESULTS)/5_route.odb FORCE
-	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb flow/config.mk flow/clock_arrival.tcl scripts/clock_lead.tcl)
+	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/clock_arrival.tcl scripts/clock_lead.tcl)
 
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_DIR)/final.sha256
 	$(LAYOUT_FLOW) do-final do-gds
 
 # The final report's lead check on the routed layout with a window that the
 # lead misses, in a scratch variant, which must stop
-LEAD_BAD := $(LAYOUT_DIR)/results/ihp-sg13g2/puw/lead_bad
+LEAD_BAD := $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/lead_bad
 
 check-lead-bad: $(LAYOUT_RESULTS)/6_final.odb
-	rm -rf $(LEAD_BAD) $(LAYOUT_DIR)/logs/ihp-sg13g2/puw/lead_bad $(LAYOUT_DIR)/reports/ihp-sg13g2/puw/lead_bad
+	rm -rf $(LEAD_BAD) $(LAYOUT_LOGS)/lead_bad $(LAYOUT_REPORTS)/lead_bad
 	mkdir -p $(LEAD_BAD)
 	cp $(LAYOUT_RESULTS)/6_1_fill.odb $(LAYOUT_RESULTS)/6_1_fill.sdc $(LEAD_BAD)/
 	if $(LAYOUT_FLOW) FLOW_VARIANT=lead_bad MACRO_LEAD_MIN=1.40 do-6_report > $(LAYOUT_DIR)/lead_bad.log 2>&1; then \
 	  echo "the lead check passed a lead outside its window"; exit 1; \
 	fi
-	grep -h "window 1.40 to 1.50 ns: FAIL" $(LAYOUT_DIR)/logs/ihp-sg13g2/puw/lead_bad/6_report.log
+	grep -h "window 1.40 to 1.50 ns: FAIL" $(LAYOUT_LOGS)/lead_bad/6_report.log
 	rm -rf $(LEAD_BAD)
 
 # Floorplan and scan targets on the placed design
-FLOORPLAN_STAGE ?= 3_place
+FLOORPLAN_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 
-check-floorplan: $(LAYOUT_RESULTS)/$(FLOORPLAN_STAGE).odb
+check-floorplan: $(FLOORPLAN_DEF)
 	LEF_FILES="$(LAYOUT_LEFS)" \
-	PLACED_DEF=$(LAYOUT_RESULTS)/$(FLOORPLAN_STAGE).def \
+	PLACED_DEF=$(FLOORPLAN_DEF) \
 	SYNTH_NETLIST=$(LAYOUT_NETLIST) \
-	FLOW_CONFIG=flow/config.mk \
+	FLOW_CONFIG="$(LAYOUT_SETTINGS)" \
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 layout-picture: $(LAYOUT_RESULTS)/3_place.odb
@@ -114,19 +122,16 @@ check-floorplan-bad:
 	LEF_FILES="$(LAYOUT_LEFS)" \
 	PLACED_DEF=tests/cases/bad_floorplan.def \
 	SYNTH_NETLIST=tests/cases/bad_floorplan.v \
-	FLOW_CONFIG=flow/config.mk \
+	FLOW_CONFIG="$(LAYOUT_SETTINGS)" \
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Hand-off views: GDS, LEF, a Liberty model for each corner, netlist, SPEF and constraints
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(LEVEL_BUILD)/handoff
 
-# The views come from this build's own routed database, release 4.1's ECO
-# unless HANDOFF_VARIANT=base names release 4.0's. Each variant's timing
-# models read the standard-cell Liberty that it was signed off on.
-HANDOFF_VARIANT ?= eco2
-HANDOFF_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/puw/$(HANDOFF_VARIANT)
-HANDOFF_FLOW = $(LAYOUT_FLOW) $(if $(filter eco2,$(HANDOFF_VARIANT)),$(KIT_LIB_ARGS))
-HANDOFF_CELL_LIB = $(if $(filter eco2,$(HANDOFF_VARIANT)),$(SLOW_LIB),$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib)
+# The views come from this build's own routed database, the flow's (base)
+# unless HANDOFF_VARIANT=eco names the ECO stage's
+HANDOFF_VARIANT ?= base
+HANDOFF_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(HANDOFF_VARIANT)
 
 # The timing models come from a copy of the final layout whose constraints
 # drop set_driving_cell: those lines name the slow library, which a fast-corner
@@ -138,18 +143,18 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb
 	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_RESULTS)/6_handoff.spef
 	grep -v '^set_driving_cell' $(HANDOFF_RESULTS)/6_final.sdc > $(HANDOFF_RESULTS)/6_handoff.sdc
 	for corner in slow fast; do \
-	  $(HANDOFF_FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_handoff CORNERS=$$corner || exit 1; \
-	  cp $(HANDOFF_RESULTS)/puw_$$corner.lib $(HANDOFF_DIR)/; \
+	  $(LAYOUT_FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_handoff CORNERS=$$corner || exit 1; \
+	  cp $(HANDOFF_RESULTS)/$(LEVEL)_$$corner.lib $(HANDOFF_DIR)/; \
 	done
-	tclsh flow/handoff_lef.tcl $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/puw.lef $(HANDOFF_DIR)/puw.lef
-	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/puw.gds
-	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/puw.v
-	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/puw.spef
+	tclsh flow/handoff_lef.tcl $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/$(LEVEL).spef
 	rm -f $(HANDOFF_DIR)/*.sdc
-	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/puw_func.sdc func $(FUNC_SDC)
-	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/puw_shift.sdc shift $(SHIFT_SDC)
+	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/$(LEVEL)_func.sdc func $(FUNC_SDC)
+	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/$(LEVEL)_shift.sdc shift $(SHIFT_SDC)
 	cp scripts/cell_list.tcl $(HANDOFF_DIR)/
-	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_CELL_LIB)
+	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RUN) $(SLOW_LIB)
 
 # The pin table from a routed DEF, release 3.0's (SO9's) in the committed file
 PIN_PLACES_DEF ?= $(LAYOUT_RESULTS)/6_final.def

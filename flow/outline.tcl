@@ -32,10 +32,9 @@ proc outline_height {width aspect margin_y row_height} {
   return [expr {2 * $margin_y + $rows * $row_height}]
 }
 
-# The outline was fixed at release 3.0's RTL freeze, from the netlist of that
-# day; the search below derived it, and now only the utilization follows the
-# netlist.
-set frozen_width 2530.08
+# A level's outline is fixed at its RTL freeze, from the netlist of that day
+# (FROZEN_DIE_WIDTH). The search below derived it, and from then on only the
+# utilization follows the netlist.
 set width [expr {$site_width * ceil(sqrt($needed_area * $aspect) / $site_width)}]
 while {1} {
   set height [outline_height $width $aspect $margin_y $row_height]
@@ -44,10 +43,12 @@ while {1} {
   if {$core_area - $keepout_area >= $needed_area} break
   set width [expr {$width + $site_width}]
 }
-if {abs($width - $frozen_width) > 0.001} {
-  puts [format "Outline: this netlist would want a die %.2f um wide; the frozen outline stays" $width]
+if {[info exists ::env(FROZEN_DIE_WIDTH)]} {
+  if {abs($width - $::env(FROZEN_DIE_WIDTH)) > 0.001} {
+    puts [format "Outline: this netlist would want a die %.2f um wide; the frozen outline stays" $width]
+  }
+  set width $::env(FROZEN_DIE_WIDTH)
 }
-set width $frozen_width
 set height [outline_height $width $aspect $margin_y $row_height]
 set core_area [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
 set keepout_area [expr {($width / 4 - $margin_x) * ($height / 3 - $margin_y)}]

@@ -19,8 +19,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # SRAM straps
 # Most VDD! pins cover only the 47 um next to the pin edge, and VDDARRAY! the
 # rest. VDD straps every 40 um from 5 um above the south edge cross both in
-# either orientation, since the one at 205 um lies in the top 47 um.
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -grid_over_boundary
+# either orientation, since one lies in the top 47 um of either macro (at
+# 205 um of the 512x32's 219.77 um, at 365 um of the 1024x32's 385.37 um).
+define_pdn_grid -name sram -macro -cells $::env(SRAM_MASTER) -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 40.0 -spacing 18.0 -offset 5.0 -starts_with POWER
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -10,7 +10,7 @@ set clearance 10.0
 
 set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+  if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend macros [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
   }
@@ -18,6 +18,7 @@ foreach inst [$block getInsts] {
 
 # Rows around the main band
 set south_top 0.0
+set south_row {}
 set south_west $die_right
 set north_bottom $die_top
 set outer_y 0.0
@@ -26,6 +27,9 @@ foreach box $macros {
   if {$y0 < $die_top / 2} {
     set south_top [expr {max($south_top, $y1)}]
     set south_west [expr {min($south_west, $x0)}]
+    if {$y0 < $halo} {
+      lappend south_row $box
+    }
   } else {
     set north_bottom [expr {min($north_bottom, $y0)}]
     set outer_y [expr {max($outer_y, $y0)}]
@@ -45,9 +49,24 @@ set band_west [list [expr {$keepout_top + $halo}] [expr {$north_bottom - $halo}]
 set band_east [list [expr {$south_top + $halo}] [expr {$north_bottom - $halo}]]
 set clock_y [expr {([lindex $band_west 0] + [lindex $band_west 1]) / 2}]
 
-set west_gap [list [expr {[lindex $outer 0 2] + $clearance}] [expr {[lindex $outer 1 0] - $clearance}]]
-set east_gap [list [expr {[lindex $outer 1 2] + $clearance}] [expr {[lindex $outer 2 0] - $clearance}]]
-set test_span [list [expr {$die_right / 4 + $halo}] [expr {$south_west - $halo}]]
+# Gaps of the outer north row, west to east
+set north_gaps {}
+for {set index 1} {$index < [llength $outer]} {incr index} {
+  lappend north_gaps [list [expr {[lindex $outer [expr {$index - 1}] 2] + $clearance}] [expr {[lindex $outer $index 0] - $clearance}]]
+}
+
+# Test ports in the widest free span of the south edge east of the keep-out
+set south_row [lsort -real -index 0 $south_row]
+set test_spans [list [list [expr {$die_right / 4 + $halo}] [expr {$south_west - $halo}]]]
+for {set index 1} {$index < [llength $south_row]} {incr index} {
+  lappend test_spans [list [expr {[lindex $south_row [expr {$index - 1}] 2] + $clearance}] [expr {[lindex $south_row $index 0] - $clearance}]]
+}
+set test_span [lindex $test_spans 0]
+foreach candidate $test_spans {
+  if {[lindex $candidate 1] - [lindex $candidate 0] > [lindex $test_span 1] - [lindex $test_span 0]} {
+    set test_span $candidate
+  }
+}
 
 proc span {edge range} {
   return [format "%s:%.2f-%.2f" $edge [lindex $range 0] [lindex $range 1]]
@@ -56,15 +75,25 @@ proc span {edge range} {
 set_io_pin_constraint -pin_names clk -region [span left [list [expr {$clock_y - 10}] [expr {$clock_y + 10}]]]
 set_io_pin_constraint -pin_names {rst_n f2_*} -region [span left $band_west]
 set_io_pin_constraint -pin_names {depth_*} -region [span right $band_east]
-set_io_pin_constraint -pin_names {f1_*} -region [span top $west_gap]
-set_io_pin_constraint -pin_names {h* irq} -region [span top $east_gap]
+# The frame store in the west gap, the bus in the others
+set_io_pin_constraint -pin_names {f1_*} -region [span top [lindex $north_gaps 0]]
+if {[llength $north_gaps] > 2} {
+  set_io_pin_constraint -pin_names {hwdata*} -region [span top [lindex $north_gaps 1]]
+  set bus_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hrdata* hreadyout hresp irq}
+  set_io_pin_constraint -pin_names $bus_ports -region [span top [lindex $north_gaps 2]]
+} else {
+  set_io_pin_constraint -pin_names {h* irq} -region [span top [lindex $north_gaps 1]]
+}
 set_io_pin_constraint -pin_names {test_mode scan_*} -region [span bottom $test_span]
 
-# Pins at release 3.0's places
-# The outline is 3.0's, and the chip's routing to the block expects its pins
-# where 3.0 put them, so each pin in the table is placed there. The pin
-# placer then leaves it, and places only a pin that the table lacks.
-set table [open [file join [file dirname [info script]] pin_places.txt]]
+# Pins at a frozen level's places
+# Where the outline is frozen, the chip's routing to the block expects its
+# pins where the table puts them, so each pin in the table is placed there.
+# The pin placer then leaves it, and places only a pin that the table lacks.
+if {![info exists ::env(PIN_PLACES)]} {
+  return
+}
+set table [open $::env(PIN_PLACES)]
 set fixed 0
 foreach line [split [read $table] "\n"] {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue

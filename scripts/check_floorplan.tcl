@@ -8,7 +8,6 @@ read_def $::env(PLACED_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set failures 0
 
 proc result {name passed detail} {
@@ -51,10 +50,26 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($ratio - 1.5) <= 0.0075}] \
   "[um [$die dx]] x [um [$die dy]] um, ratio [format %.4f $ratio]"
 
-# Release 3.0's outline, fixed at its RTL freeze
-set frozen_die {2530.08 1685.88}
-result outline_frozen [expr {[um [$die dx]] == [lindex $frozen_die 0] && [um [$die dy]] == [lindex $frozen_die 1]}] \
-  "[um [$die dx]] x [um [$die dy]] um, frozen at [lindex $frozen_die 0] x [lindex $frozen_die 1] um"
+# The level's flow settings
+set settings [dict create]
+foreach file $::env(FLOW_CONFIG) {
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
+  }
+  close $channel
+}
+
+# The outline fixed at the level's RTL freeze
+if {[dict exists $settings FROZEN_DIE_WIDTH]} {
+  set frozen_die [list [dict get $settings FROZEN_DIE_WIDTH] [dict get $settings FROZEN_DIE_HEIGHT]]
+  result outline_frozen [expr {[um [$die dx]] == [lindex $frozen_die 0] && [um [$die dy]] == [lindex $frozen_die 1]}] \
+    "[um [$die dx]] x [um [$die dy]] um, frozen at [lindex $frozen_die 0] x [lindex $frozen_die 1] um"
+} else {
+  puts "INFO outline_frozen: [um [$die dx]] x [um [$die dy]] um follows the netlist, since the level's RTL is not frozen"
+}
 
 # Core from the rows
 set rows [$block getRows]
@@ -248,7 +263,7 @@ set macro_area 0.0
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq $sram_master} {
+  if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
   } elseif {![$master isFiller]} {
@@ -276,7 +291,12 @@ result macro_unrotated [expr {[llength $turned] == 0}] "[llength $macros] macros
 
 set grid [$tech getManufacturingGrid]
 set macro_rows {}
-if {$count_ok} {
+if {$count_ok && [$block getName] eq "puw_vga"} {
+  set macro_rows [list \
+    north1 R0 [concat [lmap index {3 4 5} {lindex $window $index}] $vote] \
+    north2 R0 [lmap index {0 1 2} {lindex $window $index}] \
+    south1 MX $first]
+} elseif {$count_ok} {
   set macro_rows [list \
     north1 R0 [lmap index {3 4 5} {lindex $window $index}] \
     north2 R0 [lmap index {0 1 2} {lindex $window $index}] \
@@ -317,11 +337,17 @@ foreach {row orient members} $macro_rows {
       "$name at [um [lindex $box 0]] [um [lindex $box 1]], grid $on_grid, rows $on_rows, inside $inside"
   }
 }
-if {[dict exists $row_gaps north1] && [dict exists $row_gaps south1]} {
-  set straight [expr {[dict get $row_gaps north1] eq [dict get $row_gaps north2] &&
-    [dict get $row_gaps south1] eq [dict get $row_gaps south2]}]
-  result macro_channels $straight "gaps of paired rows line up"
+# Each gap of a paired row continues in the other row, where that row has
+# the macro beside it
+set straight 1
+foreach {upper lower} {north1 north2 south2 south1} {
+  if {![dict exists $row_gaps $upper] || ![dict exists $row_gaps $lower]} continue
+  set shorter [expr {min([llength [dict get $row_gaps $upper]], [llength [dict get $row_gaps $lower]]) - 1}]
+  if {[lrange [dict get $row_gaps $upper] 0 $shorter] ne [lrange [dict get $row_gaps $lower] 0 $shorter]} {
+    set straight 0
+  }
 }
+result macro_channels $straight "gaps of paired rows line up"
 
 # Halos
 set halo [expr {40 * $dbu}]
@@ -421,14 +447,6 @@ foreach bterm [$block getBTerms] {
 result pins [expr {[llength $misplaced] == 0}] "$pin_count signal pins, misplaced: [lrange $misplaced 0 5]"
 
 # Routing layers in the flow settings and the layout
-set settings [dict create]
-set channel [open $::env(FLOW_CONFIG) r]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
-  }
-}
-close $channel
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set settings_ok [expr {[dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}]
 foreach key {MIN_ROUTING_LAYER IO_PLACER_H IO_PLACER_V} {

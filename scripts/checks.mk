@@ -2,9 +2,9 @@
 
 include tools/checks_tools.mk
 
-CHECKS := $(BUILD)/checks
+CHECKS := $(LEVEL_BUILD)/checks
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 
@@ -80,7 +80,7 @@ $(CHECKS)/shift/3_place.v: $(LAYOUT_RESULTS)/3_place.odb
 
 check-shift: $(SHIFT_NETLIST)
 	mkdir -p $(CHECKS)/shift
-	LEF_FILES="$(LAYOUT_LEFS)" NETLIST=$(SHIFT_NETLIST) CHAINS_FILE=$(CHECKS)/shift/chains.f \
+	LEF_FILES="$(LAYOUT_LEFS)" NETLIST=$(SHIFT_NETLIST) TOP=$(LEVEL) CHAINS_FILE=$(CHECKS)/shift/chains.f \
 	openroad -exit -no_init scripts/scan_chains.tcl
 	$(call netlist_sim,puw_shift_tb,$(SHIFT_NETLIST) $(SRAM_MODELS) $(SHIFT_TB),$(CELL_MODELS),$(CHECKS)/shift/chains.f) 2>&1 | tee $(CHECKS)/shift/shift.log
 	grep -q '^SHIFT PASS' $(CHECKS)/shift/shift.log
@@ -93,7 +93,7 @@ check-shift-bad: $(LAYOUT_RESULTS)/3_place.odb
 	mkdir -p $(SHIFT_BAD)
 	LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) NETLIST=$(SHIFT_BAD)/bad.v \
 	openroad -exit -no_init tests/cases/bad_scan_shift.tcl
-	LEF_FILES="$(LAYOUT_LEFS)" NETLIST=$(SHIFT_BAD)/bad.v CHAINS_FILE=$(SHIFT_BAD)/chains.f \
+	LEF_FILES="$(LAYOUT_LEFS)" NETLIST=$(SHIFT_BAD)/bad.v TOP=$(LEVEL) CHAINS_FILE=$(SHIFT_BAD)/chains.f \
 	openroad -exit -no_init scripts/scan_chains.tcl
 	! $(call netlist_sim,puw_shift_tb,$(SHIFT_BAD)/bad.v $(SRAM_MODELS) $(SHIFT_TB),$(CELL_MODELS),$(SHIFT_BAD)/chains.f) 2>&1 | tee $(SHIFT_BAD)/shift.log
 	grep -q '^SHIFT FAIL' $(SHIFT_BAD)/shift.log
@@ -122,6 +122,7 @@ RETRY_DEF ?= $(PLACED_DEF)
 RETRY_SPEF ?=
 RETRY_PROPAGATED ?= $(if $(filter %/3_place.def,$(RETRY_DEF)),0,1)
 RETRY_CHECK = LEF_FILES="$(LAYOUT_LEFS)" \
+	SRAM_MASTER=$(SRAM_MASTER) \
 	JUDGE_SLACK=$(RETRY_PROPAGATED) \
 	LIB_FILES="$(SLOW_LIB) $(SRAM_SLOW_LIB)" \
 	LAYOUT_DEF=$(RETRY_DEF) \
@@ -143,7 +144,7 @@ check-retry-bad:
 # The testbench at the widest search range, SEARCH_X = 6, so that the lanes'
 # bank assertion runs there too. A copy of the sources takes the wider range
 # and the expected outputs that the model gives for it.
-WIDE := $(BUILD)/search-x6
+WIDE := $(LEVEL_BUILD)/search-x6
 
 check-search-x6:
 	rm -rf $(WIDE)
@@ -162,16 +163,17 @@ check-search-x6:
 
 # Worst slack by path class in each mode and corner, on the routed layout and
 # the parasitics that a sign-off run extracted from it
-CLASS_RUN ?= $(BUILD)/signoff/puw
+CLASS_RUN ?= $(BUILD)/signoff/$(LEVEL)
 CLASS_DEF ?= $(LAYOUT_RESULTS)/6_final.def
-CLASS_OUT ?= $(BUILD)/path-classes
+CLASS_OUT ?= $(LEVEL_BUILD)/path-classes
 CLASS_TITLE ?= Worst slack by path class
 
-# The standard-cell Liberty: the flow platform's copy (revision 0.1.3), which
-# release 4.0 was signed off on, or the kit's own (0.1.4) with CLASS_LIBRARY=kit
-CLASS_LIBRARY ?= platform
+# The standard-cell Liberty: the kit's own (0.1.4), which every step reads, or
+# with CLASS_LIBRARY=platform the flow platform's copy (revision 0.1.3), which
+# release 4.0 was signed off on
+CLASS_LIBRARY ?= kit
 CLASS_LIB_DIR_platform := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-CLASS_LIB_DIR_kit := $(KIT)/sg13g2_stdcell/lib
+CLASS_LIB_DIR_kit := $(STDCELL_LIB_DIR)
 CLASS_LIB_DIR = $(or $(CLASS_LIB_DIR_$(CLASS_LIBRARY)),$(error CLASS_LIBRARY is platform or kit, not $(CLASS_LIBRARY)))
 
 # $(call class_ends,MODE,CORNER,SPEF CORNER,SRAM LIBERTY,SDC FILES) lists the endpoints of one mode and corner
@@ -201,15 +203,16 @@ path-classes:
 # release commit, to show whether this layout also serves the 120 MHz grade
 GRADE_120_COMMIT := d9c7d80
 GRADE_120_SDC := $(BUILD)/constraints-3.0
+GRADE_120_FUNC := constraints/func.sdc constraints/func_test_off.sdc
 
 .PHONY: path-classes-120
 path-classes-120:
 	mkdir -p $(GRADE_120_SDC)
-	for file in $(FUNC_SDC) $(SHIFT_SDC); do \
+	for file in $(GRADE_120_FUNC) $(SHIFT_SDC); do \
 	  git show $(GRADE_120_COMMIT):$$file > $(GRADE_120_SDC)/$$(basename $$file) || exit 1; \
 	done
 	grep -q 'create_clock -name clk -period 8.333' $(GRADE_120_SDC)/func.sdc
 	$(MAKE) --no-print-directory path-classes CLASS_OUT=$(BUILD)/path-classes-120 \
 	  CLASS_TITLE="$(CLASS_TITLE) against 3.0's 120 MHz constraints" \
-	  FUNC_SDC="$(addprefix $(GRADE_120_SDC)/,$(notdir $(FUNC_SDC)))" \
+	  FUNC_SDC="$(addprefix $(GRADE_120_SDC)/,$(notdir $(GRADE_120_FUNC)))" \
 	  SHIFT_SDC="$(GRADE_120_SDC)/$(notdir $(SHIFT_SDC))"

@@ -2,10 +2,9 @@
 
 source [file join [file dirname [info script]] .. flow clock_arrival.tcl]
 
-set sram RM_IHPSG13_2P_512x32_c2_bm_bist
-set macros [get_cells -filter "ref_name == $sram" *]
+set macros [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *]
 
-# Lead window at the slow corner at 144 MHz, from the read data into the pin
+# Lead window at the slow corner, the same at both levels, from the read data into the pin
 # registers and the address, enable and data into the macros (doc/spec.rst).
 # A lead outside it stops the flow. The limits can be overridden only to see
 # the check fail.

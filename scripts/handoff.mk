@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 LEF_READBACK = TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	ROUTED_DEF=$(ROUTED_DEF) \
 	PIN_SCRIPT=flow/pins.tcl \
-	FLOW_CONFIG=flow/config.mk \
+	FLOW_CONFIG="$(LAYOUT_SETTINGS)" \
 	openroad -exit -no_init scripts/readback_lef.tcl
 
 # $(call liberty_readback,CORNER,KIT_LIB) reads one timing model in a session of its own

@@ -140,13 +140,15 @@ foreach {-> names side} [regexp -all -inline {set_io_pin_constraint\s+-pin_names
 }
 
 set settings [dict create]
-set channel [open $::env(FLOW_CONFIG)]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+foreach file $::env(FLOW_CONFIG) {
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
   }
+  close $channel
 }
-close $channel
 if {[llength $plan] == 0 || ![dict exists $settings IO_PLACER_H] || ![dict exists $settings IO_PLACER_V]} {
   puts "FAIL pin_plan: [expr {[llength $plan] / 2}] pin groups in $::env(PIN_SCRIPT), pin layers in $::env(FLOW_CONFIG): [dict filter $settings key IO_PLACER_*]"
   exit 1

@@ -31,8 +31,8 @@ proc fault {text} {
 }
 
 # Ends of the path
-set residuals [get_cells u_unwrap.residual_q*]
-set macros [get_cells u_win_store.g_ram*.u_ram.u_macro]
+set residuals [get_cells *u_unwrap.residual_q*]
+set macros [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *u_win_store.*]
 set port_b [get_pins -of_objects $macros -filter "name == B_MEN || name =~ B_ADDR*"]
 set period [get_property [get_clocks clk] period]
 puts "Residual registers: [llength $residuals], window macros: [llength $macros], port-B pins: [llength $port_b]"
@@ -46,7 +46,7 @@ set pairs 0
 foreach pin $port_b {
   set starts {}
   foreach cell [get_fanin -to $pin -flat -only_cells -startpoints_only -trace_arcs all] {
-    if {[string match u_unwrap.residual_q* [get_full_name $cell]]} {
+    if {[string match *u_unwrap.residual_q* [get_full_name $cell]]} {
       lappend starts $cell
     }
   }

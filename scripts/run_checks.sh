@@ -66,13 +66,9 @@ check equivalence make --no-print-directory equiv-place
 check own-checks make --no-print-directory checks
 check own-checks-reject-bad make --no-print-directory checks-bad
 
-# Constraints and taps on the placed layout, at both levels: release 4.0's
-# and the ECO's, which starts from the same placement and reads the kit's
-# Liberty
+# Constraints and taps on the placed layout
 check early signoff_verdict "$BUILD/ci/early.log" run signoff/puw.toml \
   --early "$BUILD/flow/results/ihp-sg13g2/puw/base/3_place.def" --out "$BUILD/signoff/ci-early"
-check early-eco2 signoff_verdict "$BUILD/ci/early-eco2.log" run signoff/puw_eco2.toml \
-  --early "$BUILD/flow/results/ihp-sg13g2/puw/base/3_place.def" --out "$BUILD/signoff/ci-early-eco2"
 
 echo "failed checks:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -4,7 +4,7 @@ foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_verilog $::env(NETLIST)
-link_design puw
+link_design $::env(TOP)
 
 set block [ord::get_db_block]
 

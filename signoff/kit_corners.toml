@@ -1,6 +1,7 @@
-# The kit's own standard-cell Liberty (revision 0.1.4) at each corner, in
-# place of the flow platform's copy (revision 0.1.3) that sign-off reads by
-# default. The SRAM views are the kit's in both cases.
+# The kit's own standard-cell Liberty (revision 0.1.4) at each corner, which
+# every step of the flow reads (flow/libraries.mk), in place of the flow
+# platform's copy (revision 0.1.3) that sign-off reads by default. The SRAM
+# views are the kit's in both cases.
 
 [[corner]]
 name = "slow_1p08V_125C"

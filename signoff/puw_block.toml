@@ -3,7 +3,7 @@
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/func_test_off.sdc"]
+sdc = ["constraints/puw_clocks.sdc", "constraints/func.sdc", "constraints/func_test_off.sdc"]
 
 [[mode]]
 name = "shift"
