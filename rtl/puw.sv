@@ -5,7 +5,9 @@
 // pairs, and settles each pixel between its two best distances by a 3x3 vote.
 
 module puw #(
-  parameter int SEARCH_X = 3
+  parameter int SEARCH_X = 3,
+  parameter int FRAME_WIDTH = 320,
+  parameter int FRAME_HEIGHT = 240
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -59,25 +61,29 @@ module puw #(
 
   localparam int LANES = puw_pkg::lanes(SEARCH_X);
   localparam int LANE_BITS = $clog2(LANES);
+  localparam int POSITION_BITS = puw_pkg::position_bits(SEARCH_X, FRAME_WIDTH, FRAME_HEIGHT);
+  localparam int PIXEL_BITS = puw_pkg::pixel_bits(FRAME_WIDTH, FRAME_HEIGHT);
+  localparam int BLOCK_ROW_BITS = $clog2(FRAME_HEIGHT / 4);
+  localparam int BLOCK_COL_BITS = $clog2(FRAME_WIDTH / 8);
 
   // Core reset
   logic rst_core_n;
 
   // Slots and frame contexts
-  logic        slot_go;
-  logic        slot_b;
-  logic        slot_b_d;
-  logic [1:0]  ctx_active;
-  logic [16:0] ctx_pos0;
-  logic [16:0] ctx_pos1;
-  logic [1:0]  ctx_fid;
-  logic [3:0]  ctx_base0;
-  logic [3:0]  ctx_base1;
-  logic [1:0]  bank_ratio;
-  logic [16:0] bank_thresh0;
-  logic [16:0] bank_thresh1;
-  logic [7:0]  bank_amp_min0;
-  logic [7:0]  bank_amp_min1;
+  logic                     slot_go;
+  logic                     slot_b;
+  logic                     slot_b_d;
+  logic [1:0]               ctx_active;
+  logic [POSITION_BITS-1:0] ctx_pos0;
+  logic [POSITION_BITS-1:0] ctx_pos1;
+  logic [1:0]               ctx_fid;
+  logic [3:0]               ctx_base0;
+  logic [3:0]               ctx_base1;
+  logic [1:0]               bank_ratio;
+  logic [16:0]              bank_thresh0;
+  logic [16:0]              bank_thresh1;
+  logic [7:0]               bank_amp_min0;
+  logic [7:0]               bank_amp_min1;
 
   // Configuration and events
   logic        cfg_req;
@@ -91,81 +97,81 @@ module puw #(
   logic        ev_f1_framing;
 
   // Second-frequency input
-  logic        pop;
-  logic        head_valid;
-  logic        head_sof;
-  logic        head_eol;
-  logic        head_fid;
-  logic [7:0]  head_intensity;
-  logic [11:0] head_phase;
-  logic        wr_en;
-  logic [8:0]  wr_col;
-  logic [3:0]  wr_slot;
+  logic                  pop;
+  logic                  head_valid;
+  logic                  head_sof;
+  logic                  head_eol;
+  logic                  head_fid;
+  logic [7:0]            head_intensity;
+  logic [11:0]           head_phase;
+  logic                  wr_en;
+  logic [PIXEL_BITS-1:0] wr_col;
+  logic [3:0]            wr_slot;
 
   // First-frequency input
-  logic        f1_ok;
-  logic        f1_wr_en;
-  logic [8:0]  f1_wr_col;
-  logic [2:0]  f1_wr_ring;
-  logic [7:0]  f1_wr_intensity;
-  logic [11:0] f1_wr_phase;
+  logic                  f1_ok;
+  logic                  f1_wr_en;
+  logic [PIXEL_BITS-1:0] f1_wr_col;
+  logic [2:0]            f1_wr_ring;
+  logic [7:0]            f1_wr_intensity;
+  logic [11:0]           f1_wr_phase;
 
   // Window store
-  logic         col_en;
-  logic [8:0]   col_addr;
-  logic [71:0]  col_intensity;
-  logic         warp_en;
-  logic [8:0]   warp_addr;
-  logic [3:0]   warp_slot;
-  logic [179:0] warp_word;
-  logic         retry_en;
-  logic [8:0]   retry_addr;
-  logic [3:0]   retry_slot;
-  logic [179:0] retry_word;
+  logic                  col_en;
+  logic [PIXEL_BITS-1:0] col_addr;
+  logic [71:0]           col_intensity;
+  logic                  warp_en;
+  logic [PIXEL_BITS-1:0] warp_addr;
+  logic [3:0]            warp_slot;
+  logic [179:0]          warp_word;
+  logic                  retry_en;
+  logic [PIXEL_BITS-1:0] retry_addr;
+  logic [3:0]            retry_slot;
+  logic [179:0]          retry_word;
 
   // First-frequency store
-  logic        mcol_en;
-  logic [8:0]  mcol_addr;
-  logic [1:0]  mcol_block_row_mod3;
-  logic [31:0] mcol_intensity;
-  logic        p1_en;
-  logic [8:0]  p1_addr;
-  logic [2:0]  p1_ring;
-  logic [11:0] p1_phase;
+  logic                  mcol_en;
+  logic [PIXEL_BITS-1:0] mcol_addr;
+  logic [1:0]            mcol_block_row_mod3;
+  logic [31:0]           mcol_intensity;
+  logic                  p1_en;
+  logic [PIXEL_BITS-1:0] p1_addr;
+  logic [2:0]            p1_ring;
+  logic [11:0]           p1_phase;
 
   // Matching and vectors
-  logic [LANES*13-1:0]  bank_sad;
-  logic                 bank_sel;
-  logic                 block_done;
-  logic [5:0]           block_row;
-  logic [5:0]           block_col;
-  logic                 block_tag;
-  logic                 vec_rd_row_parity;
-  logic [5:0]           vec_rd_col;
-  logic [LANE_BITS-1:0] vec_best;
-  logic [LANE_BITS-1:0] vec_runner;
+  logic [LANES*13-1:0]       bank_sad;
+  logic                      bank_sel;
+  logic                      block_done;
+  logic [BLOCK_ROW_BITS-1:0] block_row;
+  logic [BLOCK_COL_BITS-1:0] block_col;
+  logic                      block_tag;
+  logic                      vec_rd_row_parity;
+  logic [BLOCK_COL_BITS-1:0] vec_rd_col;
+  logic [LANE_BITS-1:0]      vec_best;
+  logic [LANE_BITS-1:0]      vec_runner;
 
   // Tries
-  logic        try_valid;
-  logic        try_tag;
-  logic [8:0]  try_row;
-  logic [8:0]  try_col;
-  logic [11:0] try_p1;
-  logic [11:0] try_p2;
-  logic [7:0]  try_intensity;
-  logic [8:0]  try_retry_addr;
-  logic [3:0]  try_retry_slot;
+  logic                  try_valid;
+  logic                  try_tag;
+  logic [PIXEL_BITS-1:0] try_row;
+  logic [PIXEL_BITS-1:0] try_col;
+  logic [11:0]           try_p1;
+  logic [11:0]           try_p2;
+  logic [7:0]            try_intensity;
+  logic [PIXEL_BITS-1:0] try_retry_addr;
+  logic [3:0]            try_retry_slot;
 
   // Candidates
-  logic        cand_valid;
-  logic        cand_tag;
-  logic [8:0]  cand_row;
-  logic [8:0]  cand_col;
-  logic [15:0] cand_a;
-  logic [15:0] cand_b;
-  logic        cand_passed;
-  logic        cand_retried;
-  logic [7:0]  cand_intensity;
+  logic                  cand_valid;
+  logic                  cand_tag;
+  logic [PIXEL_BITS-1:0] cand_row;
+  logic [PIXEL_BITS-1:0] cand_col;
+  logic [15:0]           cand_a;
+  logic [15:0]           cand_b;
+  logic                  cand_passed;
+  logic                  cand_retried;
+  logic [7:0]            cand_intensity;
 
   // Output words
   logic        out_space;
@@ -210,7 +216,9 @@ module puw #(
   );
 
   puw_ctrl #(
-    .SEARCH_X (SEARCH_X)
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
   ) u_ctrl (
     .clk             (clk),
     .rst_n           (rst_core_n),
@@ -267,7 +275,10 @@ module puw #(
     .head_phase     (head_phase)
   );
 
-  puw_win_store u_win_store (
+  puw_win_store #(
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
+  ) u_win_store (
     .clk           (clk),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
@@ -293,7 +304,11 @@ module puw #(
     .retry_word    (retry_word)
   );
 
-  puw_f1_in u_f1_in (
+  puw_f1_in #(
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
+  ) u_f1_in (
     .clk             (clk),
     .rst_n           (rst_core_n),
     .f1_valid        (f1_valid),
@@ -319,7 +334,10 @@ module puw #(
     .f1_wr_phase     (f1_wr_phase)
   );
 
-  puw_f1_store u_f1_store (
+  puw_f1_store #(
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
+  ) u_f1_store (
     .clk                 (clk),
     .rst_n               (rst_core_n),
     .scan_en             (scan_en),
@@ -343,7 +361,9 @@ module puw #(
   );
 
   puw_match #(
-    .SEARCH_X (SEARCH_X)
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
   ) u_match (
     .clk                 (clk),
     .rst_n               (rst_core_n),
@@ -371,7 +391,9 @@ module puw #(
   );
 
   puw_min_tree #(
-    .SEARCH_X (SEARCH_X)
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
   ) u_min_tree (
     .clk               (clk),
     .rst_n             (rst_core_n),
@@ -391,7 +413,9 @@ module puw #(
   );
 
   puw_warp #(
-    .SEARCH_X (SEARCH_X)
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
   ) u_warp (
     .clk               (clk),
     .rst_n             (rst_core_n),
@@ -425,7 +449,9 @@ module puw #(
   );
 
   puw_unwrap #(
-    .SEARCH_X (SEARCH_X)
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
   ) u_unwrap (
     .clk            (clk),
     .rst_n          (rst_core_n),
@@ -460,7 +486,9 @@ module puw #(
   );
 
   puw_vote #(
-    .SEARCH_X (SEARCH_X)
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
   ) u_vote (
     .clk            (clk),
     .rst_n          (rst_core_n),

@@ -5,72 +5,78 @@
 // its own frame began and keeps the configuration that the frame started with.
 
 module puw_ctrl #(
-  parameter int SEARCH_X = 4
+  parameter  int SEARCH_X = 4,
+  parameter  int FRAME_WIDTH = 320,
+  parameter  int FRAME_HEIGHT = 240,
+  localparam int POSITION_BITS = puw_pkg::position_bits(SEARCH_X, FRAME_WIDTH, FRAME_HEIGHT),
+  localparam int PIXEL_BITS = puw_pkg::pixel_bits(FRAME_WIDTH, FRAME_HEIGHT)
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic                     clk,
+  input  logic                     rst_n,
 
-  input  logic        head_valid,
-  input  logic        head_sof,
-  input  logic        head_eol,
-  input  logic        head_fid,
-  input  logic        f1_ok,
-  input  logic        out_space,
-  input  logic        cfg_req,
-  input  logic        hold_ratio,
-  input  logic [16:0] hold_res_thresh,
-  input  logic [7:0]  hold_amp_min,
+  input  logic                     head_valid,
+  input  logic                     head_sof,
+  input  logic                     head_eol,
+  input  logic                     head_fid,
+  input  logic                     f1_ok,
+  input  logic                     out_space,
+  input  logic                     cfg_req,
+  input  logic                     hold_ratio,
+  input  logic [16:0]              hold_res_thresh,
+  input  logic [7:0]               hold_amp_min,
 
-  output logic        pop,
-  output logic        slot_go,
-  output logic        slot_b,
-  output logic        slot_b_d,
-  output logic [1:0]  ctx_active,
-  output logic [16:0] ctx_pos0,
-  output logic [16:0] ctx_pos1,
-  output logic [1:0]  ctx_fid,
-  output logic [3:0]  ctx_base0,
-  output logic [3:0]  ctx_base1,
-  output logic [1:0]  bank_ratio,
-  output logic [16:0] bank_thresh0,
-  output logic [16:0] bank_thresh1,
-  output logic [7:0]  bank_amp_min0,
-  output logic [7:0]  bank_amp_min1,
-  output logic        cfg_valid,
-  output logic        cfg_ack,
-  output logic        wr_en,
-  output logic [8:0]  wr_col,
-  output logic [3:0]  wr_slot,
-  output logic        ev_f2_framing
+  output logic                     pop,
+  output logic                     slot_go,
+  output logic                     slot_b,
+  output logic                     slot_b_d,
+  output logic [1:0]               ctx_active,
+  output logic [POSITION_BITS-1:0] ctx_pos0,
+  output logic [POSITION_BITS-1:0] ctx_pos1,
+  output logic [1:0]               ctx_fid,
+  output logic [3:0]               ctx_base0,
+  output logic [3:0]               ctx_base1,
+  output logic [1:0]               bank_ratio,
+  output logic [16:0]              bank_thresh0,
+  output logic [16:0]              bank_thresh1,
+  output logic [7:0]               bank_amp_min0,
+  output logic [7:0]               bank_amp_min1,
+  output logic                     cfg_valid,
+  output logic                     cfg_ack,
+  output logic                     wr_en,
+  output logic [PIXEL_BITS-1:0]    wr_col,
+  output logic [3:0]               wr_slot,
+  output logic                     ev_f2_framing
 );
 
-  localparam logic [16:0] LAST_POS = 17'(puw_pkg::frame_end(SEARCH_X));
-  localparam logic [8:0]  LAST_COL = 9'(puw_pkg::WIDTH - 1);
-  localparam logic [7:0]  LAST_ROW = 8'(puw_pkg::HEIGHT - 1);
-  localparam logic [3:0]  LAST_ROW_SLOT = 4'd8;
+  localparam int ROW_BITS = $clog2(FRAME_HEIGHT);
+
+  localparam logic [POSITION_BITS-1:0] LAST_POS = POSITION_BITS'(puw_pkg::frame_end(SEARCH_X, FRAME_WIDTH, FRAME_HEIGHT));
+  localparam logic [PIXEL_BITS-1:0]    LAST_COL = PIXEL_BITS'(FRAME_WIDTH - 1);
+  localparam logic [ROW_BITS-1:0]      LAST_ROW = ROW_BITS'(FRAME_HEIGHT - 1);
+  localparam logic [3:0]               LAST_ROW_SLOT = 4'd8;
 
   // Slot phase
   logic slot_b_q;
   logic slot_b_d_q;
 
   // Input frame
-  logic       in_frame_q;
-  logic [8:0] in_col_q;
-  logic [7:0] in_row_q;
-  logic [3:0] row_slot_q;
-  logic       pixel_slot_q;
-  logic       drop_slot_q;
-  logic       last_col;
-  logic       last_row;
+  logic                  in_frame_q;
+  logic [PIXEL_BITS-1:0] in_col_q;
+  logic [ROW_BITS-1:0]   in_row_q;
+  logic [3:0]            row_slot_q;
+  logic                  pixel_slot_q;
+  logic                  drop_slot_q;
+  logic                  last_col;
+  logic                  last_row;
 
   // Frame contexts
-  logic [1:0]  active_q;
-  logic [16:0] pos_q [2];
-  logic [1:0]  fid_q;
-  logic [3:0]  base_q [2];
-  logic [1:0]  ratio_q;
-  logic [16:0] thresh_q [2];
-  logic [7:0]  amp_min_q [2];
+  logic [1:0]               active_q;
+  logic [POSITION_BITS-1:0] pos_q [2];
+  logic [1:0]               fid_q;
+  logic [3:0]               base_q [2];
+  logic [1:0]               ratio_q;
+  logic [16:0]              thresh_q [2];
+  logic [7:0]               amp_min_q [2];
 
   // Configuration copy
   logic        cfg_valid_q;
@@ -175,10 +181,10 @@ module puw_ctrl #(
           in_row_q <= '0;
           in_frame_q <= 1'b0;
         end else begin
-          in_row_q <= in_row_q + 8'd1;
+          in_row_q <= in_row_q + ROW_BITS'(1);
         end
       end else begin
-        in_col_q <= in_col_q + 9'd1;
+        in_col_q <= in_col_q + PIXEL_BITS'(1);
       end
     end
   end
@@ -240,7 +246,7 @@ module puw_ctrl #(
           if (pos_q[t] == LAST_POS) begin
             active_q[t] <= 1'b0;
           end else begin
-            pos_q[t] <= pos_q[t] + 17'd1;
+            pos_q[t] <= pos_q[t] + POSITION_BITS'(1);
           end
         end
       end

@@ -4,42 +4,48 @@
 // Before a frame's first pixel is taken, the buffer head is paired with the
 // frame by its sof flag and frame parity, and anything else is dropped.
 
-module puw_f1_in (
-  input  logic        clk,
-  input  logic        rst_n,
+module puw_f1_in #(
+  parameter  int SEARCH_X = 4,
+  parameter  int FRAME_WIDTH = 320,
+  parameter  int FRAME_HEIGHT = 240,
+  localparam int POSITION_BITS = puw_pkg::position_bits(SEARCH_X, FRAME_WIDTH, FRAME_HEIGHT),
+  localparam int PIXEL_BITS = puw_pkg::pixel_bits(FRAME_WIDTH, FRAME_HEIGHT)
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
 
-  input  logic        f1_valid,
-  input  logic [11:0] f1_phase,
+  input  logic                     f1_valid,
+  input  logic [11:0]              f1_phase,
   // Intensity is the amplitude's upper eight bits
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [9:0]  f1_amp,
+  input  logic [9:0]               f1_amp,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        f1_sof,
-  input  logic        f1_eol,
-  input  logic        f1_fid,
-  input  logic        cfg_valid,
-  input  logic        slot_go,
-  input  logic        slot_b,
-  input  logic [1:0]  ctx_active,
-  input  logic [16:0] ctx_pos0,
-  input  logic [16:0] ctx_pos1,
-  input  logic [1:0]  ctx_fid,
+  input  logic                     f1_sof,
+  input  logic                     f1_eol,
+  input  logic                     f1_fid,
+  input  logic                     cfg_valid,
+  input  logic                     slot_go,
+  input  logic                     slot_b,
+  input  logic [1:0]               ctx_active,
+  input  logic [POSITION_BITS-1:0] ctx_pos0,
+  input  logic [POSITION_BITS-1:0] ctx_pos1,
+  input  logic [1:0]               ctx_fid,
 
-  output logic        f1_ready,
-  output logic        f1_ok,
-  output logic        ev_f1_framing,
-  output logic        f1_wr_en,
-  output logic [8:0]  f1_wr_col,
-  output logic [2:0]  f1_wr_ring,
-  output logic [7:0]  f1_wr_intensity,
-  output logic [11:0] f1_wr_phase
+  output logic                     f1_ready,
+  output logic                     f1_ok,
+  output logic                     ev_f1_framing,
+  output logic                     f1_wr_en,
+  output logic [PIXEL_BITS-1:0]    f1_wr_col,
+  output logic [2:0]               f1_wr_ring,
+  output logic [7:0]               f1_wr_intensity,
+  output logic [11:0]              f1_wr_phase
 );
 
   localparam int DEPTH = 4;
-  localparam int LAG = puw_pkg::LAG_F1;
-  localparam logic [16:0] START_POS = 17'(LAG);
-  localparam logic [8:0]  LAST_COL = 9'(puw_pkg::WIDTH - 1);
-  localparam logic [2:0]  LAST_RING = 3'd5;
+  localparam int LAG = puw_pkg::lag_f1(FRAME_WIDTH);
+  localparam logic [POSITION_BITS-1:0] START_POS = POSITION_BITS'(LAG);
+  localparam logic [PIXEL_BITS-1:0]    LAST_COL = PIXEL_BITS'(FRAME_WIDTH - 1);
+  localparam logic [2:0]               LAST_RING = 3'd5;
 
   typedef struct packed {
     logic        fid;
@@ -61,11 +67,11 @@ module puw_f1_in (
   logic       push;
   logic       pop;
 
-  logic       stage_active;
-  logic       stage_tag;
-  logic [8:0] stage_row;
-  logic [8:0] stage_col;
-  logic [2:0] ring_q;
+  logic                  stage_active;
+  logic                  stage_tag;
+  logic [PIXEL_BITS-1:0] stage_row;
+  logic [PIXEL_BITS-1:0] stage_col;
+  logic [2:0]            ring_q;
 
   logic       first_pixel;
   logic       between_frames;
@@ -86,8 +92,11 @@ module puw_f1_in (
 
   // Stage position: row j in the slots of second-frequency row j+1
   puw_stage_counter #(
-    .LAG  (LAG),
-    .ROWS (puw_pkg::HEIGHT)
+    .LAG          (LAG),
+    .ROWS         (FRAME_HEIGHT),
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
   ) u_stage (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -102,7 +111,7 @@ module puw_f1_in (
   );
 
   // Pairing target, known once the frame has started
-  assign first_pixel = stage_active & (stage_row == 9'd0) & (stage_col == 9'd0);
+  assign first_pixel = stage_active & (stage_row == '0) & (stage_col == '0);
   assign between_frames = ~stage_active | first_pixel;
   assign pending0 = ctx_active[0] & (ctx_pos0 < START_POS);
   assign pending1 = ctx_active[1] & (ctx_pos1 < START_POS);
@@ -152,8 +161,8 @@ module puw_f1_in (
     if (!rst_n) begin
       ring_q <= '0;
     end else if (take && stage_col == LAST_COL) begin
-      // 240 rows are a whole number of ring turns, so every frame starts at slot 0
-      if (stage_row == 9'd0) begin
+      // The frame height is a multiple of six rows, so every frame starts at slot 0
+      if (stage_row == '0) begin
         a_ring_start: assert (ring_q == 3'd0);
       end
       if (ring_q == LAST_RING) begin

@@ -9,58 +9,67 @@
 
 module puw_match #(
   parameter  int SEARCH_X = 4,
-  localparam int LANES = puw_pkg::lanes(SEARCH_X)
+  parameter  int FRAME_WIDTH = 320,
+  parameter  int FRAME_HEIGHT = 240,
+  localparam int LANES = puw_pkg::lanes(SEARCH_X),
+  localparam int POSITION_BITS = puw_pkg::position_bits(SEARCH_X, FRAME_WIDTH, FRAME_HEIGHT),
+  localparam int PIXEL_BITS = puw_pkg::pixel_bits(FRAME_WIDTH, FRAME_HEIGHT),
+  localparam int BLOCK_ROW_BITS = $clog2(FRAME_HEIGHT / 4),
+  localparam int BLOCK_COL_BITS = $clog2(FRAME_WIDTH / 8)
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
-  input  logic                slot_go,
-  input  logic                slot_b,
-  input  logic [1:0]          ctx_active,
-  input  logic [16:0]         ctx_pos0,
-  input  logic [16:0]         ctx_pos1,
-  input  logic [3:0]          ctx_base0,
-  input  logic [3:0]          ctx_base1,
-  input  logic [71:0]         col_intensity,
-  input  logic [31:0]         mcol_intensity,
-  output logic                col_en,
-  output logic [8:0]          col_addr,
-  output logic                mcol_en,
-  output logic [8:0]          mcol_addr,
-  output logic [1:0]          mcol_block_row_mod3,
-  output logic [LANES*13-1:0] bank_sad,
-  input  logic                bank_sel,
-  output logic                block_done,
-  output logic [5:0]          block_row,
-  output logic [5:0]          block_col,
-  output logic                block_tag
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      slot_go,
+  input  logic                      slot_b,
+  input  logic [1:0]                ctx_active,
+  input  logic [POSITION_BITS-1:0]  ctx_pos0,
+  input  logic [POSITION_BITS-1:0]  ctx_pos1,
+  input  logic [3:0]                ctx_base0,
+  input  logic [3:0]                ctx_base1,
+  input  logic [71:0]               col_intensity,
+  input  logic [31:0]               mcol_intensity,
+  output logic                      col_en,
+  output logic [PIXEL_BITS-1:0]     col_addr,
+  output logic                      mcol_en,
+  output logic [PIXEL_BITS-1:0]     mcol_addr,
+  output logic [1:0]                mcol_block_row_mod3,
+  output logic [LANES*13-1:0]       bank_sad,
+  input  logic                      bank_sel,
+  output logic                      block_done,
+  output logic [BLOCK_ROW_BITS-1:0] block_row,
+  output logic [BLOCK_COL_BITS-1:0] block_col,
+  output logic                      block_tag
 );
 
   localparam int COLUMNS = 2 * SEARCH_X + 1;
-  localparam int WIDTH = puw_pkg::WIDTH;
-  localparam int LAST_BLOCK = WIDTH / 8 - 1;
+  localparam int LAST_BLOCK = FRAME_WIDTH / 8 - 1;
 
   // Steps of a block row
   //
   // Step j reads first-frequency column j and window column j - R. The steps run on past the row end
-  // until the tree reads the last block, at step 320 + 2R.
-  localparam logic [8:0] WINDOW_FIRST = 9'(SEARCH_X);
-  localparam logic [8:0] WINDOW_LAST = 9'(WIDTH - 1 + SEARCH_X);
-  localparam logic [8:0] SPILL_LAST = 9'(2 * SEARCH_X);
-  localparam logic [8:0] FIRST_READ = 9'(8 + 2 * SEARCH_X);
+  // until the tree reads the last block, at step FRAME_WIDTH + 2R.
+  localparam int STEP_BITS = $clog2(FRAME_WIDTH + 2 * SEARCH_X + 1);
+  localparam logic [STEP_BITS-1:0] WINDOW_FIRST = STEP_BITS'(SEARCH_X);
+  localparam logic [STEP_BITS-1:0] WINDOW_LAST = STEP_BITS'(FRAME_WIDTH - 1 + SEARCH_X);
+  localparam logic [STEP_BITS-1:0] SPILL_LAST = STEP_BITS'(2 * SEARCH_X);
+  localparam logic [STEP_BITS-1:0] FIRST_READ = STEP_BITS'(8 + 2 * SEARCH_X);
 
   // Stage position, one slot ahead of the reads
-  logic       stage_active;
-  logic       stage_tag;
-  logic [8:0] stage_row;
-  logic [8:0] stage_col;
+  logic                  stage_active;
+  logic                  stage_tag;
+  logic [PIXEL_BITS-1:0] stage_row;
+  logic [PIXEL_BITS-1:0] stage_col;
 
   // The first-frequency reads lead the window reads by R slots and the request registers add one more,
-  // while the steps of block row 59 run into a 238th row. So this counter starts R + 1 slots before row 5
-  // and counts 238 rows.
+  // while the steps of the last block row run into the counter's row FRAME_HEIGHT - 3. So this counter
+  // starts R + 1 slots before row 5 and counts FRAME_HEIGHT - 2 rows.
   puw_stage_counter #(
-    .LAG  (puw_pkg::LAG_MATCH - SEARCH_X - 1),
-    .ROWS (puw_pkg::HEIGHT - 2)
+    .LAG          (puw_pkg::lag_match(FRAME_WIDTH) - SEARCH_X - 1),
+    .ROWS         (FRAME_HEIGHT - 2),
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
   ) u_stage (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -74,32 +83,32 @@ module puw_match #(
     .col        (stage_col)
   );
 
-  logic       next_head;
-  logic       next_spill;
-  logic       next_valid;
-  logic [8:0] next_step;
-  logic [5:0] next_block_row;
-  logic [3:0] next_base;
-  logic [8:0] next_first_row;
-  logic [3:0] next_first_slot;
+  logic                      next_head;
+  logic                      next_spill;
+  logic                      next_valid;
+  logic [STEP_BITS-1:0]      next_step;
+  logic [BLOCK_ROW_BITS-1:0] next_block_row;
+  logic [3:0]                next_base;
+  logic [PIXEL_BITS-1:0]     next_first_row;
+  logic [3:0]                next_first_slot;
 
   assign next_head = stage_active && (stage_row[1:0] == 2'd0);
-  assign next_spill = stage_active && (stage_row[1:0] == 2'd1) && (stage_col <= SPILL_LAST);
+  assign next_spill = stage_active && (stage_row[1:0] == 2'd1) && (STEP_BITS'(stage_col) <= SPILL_LAST);
   assign next_valid = next_head || next_spill;
-  assign next_step = next_head ? stage_col : stage_col + 9'(WIDTH);
-  assign next_block_row = 6'(stage_row >> 2);
+  assign next_step = next_head ? STEP_BITS'(stage_col) : STEP_BITS'(stage_col) + STEP_BITS'(FRAME_WIDTH);
+  assign next_block_row = BLOCK_ROW_BITS'(stage_row >> 2);
 
   // Window slot of row 4k-2
   assign next_base = stage_tag ? ctx_base1 : ctx_base0;
-  assign next_first_row = 9'(next_base) + {1'b0, next_block_row, 2'b00} + 9'd7;
-  assign next_first_slot = 4'(next_first_row % 9'd9);
+  assign next_first_row = PIXEL_BITS'(next_base) + PIXEL_BITS'({next_block_row, 2'b00}) + PIXEL_BITS'(7);
+  assign next_first_slot = 4'(next_first_row % PIXEL_BITS'(9));
 
   // Read requests
-  logic       fetch_valid;
-  logic [8:0] fetch_step;
-  logic [5:0] fetch_block_row;
-  logic       fetch_tag;
-  logic [3:0] fetch_first_slot;
+  logic                      fetch_valid;
+  logic [STEP_BITS-1:0]      fetch_step;
+  logic [BLOCK_ROW_BITS-1:0] fetch_block_row;
+  logic                      fetch_tag;
+  logic [3:0]                fetch_first_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,20 +129,20 @@ module puw_match #(
       fetch_tag <= stage_tag;
       fetch_first_slot <= next_first_slot;
       col_en <= next_valid && (next_step >= WINDOW_FIRST) && (next_step <= WINDOW_LAST);
-      col_addr <= next_step - WINDOW_FIRST;
+      col_addr <= PIXEL_BITS'(next_step - WINDOW_FIRST);
       mcol_en <= next_head;
       mcol_addr <= stage_col;
-      mcol_block_row_mod3 <= 2'(next_block_row % 6'd3);
+      mcol_block_row_mod3 <= 2'(next_block_row % BLOCK_ROW_BITS'(3));
     end
   end
 
   // Column stage: read data arrives
-  logic       column_valid;
-  logic       column_window;
-  logic [8:0] column_step;
-  logic [5:0] column_block_row;
-  logic       column_tag;
-  logic [3:0] column_first_slot;
+  logic                      column_valid;
+  logic                      column_window;
+  logic [STEP_BITS-1:0]      column_step;
+  logic [BLOCK_ROW_BITS-1:0] column_block_row;
+  logic                      column_tag;
+  logic [3:0]                column_first_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,7 +196,7 @@ module puw_match #(
   //
   // Lane column m (dx = m - R) compares first-frequency column u = j - m with window column j - R. It
   // restarts at u mod 8 = 0 and files its sum at u mod 8 = 7 into bank u / 8 mod 2. Below m the
-  // subtraction wraps past 319, which keeps the lane idle.
+  // subtraction wraps past the last column, which keeps the lane idle.
   logic [COLUMNS-1:0] lane_run;
   logic [COLUMNS-1:0] lane_first;
   logic [COLUMNS-1:0] lane_last;
@@ -201,18 +210,18 @@ module puw_match #(
   assign window_inside = (column_step >= WINDOW_FIRST) && (column_step <= WINDOW_LAST);
 
   for (genvar m = 0; m < COLUMNS; m++) begin : g_control
-    logic [8:0] f1_col;
+    logic [STEP_BITS-1:0] f1_col;
 
-    assign f1_col = column_step - 9'(m);
-    assign next_run[m] = column_valid && window_inside && (f1_col <= 9'(WIDTH - 1));
+    assign f1_col = column_step - STEP_BITS'(m);
+    assign next_run[m] = column_valid && window_inside && (f1_col <= STEP_BITS'(FRAME_WIDTH - 1));
     assign next_first[m] = (f1_col[2:0] == 3'd0);
     assign next_last[m] = (f1_col[2:0] == 3'd7);
     assign next_bank[m] = f1_col[3];
   end
 
   // Tree read of block b one step after lane +R finished it
-  logic [8:0] read_offset;
-  logic       next_done;
+  logic [STEP_BITS-1:0] read_offset;
+  logic                 next_done;
 
   assign read_offset = column_step - FIRST_READ;
   assign next_done = column_valid && (column_step >= FIRST_READ) && (read_offset[2:0] == 3'd0);
@@ -234,7 +243,7 @@ module puw_match #(
       lane_bank <= next_bank;
       block_done <= next_done;
       block_row <= column_block_row;
-      block_col <= read_offset[8:3];
+      block_col <= BLOCK_COL_BITS'(read_offset >> 3);
       block_tag <= column_tag;
     end
   end
@@ -293,7 +302,7 @@ module puw_match #(
       assign lane_write = lane_run[m] && lane_last[m] && (lane_bank[m] == 1'(p));
 
       // Lanes with dx > 0 never finish the last block of a row
-      assign expected = (block_col != 6'(LAST_BLOCK)) || (m <= SEARCH_X);
+      assign expected = (block_col != BLOCK_COL_BITS'(LAST_BLOCK)) || (m <= SEARCH_X);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

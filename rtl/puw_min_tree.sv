@@ -9,35 +9,39 @@
 
 module puw_min_tree #(
   parameter  int SEARCH_X = 4,
+  parameter  int FRAME_WIDTH = 320,
+  parameter  int FRAME_HEIGHT = 240,
   localparam int LANES = puw_pkg::lanes(SEARCH_X),
-  localparam int LANE_BITS = $clog2(LANES)
+  localparam int LANE_BITS = $clog2(LANES),
+  localparam int BLOCK_ROW_BITS = $clog2(FRAME_HEIGHT / 4),
+  localparam int BLOCK_COL_BITS = $clog2(FRAME_WIDTH / 8)
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_en,
-  input  logic                 slot_go,
-  input  logic                 slot_b,
-  input  logic [LANES*13-1:0]  bank_sad,
-  input  logic                 block_done,
-  input  logic [5:0]           block_row,
-  input  logic [5:0]           block_col,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      slot_go,
+  input  logic                      slot_b,
+  input  logic [LANES*13-1:0]       bank_sad,
+  input  logic                      block_done,
+  input  logic [BLOCK_ROW_BITS-1:0] block_row,
+  input  logic [BLOCK_COL_BITS-1:0] block_col,
   /* verilator lint_off UNUSEDSIGNAL */
   // One frame is matched at a time and the store holds one block row, so neither the frame tag nor the
   // row parity of a read selects anything
-  input  logic                 block_tag,
-  input  logic                 vec_rd_row_parity,
+  input  logic                      block_tag,
+  input  logic                      vec_rd_row_parity,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [5:0]           vec_rd_col,
-  output logic                 bank_sel,
-  output logic [LANE_BITS-1:0] vec_best,
-  output logic [LANE_BITS-1:0] vec_runner
+  input  logic [BLOCK_COL_BITS-1:0] vec_rd_col,
+  output logic                      bank_sel,
+  output logic [LANE_BITS-1:0]      vec_best,
+  output logic [LANE_BITS-1:0]      vec_runner
 );
 
   localparam int COLUMNS = 2 * SEARCH_X + 1;
   localparam int LEVELS = LANE_BITS;
   localparam int SLOTS = puw_pkg::TREE_SLOTS;
-  localparam int BLOCKS = puw_pkg::WIDTH / 8;
-  localparam int BLOCK_ROWS = puw_pkg::HEIGHT / 4;
+  localparam int BLOCKS = FRAME_WIDTH / 8;
+  localparam int BLOCK_ROWS = FRAME_HEIGHT / 4;
 
   // Best and runner-up of a node, lanes counted from the node's first lane
   typedef struct packed {
@@ -87,10 +91,10 @@ module puw_min_tree #(
   logic at_left;
   logic at_right;
 
-  assign at_top = (block_row == 6'd0);
-  assign at_bottom = (block_row == 6'(BLOCK_ROWS - 1));
-  assign at_left = (block_col == 6'd0);
-  assign at_right = (block_col == 6'(BLOCKS - 1));
+  assign at_top = (block_row == '0);
+  assign at_bottom = (block_row == BLOCK_ROW_BITS'(BLOCK_ROWS - 1));
+  assign at_left = (block_col == '0);
+  assign at_right = (block_col == BLOCK_COL_BITS'(BLOCKS - 1));
 
   // Sums above 32 x 255 mark vectors outside the frame
   logic [12:0] keys [LANES];
@@ -315,8 +319,8 @@ module puw_min_tree #(
   assign result = g_level[LEVELS].held[0];
 
   // Slot count and block column
-  logic [5:0] write_col;
-  logic       count_clk;
+  logic [BLOCK_COL_BITS-1:0] write_col;
+  logic                      count_clk;
 
   puw_icg u_count_gate (
     .clk         (clk),
@@ -341,8 +345,8 @@ module puw_min_tree #(
   // Vector store
   //
   // One block row is enough, so the row parity of a read is not needed. Block (k+1, b) is written about
-  // 310 slots after the warp's last read of block (k, b), and the warp's first read of (k+1, b) comes in
-  // the slot after the write.
+  // FRAME_WIDTH - 10 slots after the warp's last read of block (k, b), and the warp's first read of
+  // (k+1, b) comes in the slot after the write.
   logic [LANE_BITS-1:0] best_store [BLOCKS];
   logic [LANE_BITS-1:0] runner_store [BLOCKS];
   logic                 store_clk;
@@ -370,7 +374,7 @@ module puw_min_tree #(
 
   logic read_inside;
 
-  assign read_inside = (vec_rd_col < 6'(BLOCKS));
+  assign read_inside = (vec_rd_col < BLOCK_COL_BITS'(BLOCKS));
   assign vec_best = read_inside ? best_store[vec_rd_col] : '0;
   assign vec_runner = read_inside ? runner_store[vec_rd_col] : '0;
 

@@ -6,41 +6,44 @@
 // cycle. The best and second pair of each try and the choice between the tries follow in four more slots.
 
 module puw_unwrap #(
-  parameter int SEARCH_X = 4
+  parameter  int SEARCH_X = 4,
+  parameter  int FRAME_WIDTH = 320,
+  parameter  int FRAME_HEIGHT = 240,
+  localparam int PIXEL_BITS = puw_pkg::pixel_bits(FRAME_WIDTH, FRAME_HEIGHT)
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         slot_go,
-  input  logic         slot_b,
-  input  logic [1:0]   bank_ratio,
-  input  logic [16:0]  bank_thresh0,
-  input  logic [16:0]  bank_thresh1,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  slot_go,
+  input  logic                  slot_b,
+  input  logic [1:0]            bank_ratio,
+  input  logic [16:0]           bank_thresh0,
+  input  logic [16:0]           bank_thresh1,
 
-  input  logic         try_valid,
-  input  logic         try_tag,
-  input  logic [8:0]   try_row,
-  input  logic [8:0]   try_col,
-  input  logic [11:0]  try_p1,
-  input  logic [11:0]  try_p2,
-  input  logic [7:0]   try_intensity,
-  input  logic [8:0]   try_retry_addr,
-  input  logic [3:0]   try_retry_slot,
-  input  logic [179:0] retry_word,
+  input  logic                  try_valid,
+  input  logic                  try_tag,
+  input  logic [PIXEL_BITS-1:0] try_row,
+  input  logic [PIXEL_BITS-1:0] try_col,
+  input  logic [11:0]           try_p1,
+  input  logic [11:0]           try_p2,
+  input  logic [7:0]            try_intensity,
+  input  logic [PIXEL_BITS-1:0] try_retry_addr,
+  input  logic [3:0]            try_retry_slot,
+  input  logic [179:0]          retry_word,
 
-  output logic         retry_en,
-  output logic [8:0]   retry_addr,
-  output logic [3:0]   retry_slot,
+  output logic                  retry_en,
+  output logic [PIXEL_BITS-1:0] retry_addr,
+  output logic [3:0]            retry_slot,
 
-  output logic         cand_valid,
-  output logic         cand_tag,
-  output logic [8:0]   cand_row,
-  output logic [8:0]   cand_col,
-  output logic [15:0]  cand_a,
-  output logic [15:0]  cand_b,
-  output logic         cand_passed,
-  output logic         cand_retried,
-  output logic [7:0]   cand_intensity
+  output logic                  cand_valid,
+  output logic                  cand_tag,
+  output logic [PIXEL_BITS-1:0] cand_row,
+  output logic [PIXEL_BITS-1:0] cand_col,
+  output logic [15:0]           cand_a,
+  output logic [15:0]           cand_b,
+  output logic                  cand_passed,
+  output logic                  cand_retried,
+  output logic [7:0]            cand_intensity
 );
 
   localparam int PAIRS = 20;
@@ -144,11 +147,11 @@ module puw_unwrap #(
   localparam rank_table_t RANK_TABLE = rank_table();
 
   typedef struct packed {
-    logic       valid;
-    logic       tag;
-    logic [8:0] row;
-    logic [8:0] col;
-    logic [7:0] intensity;
+    logic                  valid;
+    logic                  tag;
+    logic [PIXEL_BITS-1:0] row;
+    logic [PIXEL_BITS-1:0] col;
+    logic [7:0]            intensity;
   } pixel_t;
 
   typedef struct packed {
@@ -227,12 +230,12 @@ module puw_unwrap #(
   assign thresh_by_tag[1] = bank_thresh1;
 
   // Try-1 delay line
-  pixel_t [RAW_STAGES-1:0]      delay_pixel_q;
-  logic [RAW_STAGES-1:0][11:0]  delay_p1_q;
-  logic [RAW_STAGES-1:0][11:0]  delay_p2_q;
-  logic [RAW_STAGES-1:0][8:0]   delay_retry_addr_q;
-  logic [RAW_STAGES-1:0][3:0]   delay_retry_slot_q;
-  pixel_t                       entry;
+  pixel_t [RAW_STAGES-1:0]                delay_pixel_q;
+  logic [RAW_STAGES-1:0][11:0]            delay_p1_q;
+  logic [RAW_STAGES-1:0][11:0]            delay_p2_q;
+  logic [RAW_STAGES-1:0][PIXEL_BITS-1:0]  delay_retry_addr_q;
+  logic [RAW_STAGES-1:0][3:0]             delay_retry_slot_q;
+  pixel_t                                 entry;
 
   assign entry.valid = try_valid;
   assign entry.tag = try_tag;

@@ -6,46 +6,52 @@
 // registers, and the vote and the confidence take two more slots before the word goes to the output buffer.
 
 module puw_vote #(
-  parameter int SEARCH_X = 4
+  parameter  int SEARCH_X = 4,
+  parameter  int FRAME_WIDTH = 320,
+  parameter  int FRAME_HEIGHT = 240,
+  localparam int POSITION_BITS = puw_pkg::position_bits(SEARCH_X, FRAME_WIDTH, FRAME_HEIGHT),
+  localparam int PIXEL_BITS = puw_pkg::pixel_bits(FRAME_WIDTH, FRAME_HEIGHT)
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        scan_en,
-  input  logic        slot_go,
-  input  logic        slot_b,
-  input  logic        slot_b_d,
-  input  logic [1:0]  ctx_active,
-  input  logic [16:0] ctx_pos0,
-  input  logic [16:0] ctx_pos1,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_mode,
+  input  logic                     scan_en,
+  input  logic                     slot_go,
+  input  logic                     slot_b,
+  input  logic                     slot_b_d,
+  input  logic [1:0]               ctx_active,
+  input  logic [POSITION_BITS-1:0] ctx_pos0,
+  input  logic [POSITION_BITS-1:0] ctx_pos1,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]  ctx_base0,
-  input  logic [3:0]  ctx_base1,
+  input  logic [3:0]               ctx_base0,
+  input  logic [3:0]               ctx_base1,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [7:0]  bank_amp_min0,
-  input  logic [7:0]  bank_amp_min1,
+  input  logic [7:0]               bank_amp_min0,
+  input  logic [7:0]               bank_amp_min1,
 
-  input  logic        cand_valid,
-  input  logic        cand_tag,
-  input  logic [8:0]  cand_row,
-  input  logic [8:0]  cand_col,
-  input  logic [15:0] cand_a,
-  input  logic [15:0] cand_b,
-  input  logic        cand_passed,
-  input  logic        cand_retried,
-  input  logic [7:0]  cand_intensity,
+  input  logic                     cand_valid,
+  input  logic                     cand_tag,
+  input  logic [PIXEL_BITS-1:0]    cand_row,
+  input  logic [PIXEL_BITS-1:0]    cand_col,
+  input  logic [15:0]              cand_a,
+  input  logic [15:0]              cand_b,
+  input  logic                     cand_passed,
+  input  logic                     cand_retried,
+  input  logic [7:0]               cand_intensity,
 
-  output logic        out_en,
-  output logic [15:0] out_dist,
-  output logic [7:0]  out_conf,
-  output logic        out_sof,
-  output logic        out_eol,
-  output logic        ev_frame_done
+  output logic                     out_en,
+  output logic [15:0]              out_dist,
+  output logic [7:0]               out_conf,
+  output logic                     out_sof,
+  output logic                     out_eol,
+  output logic                     ev_frame_done
 );
 
-  localparam int LAST_COL = puw_pkg::WIDTH - 1;
-  localparam int LAST_ROW = puw_pkg::HEIGHT - 1;
-  localparam logic [8:0] CHOSEN_BASE = 9'(puw_pkg::WIDTH);
+  localparam int WORDS = puw_pkg::macro_words(FRAME_WIDTH);
+  localparam int ADDR_BITS = $clog2(WORDS);
+  localparam int LAST_COL = FRAME_WIDTH - 1;
+  localparam int LAST_ROW = FRAME_HEIGHT - 1;
+  localparam logic [ADDR_BITS-1:0] CHOSEN_BASE = ADDR_BITS'(FRAME_WIDTH);
 
   // B differs from A by a multiple of 1024, because both are the same sum plus 1024 times a pair
   // constant. The candidate word therefore keeps only B's upper six bits and has room for the flags.
@@ -59,14 +65,17 @@ module puw_vote #(
 
   // The read pointer runs one slot ahead of the vote, because a pixel's own candidate word is read in
   // the slot before its vote slot.
-  logic       read_active;
-  logic       read_tag;
-  logic [8:0] read_row;
-  logic [8:0] read_col;
+  logic                  read_active;
+  logic                  read_tag;
+  logic [PIXEL_BITS-1:0] read_row;
+  logic [PIXEL_BITS-1:0] read_col;
 
   puw_stage_counter #(
-    .LAG  (puw_pkg::lag_vote(SEARCH_X) - 1),
-    .ROWS (puw_pkg::HEIGHT)
+    .LAG          (puw_pkg::lag_vote(SEARCH_X, FRAME_WIDTH) - 1),
+    .ROWS         (FRAME_HEIGHT),
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
   ) u_stage (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -81,17 +90,17 @@ module puw_vote #(
   );
 
   // Vote macro
-  pair_t       arrival;
-  logic        chosen_valid_q;
-  logic [8:0]  chosen_col_q;
-  logic [15:0] chosen_dist_q;
-  logic        a_en;
-  logic [8:0]  a_addr;
-  logic [31:0] a_wdata;
-  logic [31:0] a_wmask;
-  logic        b_en;
-  logic [8:0]  b_addr;
-  logic [31:0] b_rdata;
+  pair_t                 arrival;
+  logic                  chosen_valid_q;
+  logic [PIXEL_BITS-1:0] chosen_col_q;
+  logic [15:0]           chosen_dist_q;
+  logic                  a_en;
+  logic [ADDR_BITS-1:0]  a_addr;
+  logic [31:0]           a_wdata;
+  logic [31:0]           a_wmask;
+  logic                  b_en;
+  logic [ADDR_BITS-1:0]  b_addr;
+  logic [31:0]           b_rdata;
 
   assign arrival.intensity = cand_intensity;
   assign arrival.retried = cand_retried;
@@ -101,16 +110,18 @@ module puw_vote #(
 
   // Chosen distance in the first cycle, arriving candidates in the second
   assign a_en = (slot_go & chosen_valid_q) | (slot_b & cand_valid);
-  assign a_addr = slot_b ? cand_col : CHOSEN_BASE + 9'(chosen_col_q[8:1]);
+  assign a_addr = slot_b ? ADDR_BITS'(cand_col) : CHOSEN_BASE + ADDR_BITS'(chosen_col_q >> 1);
   assign a_wdata = slot_b ? arrival : {chosen_dist_q, chosen_dist_q};
   assign a_wmask = slot_b ? 32'hFFFF_FFFF : (chosen_col_q[0] ? 32'hFFFF_0000 : 32'h0000_FFFF);
 
   // Candidate word in the first cycle, chosen row above in the second
   assign b_en = (slot_go | slot_b) & read_active;
-  assign b_addr = slot_b ? CHOSEN_BASE + 9'(read_col[8:1]) : read_col;
+  assign b_addr = slot_b ? CHOSEN_BASE + ADDR_BITS'(read_col >> 1) : ADDR_BITS'(read_col);
 
   /* verilator lint_off PINCONNECTEMPTY */
-  puw_sram u_ram (
+  puw_sram #(
+    .WORDS (WORDS)
+  ) u_ram (
     .clk       (clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -166,10 +177,10 @@ module puw_vote #(
 
   // Pixel position down the pipeline
   typedef struct packed {
-    logic       valid;
-    logic       tag;
-    logic [8:0] row;
-    logic [8:0] col;
+    logic                  valid;
+    logic                  tag;
+    logic [PIXEL_BITS-1:0] row;
+    logic [PIXEL_BITS-1:0] col;
   } pixel_t;
 
   pixel_t read_pixel;
@@ -231,10 +242,10 @@ module puw_vote #(
   logic             has_left;
   logic             has_right;
 
-  assign has_up = (window_pixel_q.row != 9'd0);
-  assign has_down = (window_pixel_q.row != 9'(LAST_ROW));
-  assign has_left = (window_pixel_q.col != 9'd0);
-  assign has_right = (window_pixel_q.col != 9'(LAST_COL));
+  assign has_up = (window_pixel_q.row != '0);
+  assign has_down = (window_pixel_q.row != PIXEL_BITS'(LAST_ROW));
+  assign has_left = (window_pixel_q.col != '0);
+  assign has_right = (window_pixel_q.col != PIXEL_BITS'(LAST_COL));
 
   assign neighbour = {below_q, right_q.a, left_a_q, above_q};
   assign in_frame = {has_down & has_right, has_down, has_down & has_left, has_right, has_left,
@@ -258,19 +269,19 @@ module puw_vote #(
   end
 
   // Votes and flags
-  logic [7:0]  amp_min;
-  logic        count_valid_q;
-  logic        count_sof_q;
-  logic        count_eol_q;
-  logic        count_last_q;
-  logic [8:0]  count_col_q;
-  logic [7:0]  count_a_q;
-  logic [7:0]  count_b_q;
-  logic [15:0] count_dist_a_q;
-  logic [15:0] count_dist_b_q;
-  logic        count_passed_q;
-  logic        count_retried_q;
-  logic [4:0]  count_level_q;
+  logic [7:0]            amp_min;
+  logic                  count_valid_q;
+  logic                  count_sof_q;
+  logic                  count_eol_q;
+  logic                  count_last_q;
+  logic [PIXEL_BITS-1:0] count_col_q;
+  logic [7:0]            count_a_q;
+  logic [7:0]            count_b_q;
+  logic [15:0]           count_dist_a_q;
+  logic [15:0]           count_dist_b_q;
+  logic                  count_passed_q;
+  logic                  count_retried_q;
+  logic [4:0]            count_level_q;
 
   assign amp_min = window_pixel_q.tag ? bank_amp_min1 : bank_amp_min0;
 
@@ -348,7 +359,7 @@ module puw_vote #(
 
   // Arrivals one row below the read pointer
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(slot_b && cand_valid && read_active && cand_tag == read_tag && read_row != 9'(LAST_ROW)) ||
-                   (cand_row == read_row + 9'd1 && cand_col == read_col));
+                   !(slot_b && cand_valid && read_active && cand_tag == read_tag && read_row != PIXEL_BITS'(LAST_ROW)) ||
+                   (cand_row == read_row + PIXEL_BITS'(1) && cand_col == read_col));
 
 endmodule

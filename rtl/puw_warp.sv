@@ -7,40 +7,45 @@
 
 module puw_warp #(
   parameter  int SEARCH_X = 4,
+  parameter  int FRAME_WIDTH = 320,
+  parameter  int FRAME_HEIGHT = 240,
   localparam int LANES = puw_pkg::lanes(SEARCH_X),
-  localparam int LANE_BITS = (LANES > 64) ? 7 : 6
+  localparam int LANE_BITS = (LANES > 64) ? 7 : 6,
+  localparam int POSITION_BITS = puw_pkg::position_bits(SEARCH_X, FRAME_WIDTH, FRAME_HEIGHT),
+  localparam int PIXEL_BITS = puw_pkg::pixel_bits(FRAME_WIDTH, FRAME_HEIGHT),
+  localparam int BLOCK_COL_BITS = $clog2(FRAME_WIDTH / 8)
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 slot_b,
-  input  logic [1:0]           ctx_active,
-  input  logic [16:0]          ctx_pos0,
-  input  logic [16:0]          ctx_pos1,
-  input  logic [3:0]           ctx_base0,
-  input  logic [3:0]           ctx_base1,
-  input  logic [LANE_BITS-1:0] vec_best,
-  input  logic [LANE_BITS-1:0] vec_runner,
-  input  logic [179:0]         warp_word,
-  input  logic [11:0]          p1_phase,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      slot_b,
+  input  logic [1:0]                ctx_active,
+  input  logic [POSITION_BITS-1:0]  ctx_pos0,
+  input  logic [POSITION_BITS-1:0]  ctx_pos1,
+  input  logic [3:0]                ctx_base0,
+  input  logic [3:0]                ctx_base1,
+  input  logic [LANE_BITS-1:0]      vec_best,
+  input  logic [LANE_BITS-1:0]      vec_runner,
+  input  logic [179:0]              warp_word,
+  input  logic [11:0]               p1_phase,
 
-  output logic                 vec_rd_row_parity,
-  output logic [5:0]           vec_rd_col,
-  output logic                 warp_en,
-  output logic [8:0]           warp_addr,
-  output logic [3:0]           warp_slot,
-  output logic                 p1_en,
-  output logic [8:0]           p1_addr,
-  output logic [2:0]           p1_ring,
+  output logic                      vec_rd_row_parity,
+  output logic [BLOCK_COL_BITS-1:0] vec_rd_col,
+  output logic                      warp_en,
+  output logic [PIXEL_BITS-1:0]     warp_addr,
+  output logic [3:0]                warp_slot,
+  output logic                      p1_en,
+  output logic [PIXEL_BITS-1:0]     p1_addr,
+  output logic [2:0]                p1_ring,
 
-  output logic                 try_valid,
-  output logic                 try_tag,
-  output logic [8:0]           try_row,
-  output logic [8:0]           try_col,
-  output logic [11:0]          try_p1,
-  output logic [11:0]          try_p2,
-  output logic [7:0]           try_intensity,
-  output logic [8:0]           try_retry_addr,
-  output logic [3:0]           try_retry_slot
+  output logic                      try_valid,
+  output logic                      try_tag,
+  output logic [PIXEL_BITS-1:0]     try_row,
+  output logic [PIXEL_BITS-1:0]     try_col,
+  output logic [11:0]               try_p1,
+  output logic [11:0]               try_p2,
+  output logic [7:0]                try_intensity,
+  output logic [PIXEL_BITS-1:0]     try_retry_addr,
+  output logic [3:0]                try_retry_slot
 );
 
   localparam int SPAN = 2 * SEARCH_X + 1;
@@ -79,14 +84,17 @@ module puw_warp #(
   endfunction
 
   // Pixel of the look-up slot
-  logic       active;
-  logic       tag;
-  logic [8:0] row;
-  logic [8:0] col;
+  logic                  active;
+  logic                  tag;
+  logic [PIXEL_BITS-1:0] row;
+  logic [PIXEL_BITS-1:0] col;
 
   puw_stage_counter #(
-    .LAG  (puw_pkg::lag_warp(SEARCH_X)),
-    .ROWS (puw_pkg::HEIGHT)
+    .LAG          (puw_pkg::lag_warp(SEARCH_X, FRAME_WIDTH)),
+    .ROWS         (FRAME_HEIGHT),
+    .SEARCH_X     (SEARCH_X),
+    .FRAME_WIDTH  (FRAME_WIDTH),
+    .FRAME_HEIGHT (FRAME_HEIGHT)
   ) u_stage (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -108,8 +116,8 @@ module puw_warp #(
   logic       first_row;
   logic       last_col;
 
-  assign first_row = (row == 9'd0);
-  assign last_col = (col == 9'(puw_pkg::WIDTH - 1));
+  assign first_row = (row == '0);
+  assign last_col = (col == PIXEL_BITS'(FRAME_WIDTH - 1));
   assign row_slot = first_row ? (tag ? ctx_base1 : ctx_base0) : row_slot_q;
   assign ring = first_row ? 3'd0 : ring_q;
 
@@ -124,18 +132,18 @@ module puw_warp #(
   end
 
   assign vec_rd_row_parity = row[2];
-  assign vec_rd_col = col[8:3];
+  assign vec_rd_col = BLOCK_COL_BITS'(col >> 3);
 
   // Read addresses of both vectors
-  logic       read_valid_q;
-  logic       read_tag_q;
-  logic [8:0] read_row_q;
-  logic [8:0] read_col_q;
-  logic [2:0] read_ring_q;
-  logic [8:0] read_best_addr_q;
-  logic [3:0] read_best_slot_q;
-  logic [8:0] read_runner_addr_q;
-  logic [3:0] read_runner_slot_q;
+  logic                  read_valid_q;
+  logic                  read_tag_q;
+  logic [PIXEL_BITS-1:0] read_row_q;
+  logic [PIXEL_BITS-1:0] read_col_q;
+  logic [2:0]            read_ring_q;
+  logic [PIXEL_BITS-1:0] read_best_addr_q;
+  logic [3:0]            read_best_slot_q;
+  logic [PIXEL_BITS-1:0] read_runner_addr_q;
+  logic [3:0]            read_runner_slot_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,9 +162,9 @@ module puw_warp #(
       read_row_q <= row;
       read_col_q <= col;
       read_ring_q <= ring;
-      read_best_addr_q <= col + 9'(lane_dx(vec_best));
+      read_best_addr_q <= col + PIXEL_BITS'(lane_dx(vec_best));
       read_best_slot_q <= slot_at(row_slot, lane_dy(vec_best));
-      read_runner_addr_q <= col + 9'(lane_dx(vec_runner));
+      read_runner_addr_q <= col + PIXEL_BITS'(lane_dx(vec_runner));
       read_runner_slot_q <= slot_at(row_slot, lane_dy(vec_runner));
     end
   end
@@ -169,13 +177,13 @@ module puw_warp #(
   assign p1_ring = read_ring_q;
 
   // Reads in flight
-  logic       wait_valid_q;
-  logic       wait_tag_q;
-  logic [8:0] wait_row_q;
-  logic [8:0] wait_col_q;
-  logic [3:0] wait_best_slot_q;
-  logic [8:0] wait_runner_addr_q;
-  logic [3:0] wait_runner_slot_q;
+  logic                  wait_valid_q;
+  logic                  wait_tag_q;
+  logic [PIXEL_BITS-1:0] wait_row_q;
+  logic [PIXEL_BITS-1:0] wait_col_q;
+  logic [3:0]            wait_best_slot_q;
+  logic [PIXEL_BITS-1:0] wait_runner_addr_q;
+  logic [3:0]            wait_runner_slot_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,15 +241,18 @@ module puw_warp #(
   end
 
   // The tree leaves out vectors that reach outside the frame
-  logic signed [10:0] best_reach;
-  logic signed [10:0] runner_reach;
+  localparam int REACH_BITS = PIXEL_BITS + 2;
+  localparam logic signed [REACH_BITS-1:0] REACH_END = REACH_BITS'(FRAME_WIDTH);
 
-  assign best_reach = signed'(11'(col)) + 11'(lane_dx(vec_best));
-  assign runner_reach = signed'(11'(col)) + 11'(lane_dx(vec_runner));
+  logic signed [REACH_BITS-1:0] best_reach;
+  logic signed [REACH_BITS-1:0] runner_reach;
+
+  assign best_reach = signed'(REACH_BITS'(col)) + REACH_BITS'(lane_dx(vec_best));
+  assign runner_reach = signed'(REACH_BITS'(col)) + REACH_BITS'(lane_dx(vec_runner));
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(slot_b && active) ||
-                   (best_reach >= 11'sd0 && best_reach < 11'sd320 &&
-                    runner_reach >= 11'sd0 && runner_reach < 11'sd320));
+                   (best_reach >= 0 && best_reach < REACH_END &&
+                    runner_reach >= 0 && runner_reach < REACH_END));
 
 endmodule

@@ -4,34 +4,40 @@
 // serves the warp, its first try in the first cycle of a slot and a retry in
 // the second. A port-B read enables only the macros that hold its row slot.
 
-module puw_win_store (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         test_mode,
-  input  logic         scan_en,
-  input  logic         slot_go,
-  input  logic         slot_b,
-  input  logic         slot_b_d,
+module puw_win_store #(
+  parameter  int FRAME_WIDTH = 320,
+  parameter  int FRAME_HEIGHT = 240,
+  localparam int PIXEL_BITS = puw_pkg::pixel_bits(FRAME_WIDTH, FRAME_HEIGHT)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+  input  logic                  scan_en,
+  input  logic                  slot_go,
+  input  logic                  slot_b,
+  input  logic                  slot_b_d,
 
-  input  logic         wr_en,
-  input  logic [8:0]   wr_col,
-  input  logic [3:0]   wr_slot,
-  input  logic [7:0]   wr_intensity,
-  input  logic [11:0]  wr_phase,
-  input  logic         col_en,
-  input  logic [8:0]   col_addr,
-  input  logic         warp_en,
-  input  logic [8:0]   warp_addr,
-  input  logic [3:0]   warp_slot,
-  input  logic         retry_en,
-  input  logic [8:0]   retry_addr,
-  input  logic [3:0]   retry_slot,
+  input  logic                  wr_en,
+  input  logic [PIXEL_BITS-1:0] wr_col,
+  input  logic [3:0]            wr_slot,
+  input  logic [7:0]            wr_intensity,
+  input  logic [11:0]           wr_phase,
+  input  logic                  col_en,
+  input  logic [PIXEL_BITS-1:0] col_addr,
+  input  logic                  warp_en,
+  input  logic [PIXEL_BITS-1:0] warp_addr,
+  input  logic [3:0]            warp_slot,
+  input  logic                  retry_en,
+  input  logic [PIXEL_BITS-1:0] retry_addr,
+  input  logic [3:0]            retry_slot,
 
-  output logic [71:0]  col_intensity,
-  output logic [179:0] warp_word,
-  output logic [179:0] retry_word
+  output logic [71:0]           col_intensity,
+  output logic [179:0]          warp_word,
+  output logic [179:0]          retry_word
 );
 
+  localparam int WORDS = puw_pkg::macro_words(FRAME_WIDTH);
+  localparam int ADDR_BITS = $clog2(WORDS);
   localparam int MACROS = 6;
   localparam int SLOTS = 9;
   localparam int INTENSITY_MACROS = 3;
@@ -43,19 +49,19 @@ module puw_win_store (
   logic [MACROS-1:0] write_touches;
 
   // Port A order
-  logic       swap;
-  logic       write_now;
-  logic       column_now;
-  logic       port_a_cycle;
-  logic [8:0] a_addr;
-  logic       column_late_q;
+  logic                 swap;
+  logic                 write_now;
+  logic                 column_now;
+  logic                 port_a_cycle;
+  logic [ADDR_BITS-1:0] a_addr;
+  logic                 column_late_q;
 
   // Port B
-  logic [MACROS-1:0] warp_macros;
-  logic [MACROS-1:0] retry_macros;
-  logic [8:0]        b_addr;
-  logic [MACROS-1:0] warp_taken_q;
-  logic [MACROS-1:0] retry_taken_q;
+  logic [MACROS-1:0]    warp_macros;
+  logic [MACROS-1:0]    retry_macros;
+  logic [ADDR_BITS-1:0] b_addr;
+  logic [MACROS-1:0]    warp_taken_q;
+  logic [MACROS-1:0]    retry_taken_q;
 
   logic [31:0]  a_rdata [MACROS];
   logic [31:0]  b_rdata [MACROS];
@@ -108,13 +114,13 @@ module puw_win_store (
   assign port_a_cycle = slot_go | slot_b;
   assign write_now = port_a_cycle & wr_en & (slot_b == swap);
   assign column_now = port_a_cycle & col_en & (slot_b != swap);
-  assign a_addr = (slot_b == swap) ? wr_col : col_addr;
+  assign a_addr = ADDR_BITS'((slot_b == swap) ? wr_col : col_addr);
 
   // The retry enable arrives late in the second cycle, so it meets one gate
   // beside masks decoded from registered slots
   assign warp_macros = slot_macros(warp_slot);
   assign retry_macros = slot_macros(retry_slot);
-  assign b_addr = slot_b ? retry_addr : warp_addr;
+  assign b_addr = ADDR_BITS'(slot_b ? retry_addr : warp_addr);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,7 +170,9 @@ module puw_win_store (
       end
     end
 
-    puw_sram u_ram (
+    puw_sram #(
+      .WORDS (WORDS)
+    ) u_ram (
       .clk       (clk),
       .test_mode (test_mode),
       .scan_en   (scan_en),
