@@ -163,3 +163,24 @@ PIN_PLACES_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 pin-places:
 	LEF_FILES="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PIN_PLACES_DEF) PLACES_FILE=flow/pin_places.txt \
 	openroad -exit -no_init scripts/pin_places.tcl
+
+# Setup and hold of the placed layout by mode and corner, on placement
+# parasitics with ideal clocks and the flow's repair before the tree
+PLACED_TIMING := $(LAYOUT_DIR)/placed-timing
+
+# $(call placed_timing,MODE,CORNER,STANDARD-CELL LIBERTY,SRAM LIBERTY,SDC FILES)
+placed_timing = LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(3) $(4)" LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def \
+	SDC_FILES="$(5)" RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl TIMING_MODE=$(1) TIMING_CORNER=$(2) \
+	openroad -exit -no_init -threads 2 scripts/placed_timing.tcl > $(PLACED_TIMING)/$(1)_$(2).log 2>&1
+
+.PHONY: placed-timing
+placed-timing: $(LAYOUT_RESULTS)/3_place.odb
+	rm -rf $(PLACED_TIMING)
+	mkdir -p $(PLACED_TIMING)
+	$(call placed_timing,func,slow,$(SLOW_LIB),$(SRAM_SLOW_LIB),$(FUNC_SDC)) & \
+	$(call placed_timing,func,fast,$(FAST_LIB),$(SRAM_FAST_LIB),$(FUNC_SDC)) & \
+	$(call placed_timing,shift,slow,$(SLOW_LIB),$(SRAM_SLOW_LIB),$(SHIFT_SDC)) & \
+	$(call placed_timing,shift,fast,$(FAST_LIB),$(SRAM_FAST_LIB),$(SHIFT_SDC)) & \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	grep -h '^PLACED' $(PLACED_TIMING)/*.log
+	grep -h '^END' $(PLACED_TIMING)/func_slow.log

@@ -20,12 +20,10 @@ set north1_y [expr {[$core yMin] + ([$core yMax] - $macro_height - [$core yMin])
 set north2_y [expr {[$core yMin] + ($north1_y - $channel - $macro_height - [$core yMin]) / $row_height * $row_height}]
 set south1_y [$core yMin]
 
-# South row, flush east with gaps of one channel between its macros
-set south_x {}
-for {set column 0} {$column < 3} {incr column} {
-  set x [expr {[$core xMax] - $macro_width - (2 - $column) * ($macro_width + $channel)}]
-  lappend south_x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-}
+# South row, flush east with gaps of at least one channel between its macros
+set east_x [lindex $column_x end]
+set pitch [expr {int(ceil(double($macro_width + $channel) / $site_width)) * $site_width}]
+set south_x [list [expr {$east_x - 2 * $pitch}] [expr {$east_x - $pitch}] $east_x]
 if {[lindex $south_x 0] < $keepout_x} {
   utl::error FLW 703 "Row S1 reaches into the keep-out"
 }

@@ -3,6 +3,9 @@
 include tools/checks_tools.mk
 
 CHECKS := $(LEVEL_BUILD)/checks
+
+# The benches take the derivative's frame size and top from one define
+SIM_DEFINES := $(if $(filter puw_vga,$(LEVEL)),+define+PUW_VGA)
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v

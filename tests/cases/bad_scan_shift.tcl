@@ -35,7 +35,11 @@ $enable disconnect
 $enable connect $low
 puts "Scan enable of [$head getName] tied low"
 
-set macro [$block findInst {u_win_store.g_ram\[0\].u_ram.u_macro}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match {*u_win_store.g_ram\\\[0\\\]*} [$inst getName]]} {
+    set macro $inst
+  }
+}
 set macro_enable [$macro findITerm A_MEN]
 $macro_enable disconnect
 $macro_enable connect [[$block findBTerm scan_en] getNet]
