@@ -8,8 +8,6 @@ import numpy as np
 
 import puw_model as model
 
-HEIGHT = model.HEIGHT
-WIDTH = model.WIDTH
 MARGIN = 8
 
 CONFIGS = {
@@ -18,6 +16,13 @@ CONFIGS = {
 }
 
 CASES = [("s43", "cfga"), ("s54", "cfgb"), ("s43", "cfgb"), ("s54", "cfga"), ("bright", "cfga")]
+
+# File prefix and cases of each frame size. The derivative's runs use only
+# the two scenes under their own ratio.
+FRAMES = {
+    (320, 240): ("", CASES),
+    (640, 480): ("vga_", [("s43", "cfga"), ("s54", "cfgb")]),
+}
 
 
 class Layer:
@@ -31,7 +36,13 @@ class Layer:
         dy, dx = self.motion
         top = MARGIN - subframe * dy
         left = MARGIN - subframe * dx
-        return array[top:top + HEIGHT, left:left + WIDTH]
+        height = array.shape[0] - 2 * MARGIN
+        width = array.shape[1] - 2 * MARGIN
+        return array[top:top + height, left:left + width]
+
+
+def grid(height, width):
+    return np.mgrid[-MARGIN:height + MARGIN, -MARGIN:width + MARGIN].astype(float)
 
 
 def texture(random, shape):
@@ -43,20 +54,22 @@ def texture(random, shape):
     return 1 + 0.12 * grain[1:-1, 1:-1] + 0.28 * smooth + 0.15 * patches
 
 
-def background(random, motion):
-    y, x = np.mgrid[-MARGIN:HEIGHT + MARGIN, -MARGIN:WIDTH + MARGIN].astype(float)
-    horizon = 95 + 0.12 * (x - WIDTH / 2)
-    wall = 0.66 + 0.30 * x / WIDTH - 0.03 * y / HEIGHT
-    floor = 0.62 - 0.24 * (y - horizon) / (HEIGHT + MARGIN - horizon)
+def background(random, height, width, motion):
+    y, x = grid(height, width)
+    horizon = 95 * height / 240 + 0.12 * (x - width / 2)
+    wall = 0.66 + 0.30 * x / width - 0.03 * y / height
+    floor = 0.62 - 0.24 * (y - horizon) / (height + MARGIN - horizon)
     depth = np.where(y < horizon, wall, floor)
     reflectance = np.where(y < horizon, 520.0, 380.0) * texture(random, y.shape)
     return Layer(depth, reflectance, np.ones(y.shape, dtype=bool), motion)
 
 
-def shape_object(random, kind, centre, size, depth, tilt, brightness, motion):
-    y, x = np.mgrid[-MARGIN:HEIGHT + MARGIN, -MARGIN:WIDTH + MARGIN].astype(float)
-    v = (y - centre[0]) / (size[0] / 2)
-    u = (x - centre[1]) / (size[1] / 2)
+def shape_object(random, kind, frame, centre, size, depth, tilt, brightness, motion):
+    # Places and sizes are given on the 320x240 frame and scale with it.
+    height, width = frame
+    y, x = grid(height, width)
+    v = (y - centre[0] * height / 240) / (size[0] * height / 240 / 2)
+    u = (x - centre[1] * width / 320) / (size[1] * width / 320 / 2)
     if kind == "box":
         mask = (np.abs(u) <= 1) & (np.abs(v) <= 1)
         surface = depth + tilt[0] * v + tilt[1] * u
@@ -68,25 +81,28 @@ def shape_object(random, kind, centre, size, depth, tilt, brightness, motion):
     return Layer(surface, reflectance, mask, motion)
 
 
-def build_layers(random, scene):
-    layers = [background(random, scene["global_motion"])]
+def build_layers(random, scene, frame):
+    layers = [background(random, *frame, scene["global_motion"])]
 
     # Objects, back to front
     box, round_top, box_front, round_left, near = scene["object_motions"]
-    layers.append(shape_object(random, "box", (70, 250), (70, 90), 0.48, (0.02, -0.03), 600, box))
-    layers.append(shape_object(random, "round", (150, 70), (80, 70), 0.33, (0.0, 0.02), 560, round_left))
-    layers.append(shape_object(random, "box", (185, 225), (60, 80), 0.18, (-0.02, 0.01), 500, box_front))
-    layers.append(shape_object(random, "round", (60, 120), (50, 60), 0.26, (0.0, 0.0), 480, round_top))
-    layers.append(shape_object(random, "round", (228, 290), (60, 70), 0.04, (0.0, 0.02), 300, near))
+    layers.append(shape_object(random, "box", frame, (70, 250), (70, 90), 0.48, (0.02, -0.03), 600, box))
+    layers.append(shape_object(random, "round", frame, (150, 70), (80, 70), 0.33, (0.0, 0.02), 560, round_left))
+    layers.append(shape_object(random, "box", frame, (185, 225), (60, 80), 0.18, (-0.02, 0.01), 500, box_front))
+    layers.append(shape_object(random, "round", frame, (60, 120), (50, 60), 0.26, (0.0, 0.0), 480, round_top))
+    layers.append(shape_object(random, "round", frame, (228, 290), (60, 70), 0.04, (0.0, 0.02), 300, near))
 
     # Outside the search range
-    layers.append(shape_object(random, "box", (110, 175), (32, 40), 0.24, (0.03, 0.05), 620, scene["fast_motion"]))
+    layers.append(shape_object(random, "box", frame, (110, 175), (32, 40), 0.24, (0.03, 0.05), 620,
+                               scene["fast_motion"]))
 
     # Dark, so its amplitude falls below AMP_MIN
-    layers.append(shape_object(random, "round", (200, 135), (36, 44), 0.52, (0.0, 0.0), 100, scene["dark_motion"]))
+    layers.append(shape_object(random, "round", frame, (200, 135), (36, 44), 0.52, (0.0, 0.0), 100,
+                               scene["dark_motion"]))
 
     # Close to the end of the range, where noise splits the pair across the wrap
-    layers.append(shape_object(random, "box", (25, 300), (8, 12), 0.9998, (0.0, 0.0), 900, scene["global_motion"]))
+    layers.append(shape_object(random, "box", frame, (25, 300), (8, 12), 0.9998, (0.0, 0.0), 900,
+                               scene["global_motion"]))
     return layers
 
 
@@ -116,10 +132,10 @@ def measure(random, depth, reflectance, multiple, corrupted_fraction):
     return phase, amplitude
 
 
-def make_scene(scene):
+def make_scene(scene, frame):
     random = np.random.default_rng(scene["seed"])
     m, n = model.FREQUENCY_MULTIPLES[scene["ratio"]]
-    layers = build_layers(random, scene)
+    layers = build_layers(random, scene, frame)
     depth1, reflectance1 = render(layers, 0)
     depth2, reflectance2 = render(layers, 1)
     gain = scene.get("gain", 1.0)
@@ -160,22 +176,31 @@ def main():
     parser.add_argument("--search-x", type=int, default=3, choices=range(3, 7))
     parser.add_argument("--scene", choices=sorted(SCENES),
                         help="write only this scene's two input files and print its statistics")
+    parser.add_argument("--width", type=int, default=model.WIDTH, help="frame width in pixels")
+    parser.add_argument("--height", type=int, default=model.HEIGHT, help="frame height in rows")
     arguments = parser.parse_args()
+    if (arguments.width, arguments.height) not in FRAMES:
+        parser.error(f"frame sizes are {', '.join(f'{w}x{h}' for w, h in FRAMES)}")
+    prefix, cases = FRAMES[arguments.width, arguments.height]
     arguments.out.mkdir(parents=True, exist_ok=True)
+
+    scenes = {name for name, _ in cases}
+    if arguments.scene:
+        scenes &= {arguments.scene}
 
     frames = {}
     for name, scene in SCENES.items():
-        if arguments.scene and name != arguments.scene:
+        if name not in scenes:
             continue
         start = time.perf_counter()
-        f1, f2 = make_scene(scene)
+        f1, f2 = make_scene(scene, (arguments.height, arguments.width))
         frames[name] = (f1, f2)
-        model.write_words(arguments.out / f"{name}_f1.hex", (f1[0] << 10) | f1[1])
-        model.write_words(arguments.out / f"{name}_f2.hex", (f2[0] << 10) | f2[1])
-        print(f"{name}: scene written in {time.perf_counter() - start:.2f} s")
+        model.write_words(arguments.out / f"{prefix}{name}_f1.hex", (f1[0] << 10) | f1[1])
+        model.write_words(arguments.out / f"{prefix}{name}_f2.hex", (f2[0] << 10) | f2[1])
+        print(f"{prefix}{name}: scene written in {time.perf_counter() - start:.2f} s")
 
     print("case        first  retried  failed  pickB  vectors  model_s")
-    for name, config in CASES:
+    for name, config in cases:
         if name not in frames:
             continue
         (f1_phase, f1_amp), (f2_phase, f2_amp) = frames[name]
@@ -183,9 +208,10 @@ def main():
         result = model.run_frame(f1_phase, f1_amp, f2_phase, f2_amp, search_x=arguments.search_x, **CONFIGS[config])
         elapsed = time.perf_counter() - start
         if not arguments.scene:
-            model.write_words(arguments.out / f"{name}_{config}.hex", model.pack_output(result["dist"], result["conf"]))
+            model.write_words(arguments.out / f"{prefix}{name}_{config}.hex",
+                              model.pack_output(result["dist"], result["conf"]))
         figures = statistics(result)
-        print(f"{name}_{config}  {figures['first']:6.1%}  {figures['retried']:7.1%}  {figures['failed']:6.1%}"
+        print(f"{prefix}{name}_{config}  {figures['first']:6.1%}  {figures['retried']:7.1%}  {figures['failed']:6.1%}"
               f"  {figures['pick_b']:5.1%}  {figures['vectors']:7d}  {elapsed:7.2f}")
 
 

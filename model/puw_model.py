@@ -200,10 +200,10 @@ def write_debug(result, path):
         file.write("\n".join(lines) + "\n")
 
 
-def read_words(path):
+def read_words(path, width=WIDTH, height=HEIGHT):
     with open(path) as file:
         words = [int(line, 16) for line in file if line.strip()]
-    return np.array(words, dtype=np.int64).reshape(HEIGHT, WIDTH)
+    return np.array(words, dtype=np.int64).reshape(height, width)
 
 
 def write_words(path, words):
@@ -227,12 +227,14 @@ def main():
     parser.add_argument("--res-thresh", type=int, required=True)
     parser.add_argument("--amp-min", type=int, required=True)
     parser.add_argument("--search-x", type=int, default=4, choices=range(3, 7))
+    parser.add_argument("--width", type=int, default=WIDTH, help="frame width in pixels")
+    parser.add_argument("--height", type=int, default=HEIGHT, help="frame height in rows")
     parser.add_argument("--out", help="output words, (dist << 8) | conf per line")
     parser.add_argument("--debug", help="per-block vectors and per-pixel tries as text")
     arguments = parser.parse_args()
 
-    f1_phase, f1_amp = unpack_pixels(read_words(arguments.f1))
-    f2_phase, f2_amp = unpack_pixels(read_words(arguments.f2))
+    f1_phase, f1_amp = unpack_pixels(read_words(arguments.f1, arguments.width, arguments.height))
+    f2_phase, f2_amp = unpack_pixels(read_words(arguments.f2, arguments.width, arguments.height))
     result = run_frame(f1_phase, f1_amp, f2_phase, f2_amp, arguments.ratio, arguments.res_thresh,
                        arguments.amp_min, arguments.search_x)
     if arguments.out:

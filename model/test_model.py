@@ -8,6 +8,9 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import puw_model as model
 
+# The product's frame and the derivative's, as (height, width)
+FRAME_SIZES = [(model.HEIGHT, model.WIDTH), (480, 640)]
+
 
 def test_pairs_four_to_three():
     # d = 0.3: p1 = 4096 * frac(1.2) = 819, p2 = 4096 * frac(0.9) = 3686.
@@ -50,29 +53,35 @@ def test_retry_choice():
 def test_lane_tie_and_frame_edge():
     # Flat frames tie every valid lane at SAD 0. Inside the frame lane 0 (-2, -4) wins and lane 1
     # comes second. In the corner block only dy >= 0 and dx >= 0 are inside, so lanes 22 (0, 0)
-    # and 23 (0, 1) are the first two.
-    flat = np.zeros((model.HEIGHT, model.WIDTH), dtype=np.int64)
-    blocks = model.match_blocks(flat, flat, search_x=4)
-    assert (blocks.best_lane[10, 10], blocks.runner_lane[10, 10]) == (0, 1)
-    assert (blocks.best_lane[0, 0], blocks.runner_lane[0, 0]) == (22, 23)
-    assert (blocks.best_lane[59, 39], blocks.runner_lane[59, 39]) == (0, 1)
-    assert (blocks.best_lane[59, 0], blocks.runner_lane[59, 0]) == (4, 5)
+    # and 23 (0, 1) are the first two. The last block row and column are 59 and 39 at 320x240,
+    # 119 and 79 at 640x480.
+    for height, width in FRAME_SIZES:
+        last_row = height // 4 - 1
+        last_column = width // 8 - 1
+        flat = np.zeros((height, width), dtype=np.int64)
+        blocks = model.match_blocks(flat, flat, search_x=4)
+        assert (blocks.best_lane[10, 10], blocks.runner_lane[10, 10]) == (0, 1)
+        assert (blocks.best_lane[0, 0], blocks.runner_lane[0, 0]) == (22, 23)
+        assert (blocks.best_lane[last_row, last_column], blocks.runner_lane[last_row, last_column]) == (0, 1)
+        assert (blocks.best_lane[last_row, 0], blocks.runner_lane[last_row, 0]) == (4, 5)
 
 
 def test_vector_outside_frame_excluded():
     # The second frame is the first moved one column right, so vector (0, 1) is exact (lane 23),
-    # except in the last block column, where it reaches column 320.
-    random = np.random.default_rng(1)
-    i1 = random.integers(0, 256, (model.HEIGHT, model.WIDTH))
-    i2 = np.empty_like(i1)
-    i2[:, 1:] = i1[:, :-1]
-    i2[:, 0] = random.integers(0, 256, model.HEIGHT)
-    blocks = model.match_blocks(i1, i2, search_x=4)
-    assert (blocks.best_lane[:, :39] == 23).all()
-    assert (blocks.best_sad[:, :39] == 0).all()
-    assert (blocks.best_lane[:, 39] != 23).all()
-    assert (blocks.runner_lane[:, 39] != 23).all()
-    assert (blocks.best_sad[:, 39] > 0).all()
+    # except in the last block column, where it reaches column 320 (640 at 640x480).
+    for height, width in FRAME_SIZES:
+        last = width // 8 - 1
+        random = np.random.default_rng(1)
+        i1 = random.integers(0, 256, (height, width))
+        i2 = np.empty_like(i1)
+        i2[:, 1:] = i1[:, :-1]
+        i2[:, 0] = random.integers(0, 256, height)
+        blocks = model.match_blocks(i1, i2, search_x=4)
+        assert (blocks.best_lane[:, :last] == 23).all()
+        assert (blocks.best_sad[:, :last] == 0).all()
+        assert (blocks.best_lane[:, last] != 23).all()
+        assert (blocks.runner_lane[:, last] != 23).all()
+        assert (blocks.best_sad[:, last] > 0).all()
 
 
 def test_vote():
