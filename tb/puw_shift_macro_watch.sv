@@ -1,12 +1,18 @@
 // Macro pins during scan shift, bound into every macro of the block
 
-module puw_shift_macro_watch (
-  input logic       A_CLK,
-  input logic       A_MEN,
-  input logic [8:0] A_ADDR,
-  input logic       B_CLK,
-  input logic       B_MEN,
-  input logic [8:0] B_ADDR
+module puw_shift_macro_watch #(
+`ifdef PUW_VGA
+  parameter int ADDRESS_BITS = 10
+`else
+  parameter int ADDRESS_BITS = 9
+`endif
+) (
+  input logic                    A_CLK,
+  input logic                    A_MEN,
+  input logic [ADDRESS_BITS-1:0] A_ADDR,
+  input logic                    B_CLK,
+  input logic                    B_MEN,
+  input logic [ADDRESS_BITS-1:0] B_ADDR
 );
 
   string name;

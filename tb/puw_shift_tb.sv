@@ -25,7 +25,11 @@ module puw_shift_tb;
 
   always #(PERIOD / 2) scan_clock = ~scan_clock;
 
+`ifdef PUW_VGA
+  puw_vga dut (
+`else
   puw dut (
+`endif
     .clk         (scan_clock),
     .rst_n       (1'b1),
     .f2_valid    (1'b0),
@@ -67,7 +71,11 @@ module puw_shift_tb;
     .scan_out    (scan_out)
   );
 
+`ifdef PUW_VGA
+  bind RM_IHPSG13_2P_1024x32_c2_bm_bist puw_shift_macro_watch u_shift_watch (
+`else
   bind RM_IHPSG13_2P_512x32_c2_bm_bist puw_shift_macro_watch u_shift_watch (
+`endif
     .A_CLK  (A_CLK),
     .A_MEN  (A_MEN),
     .A_ADDR (A_ADDR),

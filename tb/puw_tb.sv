@@ -1,11 +1,11 @@
-// Top-level testbench of puw; +test=NAME selects the run
+// Top-level testbench of puw and, with PUW_VGA defined, puw_vga; +test=NAME selects the run
 
 module puw_tb;
 
   import puw_tb_pkg::*;
 
   localparam real HCLK_PERIOD_NS = 16.667;
-  localparam longint CYCLE_LIMIT = 1_500_000;
+  localparam longint CYCLE_LIMIT = longint'(PIXELS) * 1_500_000 / 76_800;
   localparam longint PROGRESS_LIMIT = 30_000;
 
   // clocks
@@ -61,7 +61,11 @@ module puw_tb;
   logic        depth_sof;
   logic        depth_eol;
 
+`ifdef PUW_VGA
+  puw_vga dut (
+`else
   puw dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .f2_valid    (f2_valid),
@@ -224,6 +228,11 @@ module puw_tb;
   // helpers
   int frames_sent = 0;
 
+  // With +rows=N a run checks strips of N rows in place of whole frames, and
+  // leaves out the steps that need a frame's end, which keeps the runs at
+  // 640x480 short. Only gaps and framing then run one whole frame each.
+  int strip_rows = 0;
+
   function automatic int send_frame(int scene, int config_set, bit fid, int gap, int rows = HEIGHT);
     int tag;
     tag = frames_sent;
@@ -300,24 +309,33 @@ module puw_tb;
   task automatic test_workload();
     int first;
     int interval;
+    int rows;
 
+    rows = strip_rows > 0 ? strip_rows : HEIGHT;
     configure(CFGA, 1);
     wait_configured();
     f2.sof_limit = 2 * WIDTH;
-    first = send_frame(S43, CFGA, 0, 1);
-    void'(send_frame(S54, CFGB, 1, 1));
+    first = send_frame(S43, CFGA, 0, 1, rows);
+    if (strip_rows == 0)
+      void'(send_frame(S54, CFGB, 1, 1));
 
     wait_input(first, 50 * WIDTH);
     configure(CFGB, 1);
     expect_status(APPLY_PENDING | CFG_VALID, APPLY_PENDING | CFG_VALID);
-    wait_input(first, 235 * WIDTH);
+    wait_input(first, (rows - 5) * WIDTH);
     expect_status(APPLY_PENDING | CFG_VALID, APPLY_PENDING | CFG_VALID);
 
     wait_drained();
     repeat (20)
       @(posedge hclk);
-    ahb.expect_read(REG_FRAME_COUNT, 2);
-    expect_status(CFG_VALID | FRAME_DONE);
+    if (strip_rows == 0) begin
+      ahb.expect_read(REG_FRAME_COUNT, 2);
+      expect_status(CFG_VALID | FRAME_DONE);
+    end
+    else begin
+      ahb.expect_read(REG_FRAME_COUNT, 0);
+      expect_status(APPLY_PENDING | CFG_VALID);
+    end
 
     interval = depth.interval_x1000();
     $display("FIGURE pixel_interval_x1000 %0d", interval);
@@ -332,29 +350,38 @@ module puw_tb;
   task automatic test_apply_across();
     int first;
     int second;
+    int earlier;
 
+    // A strip run applies across the start of its first frame.
+    earlier = strip_rows > 0 ? 0 : 1;
     configure(CFGA, 1);
     wait_configured();
     f2.sof_limit = 2 * WIDTH;
-    first = send_frame(S43, CFGA, 0, 1);
-    second = send_frame(S54, CFGB, 1, 20_000);
-    void'(send_frame(S54, CFGB, 0, 1, 24));
+    if (strip_rows == 0) begin
+      first = send_frame(S43, CFGA, 0, 1);
+      second = send_frame(S54, CFGB, 1, 20_000);
+      void'(send_frame(S54, CFGB, 0, 1, 24));
+    end
 
     // The holding set takes the AMP_MIN write right ahead of the APPLY. The
     // writes and the second APPLY that follow while it is pending, and the
     // writes just after the frame start, must not reach the second frame.
-    wait_input(first, PIXELS);
-    while (cycle < f2.last_transfer + 20_000 - 100)
-      @(posedge clk);
+    if (strip_rows == 0) begin
+      wait_input(first, PIXELS);
+      while (cycle < f2.last_transfer + 20_000 - 100)
+        @(posedge clk);
+    end
     configure(CFGB, 1);
     configure(CFGA, 0);
     ahb.write(REG_CTRL, 1);
     ahb.expect_read(REG_CTRL, 1);
     expect_status(APPLY_PENDING | CFG_VALID, APPLY_PENDING | CFG_VALID);
-    if (f2.sof_accepted != 1)
+    if (f2.sof_accepted != earlier)
       fail("second frame started before the pending writes");
+    if (strip_rows > 0)
+      second = send_frame(S54, CFGB, 1, 100, strip_rows);
 
-    while (f2.sof_accepted < 2)
+    while (f2.sof_accepted < earlier + 1)
       @(posedge clk);
     ahb.write(REG_RES_THRESH, 32'h1_FFFF);
     ahb.write(REG_AMP_MIN, 32'hFF);
@@ -365,8 +392,8 @@ module puw_tb;
     ahb.expect_read(REG_AMP_MIN, 32'hFF);
 
     // A request still pending at the bus reset is dropped with the registers.
-    wait_input(second, 120 * WIDTH);
-    ahb.expect_read(REG_FRAME_COUNT, 1);
+    wait_input(second, (strip_rows > 0 ? strip_rows : HEIGHT) / 2 * WIDTH);
+    ahb.expect_read(REG_FRAME_COUNT, earlier);
     ahb.write(REG_IRQ_EN, 32'h3C);
     configure(CFGA, 1);
     ahb.assert_reset();
@@ -383,11 +410,13 @@ module puw_tb;
     ahb.wait_for(REG_STATUS, STATUS_MASK, CFG_VALID, 8, "STATUS after the bus reset");
     expect_irq(0);
 
-    while (depth.frames_done < 2)
-      @(posedge clk);
-    repeat (20)
-      @(posedge hclk);
-    ahb.expect_read(REG_FRAME_COUNT, 1);
+    if (strip_rows == 0) begin
+      while (depth.frames_done < 2)
+        @(posedge clk);
+      repeat (20)
+        @(posedge hclk);
+      ahb.expect_read(REG_FRAME_COUNT, 1);
+    end
     wait_drained();
   endtask
 
@@ -400,18 +429,21 @@ module puw_tb;
     wait_configured();
     f2.sof_limit = 2 * WIDTH;
     void'(send_frame(S43, CFGA, 0, 1));
-    void'(send_frame(S54, CFGA, 1, 4));
-    f2.push(junk_job(3_000, 1));
+    if (strip_rows == 0)
+      void'(send_frame(S54, CFGA, 1, 4));
+    f2.push(junk_job(3_000 * WIDTH / 320, 1));
     void'(send_frame(S43, CFGA, 0, 1_000, 24));
     wait_drained();
-    ahb.expect_read(REG_FRAME_COUNT, 2);
+    ahb.expect_read(REG_FRAME_COUNT, strip_rows > 0 ? 1 : 2);
     expect_status(CFG_VALID | F2_FRAMING | FRAME_DONE);
   endtask
 
   // Random and long stalls on all three streams
   task automatic test_stalls();
     int first;
+    int rows;
 
+    rows = strip_rows > 0 ? strip_rows : HEIGHT;
     configure(CFGA, 1);
     wait_configured();
     depth.check_latency = 0;
@@ -421,18 +453,22 @@ module puw_tb;
     f1.pause_max = 8;
     depth.stall_percent = 20;
     depth.stall_max = 12;
-    first = send_frame(S43, CFGA, 0, 1);
-    void'(send_frame(S54, CFGA, 1, 1, 32));
+    first = send_frame(S43, CFGA, 0, 1, rows);
+    if (strip_rows == 0)
+      void'(send_frame(S54, CFGA, 1, 1, 32));
 
-    wait_input(first, 60 * WIDTH + 200);
+    // long stalls at 1/4, 5/12 and 5/8 of the checked rows
+    wait_input(first, rows / 4 * WIDTH + 200);
     f2.pause(1_000);
-    wait_input(first, 100 * WIDTH);
+    wait_input(first, rows * 5 / 12 * WIDTH);
     f1.pause(1_500);
-    while (!depth.reached(0, 150 * WIDTH))
+    while (!depth.reached(0, rows * 5 / 8 * WIDTH))
       @(posedge clk);
     depth.stall(3_000);
-    wait_input(first, PIXELS);
-    depth.stall(2_000);
+    if (strip_rows == 0) begin
+      wait_input(first, PIXELS);
+      depth.stall(2_000);
+    end
     wait_drained();
   endtask
 
@@ -469,6 +505,11 @@ module puw_tb;
     job.extra_sof = 150 * WIDTH;
     f2.push(job);
     depth.expect_frame(S43, CFGA, tag);
+
+    // A strip run follows the frame with a strip of the next one, which
+    // crosses the frame wrap of the row stores.
+    if (strip_rows > 0)
+      void'(send_frame(S43, CFGA, 0, 4, strip_rows));
 
     wait_input(tag, 10 * WIDTH);
     expect_status(CFG_VALID | F1_FRAMING);
@@ -534,6 +575,7 @@ module puw_tb;
   // Core reset alone, first while two frames are in flight and then, in the
   // other cycle of a slot, in a frame that follows a finished one
   task automatic test_core_reset();
+    int first;
     int second;
     int third;
     int fourth;
@@ -542,11 +584,16 @@ module puw_tb;
     wait_configured();
     f2.sof_limit = 2 * WIDTH;
     ahb.write(REG_IRQ_EN, CORE_RESET);
-    void'(send_frame(S43, CFGA, 0, 1));
-    second = send_frame(S54, CFGA, 1, 1);
+    first = send_frame(S43, CFGA, 0, 1);
+    if (strip_rows == 0)
+      second = send_frame(S54, CFGA, 1, 1);
 
-    // The first frame's tail is still in flight and never finishes.
-    wait_input(second, 2 * WIDTH);
+    // The first frame's tail is still in flight and never finishes. A strip
+    // run resets inside the first frame.
+    if (strip_rows == 0)
+      wait_input(second, 2 * WIDTH);
+    else
+      wait_input(first, strip_rows * WIDTH);
     core_reset_now();
     third = send_frame(S54, CFGB, 0, 2_000);
     repeat (8)
@@ -574,20 +621,28 @@ module puw_tb;
     ahb.write(REG_STATUS, F2_FRAMING | F1_FRAMING | CORE_RESET);
     expect_irq(0);
 
-    // A second reset after a finished frame must not count as one.
-    fourth = send_frame(S43, CFGB, 1, 1);
-    wait_input(fourth, 100 * WIDTH + 123);
+    // A second reset after a finished frame must not count as one. A strip
+    // run resets inside the third frame, which never finishes.
+    if (strip_rows == 0) begin
+      fourth = send_frame(S43, CFGB, 1, 1);
+      wait_input(fourth, 100 * WIDTH + 123);
+    end
+    else
+      wait_input(third, strip_rows * WIDTH + 123);
     core_reset_now(0);
-    void'(send_frame(S54, CFGA, 0, 1, 40));
+    if (strip_rows == 0)
+      void'(send_frame(S54, CFGA, 0, 1, 40));
+    else
+      void'(send_frame(S43, CFGA, 1, 1, strip_rows));
     repeat (10)
       @(posedge hclk);
     core_release(REG_STATUS, 0, 0);
-    if ((ahb.responses[0].data & STATUS_MASK) != (FRAME_DONE | CORE_RESET))
+    if ((ahb.responses[0].data & STATUS_MASK) != (strip_rows > 0 ? CORE_RESET : FRAME_DONE | CORE_RESET))
       fail($sformatf("STATUS 0x%02h in the first cycle after the second core reset", ahb.responses[0].data));
-    ahb.expect_read(REG_FRAME_COUNT, 1);
+    ahb.expect_read(REG_FRAME_COUNT, strip_rows > 0 ? 0 : 1);
     configure(CFGA, 1);
     wait_drained();
-    ahb.expect_read(REG_FRAME_COUNT, 1);
+    ahb.expect_read(REG_FRAME_COUNT, strip_rows > 0 ? 0 : 1);
   endtask
 
   // Core reset by a pulse between two clk edges, with test_mode high so that
@@ -802,7 +857,11 @@ module puw_tb;
 
     // Bright scene with the setting taken across the reset. Many of its
     // failed pixels are bright, and their confidence must show no intensity.
-    void'(send_frame(BRIGHT, CFGA, 1, 1, 60));
+    // Strip runs use only s43_cfga and s54_cfgb, which both frame sizes have.
+    if (strip_rows == 0)
+      void'(send_frame(BRIGHT, CFGA, 1, 1, 60));
+    else
+      void'(send_frame(S43, CFGA, 1, 1, strip_rows));
     wait_drained();
   endtask
 
@@ -814,6 +873,7 @@ module puw_tb;
       test = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    void'($value$plusargs("rows=%d", strip_rows));
     $display("test %s, clk period %0.3f ns", test, period_ns);
 
     load_scenes();

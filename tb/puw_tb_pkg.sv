@@ -2,8 +2,21 @@
 
 package puw_tb_pkg;
 
+  // Frame size and case files of the level: puw_vga with PUW_VGA defined,
+  // else puw. The derivative's runs use only the scenes under their own
+  // ratio, so the other cases are not written at its size.
+`ifdef PUW_VGA
+  localparam int WIDTH = 640;
+  localparam int HEIGHT = 480;
+  localparam string CASE_PREFIX = "vga_";
+  localparam bit ALL_CASES = 0;
+`else
   localparam int WIDTH = 320;
   localparam int HEIGHT = 240;
+  localparam string CASE_PREFIX = "";
+  localparam bit ALL_CASES = 1;
+`endif
+
   localparam int PIXELS = WIDTH * HEIGHT;
   localparam int LATENCY_LIMIT = 7 * 2 * WIDTH + 32;
   localparam int INTERVAL_LIMIT_X1000 = 2000;
@@ -206,23 +219,26 @@ package puw_tb_pkg;
       bright_cfga[i] = '1;
     end
 
-    $readmemh({SCENE_DIR, "/s43_f1.hex"}, s43_f1);
-    $readmemh({SCENE_DIR, "/s43_f2.hex"}, s43_f2);
-    $readmemh({SCENE_DIR, "/s54_f1.hex"}, s54_f1);
-    $readmemh({SCENE_DIR, "/s54_f2.hex"}, s54_f2);
-    $readmemh({SCENE_DIR, "/bright_f1.hex"}, bright_f1);
-    $readmemh({SCENE_DIR, "/bright_f2.hex"}, bright_f2);
-    $readmemh({EXPECTED_DIR, "/s43_cfga.hex"}, s43_cfga);
-    $readmemh({EXPECTED_DIR, "/s43_cfgb.hex"}, s43_cfgb);
-    $readmemh({EXPECTED_DIR, "/s54_cfga.hex"}, s54_cfga);
-    $readmemh({EXPECTED_DIR, "/s54_cfgb.hex"}, s54_cfgb);
-    $readmemh({EXPECTED_DIR, "/bright_cfga.hex"}, bright_cfga);
+    $readmemh({SCENE_DIR, "/", CASE_PREFIX, "s43_f1.hex"}, s43_f1);
+    $readmemh({SCENE_DIR, "/", CASE_PREFIX, "s43_f2.hex"}, s43_f2);
+    $readmemh({SCENE_DIR, "/", CASE_PREFIX, "s54_f1.hex"}, s54_f1);
+    $readmemh({SCENE_DIR, "/", CASE_PREFIX, "s54_f2.hex"}, s54_f2);
+    $readmemh({EXPECTED_DIR, "/", CASE_PREFIX, "s43_cfga.hex"}, s43_cfga);
+    $readmemh({EXPECTED_DIR, "/", CASE_PREFIX, "s54_cfgb.hex"}, s54_cfgb);
+    if (ALL_CASES) begin
+      $readmemh({SCENE_DIR, "/bright_f1.hex"}, bright_f1);
+      $readmemh({SCENE_DIR, "/bright_f2.hex"}, bright_f2);
+      $readmemh({EXPECTED_DIR, "/s43_cfgb.hex"}, s43_cfgb);
+      $readmemh({EXPECTED_DIR, "/s54_cfga.hex"}, s54_cfga);
+      $readmemh({EXPECTED_DIR, "/bright_cfga.hex"}, bright_cfga);
+    end
 
     for (int i = 0; i < PIXELS; i += PIXELS - 1) begin
-      if (s43_f1[i] == '1 || s43_f2[i] == '1 || s54_f1[i] == '1 || s54_f2[i] == '1 || bright_f1[i] == '1 ||
-          bright_f2[i] == '1)
+      if (s43_f1[i] == '1 || s43_f2[i] == '1 || s54_f1[i] == '1 || s54_f2[i] == '1 ||
+          ALL_CASES && (bright_f1[i] == '1 || bright_f2[i] == '1))
         fail({"scene inputs missing or short in ", SCENE_DIR});
-      if (s43_cfga[i] == '1 || s43_cfgb[i] == '1 || s54_cfga[i] == '1 || s54_cfgb[i] == '1 || bright_cfga[i] == '1)
+      if (s43_cfga[i] == '1 || s54_cfgb[i] == '1 ||
+          ALL_CASES && (s43_cfgb[i] == '1 || s54_cfga[i] == '1 || bright_cfga[i] == '1))
         fail({"expected outputs missing or short in ", EXPECTED_DIR});
     end
   endtask

@@ -47,7 +47,11 @@ module puw_xprop_tb;
     forever #8.3335 hclk = ~hclk;
   end
 
+`ifdef PUW_VGA
+  puw_vga dut (
+`else
   puw dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .f2_valid    (f2_valid),
@@ -174,7 +178,8 @@ module puw_xprop_tb;
     bus(0, address, 0, data);
   endtask
 
-  int cycles = 6000;
+  // enough traffic for depth words to come out
+  int cycles = 6000 * WIDTH / 320;
   logic [31:0] value;
 
   initial begin
