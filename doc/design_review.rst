@@ -27,7 +27,11 @@ library revision"). R41-1 to R41-3 come from the review of release 4.1. They
 are covered by the work on the derivative ``puw_vga``, which also lays the
 product out again (section "Derivative puw_vga" of :doc:`spec`): R41-1 by
 that new layout on the kit's Liberty, R41-2 by the order of the release
-steps, and R41-3 by the plan of the derivative's bench runs.
+steps, and R41-3 by the plan of the derivative's bench runs. V-1 to V-7 come
+from the review of that section, which worked the floorplan's area and pin
+counts, the window bus across the gaps, the macro timing at both corners,
+the counts at the frame wrap, the latency bound and the bench time through
+it.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +322,71 @@ steps, and R41-3 by the plan of the derivative's bench runs.
        frame only where the frame wrap at 480 rows needs it.
      - The bench time at each level, recorded with the first full passes of
        ``puw`` and ``puw_vga``.
+   * - V-1
+     - The derivative's bench time was not budgeted. The one run that must
+       cross the frame wrap feeds all 480 rows and six of the next frame,
+       about 629,800 cycles, four product frames. Gate simulation repeats
+       every run eight times and the mutant check once per mutant, so a
+       bench near or over 40 s slows both.
+     - serious
+     - Every run but the frame-wrap runs works on a strip of rows
+       (``+rows=N``), the frame-wrap runs carry every frame-end check, and
+       the runs' time is measured and recorded.
+     - The derivative's bench in its first full pass (run V3), with the
+       time of its runs together.
+   * - V-2
+     - Laying ``puw`` out anew at the head of the repository leaves release
+       4.1's ECO level (``puw_eco2``) without the routed database that its
+       frozen start names, and the section did not say what becomes of it.
+     - serious
+     - ``puw_eco2`` and the measurement configuration leave the head, and
+       release 4.1 rebuilds from its commit c3662b4. The product's new RTL
+       is proved equal to 4.1's synthesized netlist, which is rebuilt from
+       that commit.
+     - ``make equiv-release`` (in CI) and the product's first full pass
+       (run SO13).
+   * - V-3
+     - The section called 62,000 cells the ceiling. Sign-off lets the
+       synthesized netlist hold 1.5 times the locked size, 93,000 logic
+       cells.
+     - minor
+     - The section quotes the bar as sign-off applies it.
+     - Sign-off's ``size`` check at both levels.
+   * - V-4
+     - The retry decision's budget was worked at a lead of 1.2 ns with
+       0.40 ns of macro setup. At the lead window's upper edge (1.50 ns) and
+       with ``B_MEN``'s setup of 0.57 ns it has 5.61 ns, about 5.3 ns of
+       logic and wire after the derate, which must also cover about 2.5 mm of
+       route to window macro 3.
+     - minor
+     - The section gives the budget at the window's upper edge.
+     - ``make check-retry`` at the slow corner on the routed layout of
+       ``puw_vga`` (run V3).
+   * - V-5
+     - The outline and the floorplan figures rested on the product's
+       505,000 um2 of cells while the size plan gave 540,000 um2, so the
+       section carried two outlines.
+     - minor
+     - The outline and the floorplan figures come from the trial netlist
+       (run V1, 541,188 um2): 3183.84 x 2124.36 um at 51.92%.
+     - The floorplan check at each placement of ``puw_vga``, in CI.
+   * - V-6
+     - The width of the stages' row counters was not derived. If a counter
+       had to cover the rows before its frame's first row, 640x480 would
+       need ten bits.
+     - minor
+     - Each stage counts its rows from 0 at its own frame's start, never
+       below it, in the wider of the row and column widths: nine bits at
+       320x240 and ten at 640x480.
+     - The derivative's framing and workload runs across the frame wrap,
+       with every assertion on.
+   * - V-7
+     - The section's clock table gave a setup uncertainty for ``clk`` alone.
+       The requirements ask 3% of each period: 0.5 ns on ``hclk`` and 1.2 ns
+       in the shift mode.
+     - minor
+     - The table gives the setup uncertainty of each clock in each mode.
+     - Sign-off's ``sdc`` check against ``puw_vga``'s limits.
 
 Known blemishes
 ---------------

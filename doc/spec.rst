@@ -1522,11 +1522,13 @@ width of the counts that run over a row or a frame.
      - Functional
      - Scan shift
    * - ``clk``
-     - 8.333 ns (120 MHz), setup uncertainty 0.25 ns, hold 0.05 ns
-     - 40 ns (25 MHz)
+     - 8.333 ns (120 MHz), setup uncertainty 0.25 ns
+     - 40 ns (25 MHz), setup uncertainty 1.2 ns
    * - ``hclk``
-     - 16.667 ns (60 MHz), asynchronous to ``clk``
-     - 40 ns, from the same tester source as ``clk``
+     - 16.667 ns (60 MHz), asynchronous to ``clk``, setup uncertainty 0.5 ns
+     - 40 ns, from the same tester source as ``clk``, setup uncertainty 1.2 ns
+
+Hold uncertainty is 0.05 ns on every clock in both modes.
 
 Frame size
 ~~~~~~~~~~
@@ -1741,9 +1743,13 @@ product's macro clock lead of 0.90 to 1.50 ns at the slow corner. It gives
 the read about 1 ns more, and it takes the macros' input hold as in the
 product, since those tables have not changed. The paths into the macro pins,
 the retry decision among them, lose the lead out of 8.08 ns, where the
-product has 6.74 ns at 144 MHz. The retry decision thus gets about
-8.333 - 1.2 - 0.25 - 0.40 - 0.40 = 6.1 ns of logic and wire at a lead of
-1.2 ns, against 4.7 ns in the product.
+product has 6.74 ns at 144 MHz. At the window's upper edge the retry decision
+gets 8.333 - 1.50 - 0.25 - 0.40 - 0.57 = 5.61 ns, where 0.40 ns is the
+residual register's clock-to-output and 0.57 ns the setup of ``B_MEN`` at a
+data slew of 0.35 ns. After the 5% late derate that leaves about 5.3 ns of
+logic and wire, and it includes the route of about 2.5 mm from the unwrapper
+to the port-B pins of window macro 3 at the west end of row N1. The product
+had about 4.7 ns. The retry check measures this path on the routed layout.
 
 The external delays are the product's, so what they leave inside the block is
 the column "At 120 MHz" of the period budget in "Release 4.0: 144 MHz". The
@@ -1760,34 +1766,31 @@ interface. The starting utilization is 52%, taken as synthesized cell area
 plus macro area over the core less the keep-out, with the core 7.68 um and
 7.56 um inside the die.
 
-Ten macros of 685.49 x 385.37 um are 2,641,673 um2. With about 505,000 um2
-of standard cells (release 4.0's netlist has 504,142 um2, and the trial
-synthesis at 120 MHz gives the derivative's figure) the free core must hold
-3,146,673 / 0.52 = 6,051,000 um2. The product's search (see "Floorplan"
+Ten macros of 685.49 x 385.37 um are 2,641,673 um2. The trial synthesis at
+120 MHz (run V1) gives 541,188 um2 of standard cells, so the free core must
+hold 3,182,861 / 0.52 = 6,120,887 um2. The product's search (see "Floorplan"
 above) then gives:
 
-.. list-table:: Estimated outline
+.. list-table:: Outline from the trial netlist
    :header-rows: 1
 
    * - Item
      - Size (um)
      - Area
    * - die
-     - 3165.60 x 2109.24
-     - 6.68 mm2
+     - 3183.84 x 2124.36
+     - 6.76 mm2
    * - core
-     - 3150.24 x 2094.12
-     - 6.60 mm2
-   * - keep-out, a quarter by a third
-     - 791.40 x 703.08
-     - 0.56 mm2
+     - 3168.48 x 2109.24
+     - 6.68 mm2
    * - keep-out as placed, rounded out to sites and rows
-     - 791.52 x 706.86
-     -
+     - 795.96 x 708.12
+     - 0.56 mm2
 
-At this height a third falls on a row edge, so the placed keep-out takes one
-more row, as at 2.0's outline. The derivative's logic (see "Size" below)
-may come to some 35,000 um2 more, which would widen the die by about 18 um.
+The starting utilization is then 51.92%. Before the trial synthesis, the
+product's 505,000 um2 of cells gave a die of 3165.60 x 2109.24 um, and the
+floorplan figures below were first worked at that size. They are given here
+at the trial netlist's outline.
 
 An earlier estimate gave about 6.4 mm2 (3,090 x 2,060 um, keep-out 772 x
 687 um). It divided the macro area and about 0.66 mm2 of cells (the product's
@@ -1827,14 +1830,14 @@ gap.
       |  keep-out   |  +--------+    +--------+    +--------+
       |             |  |   F0   |    |   F1   |    |   F2   |   S1
       +-------------+--+--------+----+--------+----+--------+
-                       test pins
+                                  test pins
 
 The rows, from north to south:
 
 - **N1**, at the top of the core with pins facing south: window macros 3, 4
   and 5 (phase) in columns 0 to 2, and the vote macro in column 3 at the east
-  end. Four macros of 685.49 um across the core's 3,150 um leave three gaps of
-  about 136 um, 56 um between the 40-um halos.
+  end. Four macros of 685.49 um across the core's 3,168 um leave three gaps of
+  142 um, 62 um between the 40-um halos.
 - **The north channel**, 120 um (two halos and 40 um of cells), holds N1's pin
   registers and write drivers.
 - **N2**, below it with pins facing south onto the main band: window macros
@@ -1842,17 +1845,19 @@ The rows, from north to south:
   macro 2) under N1's columns 0 to 2, so the gaps run straight. Column 3 of
   N2 stays open, so the vote macro faces the east end of the main band,
   where the vote and the output sit.
-- **The main band**, between N2 and S1, is 2,094 - 3 x 385.37 - 120 = 818 um
-  high (738 um between the halos), and about 500 um above the keep-out. From
+- **The main band**, between N2 and S1, is 2,109 - 3 x 385.37 - 120 = 833 um
+  high (832 um on whole rows, 752 um between the halos), and about 517 um
+  above the keep-out. From
   west to east it holds input and control, the lanes (under window macros 0
   and 1), the tree, warp and unwrapper (under macro 2 and N2's gaps), and the
   vote and output.
 - **S1**, at the bottom of the core east of the keep-out, with pins facing
   north straight onto the main band, so there is no south channel:
   first-frequency macros F0 (intensity, toward the lanes), F1 and F2 (phase,
-  toward the unwrapper). They are mirrored, not rotated. The 2,366 um east of
-  the keep-out hold 2,056 um of macros, and the rest is spread evenly with F2
-  at the core's east edge, about 103 um before F0 and between each pair.
+  toward the unwrapper). They are mirrored, not rotated. F2 stands at the
+  core's east edge and the gaps between the three are one channel wide
+  (120.43 um on the site grid), which leaves about 75 um between the keep-out
+  and F0. The test pins therefore sit in the gap between F0 and F1.
 
 The 180-bit window bus now splits. The 72 intensity bits and phase slots 0
 and 1 come from N2's macros 0 to 2 straight into the band, so the intensity
@@ -1902,14 +1907,14 @@ the band beside its loads, or 84 more signals cross.
      - Seen by the global router
      - Planned signals
    * - N2's gap between columns 0 and 1
-     - 136 um
-     - 283 + 283
-     - about 340
+     - 142 um
+     - 295 + 295
+     - about 355
      - macro 3 (122), ``f1_*`` (27)
    * - N2's gap between columns 1 and 2
-     - 136 um
-     - 283 + 283
-     - about 340
+     - 142 um
+     - 295 + 295
+     - about 355
      - macro 4 (122)
    * - N2's open column 3, under the vote macro
      - 685 um
@@ -1917,7 +1922,7 @@ the band beside its loads, or 84 more signals cross.
      - about 1,710
      - macro 5 (122), the vote macro (122), ``h*`` and ``irq`` (89)
 
-The two gaps hold 1,132 tracks for about 270 signals. The global router sees
+The two gaps hold 1,180 tracks for about 270 signals. The global router sees
 only 35% of Metal2 and 85% of Metal4 (the flow's layer adjustments), and the
 gaps are still less than half full in its view. The register file sits in
 the open column, where the bus arrives from N1's middle and east gaps along
@@ -1935,32 +1940,36 @@ the north channel.
        root of its tree)
      - ``clk``, ``rst_n``, ``f2_*``
      - 29
-     - 427 um
-     - 508 at 0.84 um (Metal3)
+     - 437 um
+     - 520 at 0.84 um (Metal3)
    * - east, main band
      - ``depth_*``
      - 28
-     - 737 um
-     - 877 at 0.84 um
+     - 752 um
+     - 895 at 0.84 um
    * - north, N1's west gap
      - ``f1_*``
      - 27
-     - 116 um
-     - 120 at 0.96 um (Metal4)
-   * - north, N1's middle and east gaps
-     - ``h*``, ``irq``
-     - 89
-     - 232 um
-     - 241 at 0.96 um
-   * - south, between the keep-out and F0
+     - 122 um
+     - 127 at 0.96 um (Metal4)
+   * - north, N1's middle gap
+     - ``hwdata*``
+     - 32
+     - 122 um
+     - 127 at 0.96 um
+   * - north, N1's east gap
+     - the other ``h*`` ports and ``irq``
+     - 57
+     - 122 um
+     - 127 at 0.96 um
+   * - south, between F0 and F1
      - ``test_mode``, ``scan_*``
      - 18
-     - 83 um
-     - 86 at 0.96 um
+     - 100 um
+     - 104 at 0.96 um
 
 The north gaps keep 10 um of clearance at each macro, as in the product.
-The south span keeps 10 um at the keep-out and at F0 too, because with the
-product's 40 um there only 23 um (24 places) would remain for the 18 pins.
+The south span keeps the same 10 um at F0 and F1.
 
 The grid is the product's: Metal5 straps over the macros to their Metal4
 supply pins, TopMetal1 stripes, and the block's supply pins on TopMetal1.
@@ -1994,7 +2003,10 @@ their adders and comparators, adds about 200 cells. At 540,000 um2 the
 outline search gives about 3,183 x 2,121 um (6.75 mm2), with N1's gaps at
 about 142 um and the main band at about 829 um. The trial synthesis at
 120 MHz gives the figure, and this section will be corrected then. The
-locked ceiling of 62,000 cells stays far above it.
+locked size of 62,000 cells stays far above it: sign-off lets the
+synthesized netlist hold 1.5 times that, 93,000 logic cells. The trial
+synthesis (run V1) gave 30,938 cells, 5,978 registers and 541,188 um2, close
+to the plan.
 
 One library for every step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
