@@ -1,6 +1,8 @@
 // The derivative at 640x480: the unwrapper with ten 1024-word macros
 
-module puw_vga (
+module puw_vga #(
+  parameter int SEARCH_X = 3
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -49,7 +51,7 @@ module puw_vga (
 );
 
   puw #(
-    .SEARCH_X     (3),
+    .SEARCH_X     (SEARCH_X),
     .FRAME_WIDTH  (640),
     .FRAME_HEIGHT (480)
   ) u_puw (
