@@ -1,4 +1,4 @@
-# Synthesis of puw with gatesyn
+# Synthesis of puw, or of the top in SYNTH_TOP, with gatesyn
 
 set out $::env(SYNTH_OUT)
 file mkdir $out
@@ -13,7 +13,9 @@ set_dont_use $excluded
 read_lef $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF)
 
 # Design
-read_rtl -top puw -parameter SEARCH_X=$::env(SEARCH_X) {*}$::env(RTL_FILES)
+set top puw
+if {[info exists ::env(SYNTH_TOP)]} { set top $::env(SYNTH_TOP) }
+read_rtl -top $top -parameter SEARCH_X=$::env(SEARCH_X) {*}$::env(RTL_FILES)
 
 # Settings
 set_thread_count 4
