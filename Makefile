@@ -36,6 +36,7 @@ all: synth
 content_stamp = mkdir -p $(@D) && { sha256sum $(1) </dev/null && echo "$(2)"; } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 include tools/tools.mk
+include tools/equiv_release.mk
 -include flow/flow.mk
 -include flow/eco.mk
 include scripts/checks.mk
