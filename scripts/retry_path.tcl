@@ -36,7 +36,8 @@ set macros [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *u_win_store.*]
 set port_b [get_pins -of_objects $macros -filter "name == B_MEN || name =~ B_ADDR*"]
 set period [get_property [get_clocks clk] period]
 puts "Residual registers: [llength $residuals], window macros: [llength $macros], port-B pins: [llength $port_b]"
-if {[llength $residuals] == 0 || [llength $macros] != 6 || [llength $port_b] != 60} {
+set address_bits [llength [get_lib_pins $::env(SRAM_MASTER)/B_ADDR\[*\]]]
+if {[llength $residuals] == 0 || [llength $macros] != 6 || $address_bits == 0 || [llength $port_b] != 6 * ($address_bits + 1)} {
   fault "the path's registers or pins are missing from the layout"
 }
 

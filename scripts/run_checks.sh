@@ -45,14 +45,19 @@ mkdir -p "$BUILD/ci"
 # Reference model
 check model python3 model/test_model.py
 
-# Testbench, coverage and mutants on the RTL
+# Testbench, coverage and mutants on the RTL, at both levels
 check function signoff_verdict "$BUILD/ci/function.log" run signoff/puw.toml \
   --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function"
+check function-vga signoff_verdict "$BUILD/ci/function-vga.log" run signoff/puw_vga.toml \
+  --only design,bench,coverage,mutants --out "$BUILD/signoff/ci-function-vga"
 
 # Synthesis on the cell list
 check synthesis make --no-print-directory synth
 check cell-list make --no-print-directory check-cells
 check cell-list-rejects-bad rejects tclsh scripts/cell_list.tcl check tests/cases/bad_cells.v "$BUILD/cells/allowed.txt"
+
+# The product's RTL against release 4.1's synthesized netlist
+check equivalence-release make --no-print-directory equiv-release
 
 # Layout through placement, with the flow's own stops
 check placement make --no-print-directory place
@@ -69,6 +74,15 @@ check own-checks-reject-bad make --no-print-directory checks-bad
 # Constraints and taps on the placed layout
 check early signoff_verdict "$BUILD/ci/early.log" run signoff/puw.toml \
   --early "$BUILD/flow/results/ihp-sg13g2/puw/base/3_place.def" --out "$BUILD/signoff/ci-early"
+
+# The derivative through placement: its floorplan and scan targets and
+# sign-off's early checks on the placed layout
+check synthesis-vga make --no-print-directory synth LEVEL=puw_vga
+check cell-list-vga make --no-print-directory check-cells LEVEL=puw_vga
+check placement-vga make --no-print-directory place LEVEL=puw_vga
+check floorplan-targets-vga make --no-print-directory check-floorplan LEVEL=puw_vga
+check early-vga signoff_verdict "$BUILD/ci/early-vga.log" run signoff/puw_vga.toml \
+  --early "$BUILD/puw_vga/flow/results/ihp-sg13g2/puw_vga/base/3_place.def" --out "$BUILD/signoff/ci-early-vga"
 
 echo "failed checks:${failures:- none}"
 echo "$passed passed, $failed failed"
