@@ -2055,3 +2055,34 @@ where sign-off advises 40 s. The derivative's runs are therefore strips of 48
 rows or fewer, about 69,000 cycles each with the latency. A whole frame is
 used only where the frame wrap at 480 rows needs it, and the bench time is
 recorded at each level.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 018e7c6, after the first full pass
+of both levels (runs SO13 and V3), and with it the outline of ``puw_vga``.
+The outline comes from run V1's netlist by the product's search at 52%, and
+it joins the derivative's limits as a goal on die area (6,763,623 um2 in
+``signoff/puw_vga.toml``). After freeze an RTL change needs a reason from a
+report, a review or a failing test, and the floorplan script takes the
+outline as given (``FROZEN_DIE_WIDTH`` in the level's flow settings) and
+only reports the utilization that the netlist then gives.
+
+.. list-table:: Outline of ``puw_vga``
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+   * - die, 6,763,622 um2
+     - 0, 0
+     - 3183.84, 2124.36
+   * - core
+     - 7.68, 7.56
+     - 3176.16, 2116.80
+   * - keep-out (cells and Metal1 to Metal4)
+     - 0, 0
+     - 795.96, 708.12
+
+The keep-out is a quarter of the width by a third of the height (795.96 by
+708.12 um), rounded out to the sites and rows as in the product.

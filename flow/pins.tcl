@@ -75,15 +75,12 @@ proc span {edge range} {
 set_io_pin_constraint -pin_names clk -region [span left [list [expr {$clock_y - 10}] [expr {$clock_y + 10}]]]
 set_io_pin_constraint -pin_names {rst_n f2_*} -region [span left $band_west]
 set_io_pin_constraint -pin_names {depth_*} -region [span right $band_east]
-# The frame store in the west gap, the bus in the others
+# The frame store in the west gap and the bus in the east one, where the
+# register file sits. A bus pin in a gap further west had its input buffer
+# placed at the register file, and the wire across the macro between them
+# broke the antenna rule on Metal5.
 set_io_pin_constraint -pin_names {f1_*} -region [span top [lindex $north_gaps 0]]
-if {[llength $north_gaps] > 2} {
-  set_io_pin_constraint -pin_names {hwdata*} -region [span top [lindex $north_gaps 1]]
-  set bus_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hrdata* hreadyout hresp irq}
-  set_io_pin_constraint -pin_names $bus_ports -region [span top [lindex $north_gaps 2]]
-} else {
-  set_io_pin_constraint -pin_names {h* irq} -region [span top [lindex $north_gaps 1]]
-}
+set_io_pin_constraint -pin_names {h* irq} -region [span top [lindex $north_gaps end]]
 set_io_pin_constraint -pin_names {test_mode scan_*} -region [span bottom $test_span]
 
 # Pins at a frozen level's places
