@@ -1814,7 +1814,7 @@ gap.
 
 .. code-block:: text
 
-                 f1_*         h*, irq        h*, irq
+                 f1_*                        h*, irq
       +--------+     +--------+     +--------+     +--------+
       | win 3  |     | win 4  |     | win 5  |     |  vote  |   N1
       +--------+     +--------+     +--------+     +--------+
@@ -1924,9 +1924,8 @@ the band beside its loads, or 84 more signals cross.
 
 The two gaps hold 1,180 tracks for about 270 signals. The global router sees
 only 35% of Metal2 and 85% of Metal4 (the flow's layer adjustments), and the
-gaps are still less than half full in its view. The register file sits in
-the open column, where the bus arrives from N1's middle and east gaps along
-the north channel.
+gaps are still less than half full in its view. The register file sits at
+N1's east gap, where the bus pins arrive, and above the open column.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -1952,14 +1951,9 @@ the north channel.
      - 27
      - 122 um
      - 127 at 0.96 um (Metal4)
-   * - north, N1's middle gap
-     - ``hwdata*``
-     - 32
-     - 122 um
-     - 127 at 0.96 um
-   * - north, N1's east gap
-     - the other ``h*`` ports and ``irq``
-     - 57
+   * - north, N1's east gap, beside the register file
+     - ``h*``, ``irq``
+     - 89
      - 122 um
      - 127 at 0.96 um
    * - south, between F0 and F1
@@ -1969,6 +1963,10 @@ the north channel.
      - 104 at 0.96 um
 
 The north gaps keep 10 um of clearance at each macro, as in the product.
+The bus pins first filled N1's middle and east gaps, and in run V3 two
+``hwdata`` pins in the middle gap had their input buffers placed by the
+register file in the east gap. Their Metal5 wire across window macro 5 broke
+the antenna rule, so every bus pin now sits in the east gap.
 The south span keeps the same 10 um at F0 and F1.
 
 The grid is the product's: Metal5 straps over the macros to their Metal4
