@@ -181,6 +181,12 @@ module puw_tb;
     edges_since_release = !rst_n ? 0 : (edges_since_release < 100 ? edges_since_release + 1 : 100);
   end
 
+  // The bus reset clears irq with the other registers, at once.
+  always @(posedge hclk) begin
+    if (!hresetn && irq)
+      fail("irq high while hresetn is low");
+  end
+
   // A core reset clears the depth word at once, even a pulse between two edges.
   always @(negedge rst_n)
     resets_begun++;
@@ -470,6 +476,11 @@ module puw_tb;
       depth.stall(2_000);
     end
     wait_drained();
+
+    // Pauses are no framing errors.
+    repeat (20)
+      @(posedge hclk);
+    expect_status(strip_rows > 0 ? CFG_VALID : CFG_VALID | FRAME_DONE);
   endtask
 
   // Stray pixels, wrong end-of-line and start flags, a frame store frame of
@@ -643,6 +654,18 @@ module puw_tb;
     configure(CFGA, 1);
     wait_drained();
     ahb.expect_read(REG_FRAME_COUNT, strip_rows > 0 ? 0 : 1);
+
+    // A bus reset alone while CORE_RESET holds irq high. The port rule above
+    // sees irq fall at once, and the core keeps its configuration.
+    expect_irq(1);
+    ahb.assert_reset();
+    repeat (2)
+      @(posedge hclk);
+    ahb.queue(0, REG_STATUS);
+    ahb.release_reset();
+    if ((ahb.responses[0].data & STATUS_MASK) != CFG_VALID)
+      fail($sformatf("STATUS 0x%02h in the first cycle after the bus reset", ahb.responses[0].data));
+    expect_irq(0);
   endtask
 
   // Core reset by a pulse between two clk edges, with test_mode high so that
@@ -795,6 +818,16 @@ module puw_tb;
     expect_irq(1);
     ahb.write(REG_IRQ_EN, F1_FRAMING | FRAME_DONE | CORE_RESET);
     expect_irq(0);
+
+    // test_mode alone bypasses only the reset synchronizer, so with rst_n
+    // high the core stays out of reset and keeps its configuration.
+    #(period_ns * 0.4);
+    test_mode = 1;
+    repeat (4)
+      @(posedge hclk);
+    expect_status(CFG_VALID | F2_FRAMING);
+    expect_irq(0);
+    test_mode = 0;
 
     // core reset alone
     #(period_ns * 0.61);
