@@ -344,6 +344,15 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0
      - 655,174
+   * - M4
+     - 18a76af
+     - ``puw_vga`` testbench only, its first draw: mutants 23 of 30
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -361,7 +370,7 @@ written by ``make path-classes``), ``g1-g3-layouts-4.0.rst``,
 ``g6-4.0-on-kit-liberty.rst`` (with its class tables in ``g6-classes.rst``,
 written by ``make path-classes CLASS_LIBRARY=kit``), ``e2-e3-eco2.rst``,
 ``so12-release-4.1.rst`` (with its class tables in ``so12-classes.rst``,
-written by ``make eco-classes``). ``signoff.csv``
+written by ``make eco-classes``), ``m4-mutants-puw-vga.rst``. ``signoff.csv``
 holds the figures of ``puw`` (SO11's and SO12's, release 4.0), of
 ``puw_eco2`` (SO12's, release 4.1) and of ``puw_eco1``
 (SO8's, release 2.1, which no configuration reads now), written by
