@@ -90,9 +90,12 @@ $(FLOW_SDC): $(CLOCKS_SDC) constraints/func.sdc constraints/flow_scan.sdc
 	cat $^ > $@
 
 # Whole sign-off of one level: the build to GDS, the sign-off command and
-# our own checks on the routed layout. SIGNOFF_VARIANT=eco signs off the
-# layout that the ECO stage closed, in place of the flow's own (base).
-SIGNOFF_VARIANT ?= base
+# our own checks on the routed layout. The product closes with the ECO stage,
+# whose layout is signed off (eco); the derivative's first pass is the flow's
+# own layout (base).
+SIGNOFF_VARIANT_puw := eco
+SIGNOFF_VARIANT_puw_vga := base
+SIGNOFF_VARIANT ?= $(SIGNOFF_VARIANT_$(LEVEL))
 FINAL = $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(SIGNOFF_VARIANT)/6_final
 SIGNOFF_FLAGS ?=
 
