@@ -53,3 +53,21 @@ puw_eco2,setup_slack_ns,0.053263
 puw_eco2,synth_cells,29690
 puw_eco2,timed_endpoints,38651
 puw_eco2,wire_length_um,2.49854e+06
+puw_vga,bench_cycles,192163
+puw_vga,bench_latency_max_cycles,7753
+puw_vga,bench_pixel_interval_x1000,2000
+puw_vga,bench_strip_end_ns,1.60106e+06
+puw_vga,bench_strip_start_ns,1.08903e+06
+puw_vga,cell_area_um2,701687
+puw_vga,core_area_um2,6.68308e+06
+puw_vga,die_area_um2,6.76362e+06
+puw_vga,excepted_endpoints,180
+puw_vga,exceptions,9
+puw_vga,hold_slack_ns,0.002924
+puw_vga,max_delays_ns,8.333
+puw_vga,period_ns,8.333
+puw_vga,power_mw,65.0122
+puw_vga,setup_slack_ns,0.617823
+puw_vga,synth_cells,30938
+puw_vga,timed_endpoints,42345
+puw_vga,wire_length_um,2.68533e+06
