@@ -344,6 +344,45 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0
      - 655,174
+   * - V1
+     - 88b4411
+     - synthesis of both levels from the parameterized RTL; ``puw`` equal
+       to 4.1's netlist, ``puw_vga`` 30,938 cells
+     - -1.625 (ideal, ``puw_vga``)
+     -
+     -
+     -
+     -
+     - 504,142 / 541,188 synthesized
+   * - V2
+     - 376315a
+     - ``puw_vga`` detailed placement, floorplan check passes
+     - -0.253
+     - -48.21
+     - -0.461
+     - not run
+     - not run
+     - 541,188 synthesized
+   * - SO13
+     - c82a774
+     - ``puw`` laid out anew on the kit's Liberty, ECO stage, whole sign-off
+       (PASS) and own checks
+     - +0.268 (sign-off)
+     - 0.00
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 657,081
+   * - V3
+     - b7bb227
+     - ``puw_vga`` routed, GDS, whole sign-off (FAIL: antenna, mutants,
+       record)
+     - +0.639 (sign-off)
+     - 0.00
+     - +0.001 (sign-off)
+     - 0
+     - 0
+     - 698,058
    * - M4
      - 18a76af
      - ``puw_vga`` testbench only, its first draw: mutants 23 of 30
@@ -353,6 +392,16 @@ clocks and estimated wires. Each run has a record beside this file.
      -
      -
      -
+   * - V4
+     - e313481
+     - ``puw_vga`` with its bus pins moved, whole sign-off and record (FAIL:
+       mutants only)
+     - +0.618 (sign-off)
+     - 0.00
+     - +0.003 (sign-off)
+     - 0
+     - 0
+     - 701,687
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -370,9 +419,13 @@ written by ``make path-classes``), ``g1-g3-layouts-4.0.rst``,
 ``g6-4.0-on-kit-liberty.rst`` (with its class tables in ``g6-classes.rst``,
 written by ``make path-classes CLASS_LIBRARY=kit``), ``e2-e3-eco2.rst``,
 ``so12-release-4.1.rst`` (with its class tables in ``so12-classes.rst``,
-written by ``make eco-classes``), ``m4-mutants-puw-vga.rst``. ``signoff.csv``
+written by ``make eco-classes``), ``v1-trial-synthesis.rst``,
+``v2-first-placement-vga.rst``, ``so13-first-pass-puw.rst``,
+``v3-first-pass-vga.rst``, ``m4-mutants-puw-vga.rst`` and
+``v4-pins-vga.rst``. ``signoff.csv``
 holds the figures of ``puw`` (SO11's and SO12's, release 4.0), of
-``puw_eco2`` (SO12's, release 4.1) and of ``puw_eco1``
+``puw_eco2`` (SO12's, release 4.1, which no configuration at the head
+reads now), of ``puw_vga`` (V4's) and of ``puw_eco1``
 (SO8's, release 2.1, which no configuration reads now), written by
 sign-off's record, which its record check compares with later runs. SO3 to
 SO5 had written 1.1's. In SO8's row, the first figure is 2.0's level and the
@@ -390,4 +443,6 @@ PW2's DEF and scaled to 700 pixels, ``final-4.0.png`` that of release
 4.0's build SO11 and ``final-4.1.png`` that of release 4.1's build SO12,
 drawn the same way. ``eco2-cells.png`` shows where ECO 2 changed cells in
 SO12's layout and ``eco2-e2-cells.png`` those of the trial run E2, both
-drawn by ``make eco-picture``.
+drawn by ``make eco-picture``. ``place-vga.png`` and ``congestion-vga.png``
+are V2's placement of ``puw_vga`` and its estimated congestion, drawn and
+reduced the same way.
