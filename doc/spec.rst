@@ -2034,9 +2034,9 @@ files that each step's log shows it read.
    * - hand-off timing models
      - kit, 0.1.4
      - kit, 0.1.4
-   * - our timing scripts (path classes, retry check)
+   * - our timing scripts (path classes, retry check, placed timing)
      - either for path classes, kit for the retry check
-     - kit, 0.1.4
+     - kit, 0.1.4 (the platform's copy on request for path classes)
 
 This closes finding R41-1 for the product. ``puw`` is laid out anew from the
 parameterized RTL at 144 MHz, in its outline and at release 4.0's pin
@@ -2049,10 +2049,13 @@ Bench runs
 
 A derivative row takes 1,280 cycles, twice the product's, and a whole frame
 614,400. The product's runs, mostly whole frames, took 43 s together in SO12,
-where sign-off advises 40 s. The derivative's runs are therefore strips of 48
-rows or fewer, about 69,000 cycles each with the latency. A whole frame is
-used only where the frame wrap at 480 rows needs it, and the bench time is
-recorded at each level.
+where sign-off advises 40 s. The derivative's bench is the product's with
+``PUW_VGA`` defined, and its seven runs work on strips (``+rows=N``): the
+workload measures its pixel interval over rows 96 to 143 of a 144-row strip,
+and five more runs end after 24 or 48 rows. Only ``gaps`` and ``framing``
+send a whole frame, because the frame wrap at 480 rows needs one. The runs'
+cycles are in ``tb/README.rst``. Together they took 41 s in run V3 and 25 s
+in run V4, which ran on a less loaded machine.
 
 RTL freeze
 ~~~~~~~~~~
