@@ -22,6 +22,12 @@ and a layout with 18 changed cells. A chip that times the block with the
 kit's current library takes 4.1's views. Everything below holds for both
 releases unless it names one.
 
+A derivative for a 640x480 sensor, ``puw_vga``, is being built from the
+same RTL at 120 MHz, with ten 1024x32 macros, the product's ports, register
+map and port budgets, and an outline of 3183.84 x 2124.36 um (section
+"Derivative puw_vga" of :doc:`spec`). It has no release and no hand-off views
+yet, and nothing on this page applies to it until it has.
+
 Release 4.0 is the 144 MHz speed grade of release 3.0. Its ``clk`` runs at
 6.944 ns at the slow corner, so one depth pixel every two cycles carries a
 72 Mpixel/s burst. Function, confidence rule, register map, ports, schedule
