@@ -445,4 +445,6 @@ drawn the same way. ``eco2-cells.png`` shows where ECO 2 changed cells in
 SO12's layout and ``eco2-e2-cells.png`` those of the trial run E2, both
 drawn by ``make eco-picture``. ``place-vga.png`` and ``congestion-vga.png``
 are V2's placement of ``puw_vga`` and its estimated congestion, drawn and
-reduced the same way.
+reduced the same way, and ``final-vga.png`` is V4's routed layout of
+``puw_vga``, drawn by ``scripts/layout_picture.tcl`` from V4's DEF and
+scaled to 700 pixels.
