@@ -42,7 +42,8 @@ Hand-off views
 --------------
 
 ``make handoff HANDOFF_RUN=NAME`` writes the views of one build into
-``build/handoff``, from that build's routed database, with a ``MANIFEST.rst``
+``build/handoff``, from the routed database that sign-off reads (the ECO
+stage's), with a ``MANIFEST.rst``
 that gives each file's corner, size and SHA-256, and the commit and run that
 made them, and the revision of the standard-cell Liberty that the timing
 models were written on. Release 4.1's views come from the ECO's routed
@@ -50,7 +51,10 @@ database of the build SO12, with models on revision 0.1.4, and release
 4.0's came from SO11's, with models on 0.1.3 (``make handoff
 HANDOFF_VARIANT=base`` writes those). ``make handoff-readback`` then reads
 every view back with open tools only, as SO12 did
-(``runs/so12-release-4.1.rst``).
+(``runs/so12-release-4.1.rst``). With ``LEVEL=puw_vga`` both targets do
+the same for the derivative, from the flow's routed database, into
+``build/puw_vga/handoff``, and its files are named ``puw_vga`` in place of
+``puw``.
 
 .. list-table::
    :header-rows: 1

@@ -128,9 +128,9 @@ check-floorplan-bad:
 # Hand-off views: GDS, LEF, a Liberty model for each corner, netlist, SPEF and constraints
 HANDOFF_DIR ?= $(LEVEL_BUILD)/handoff
 
-# The views come from this build's own routed database, the flow's (base)
-# unless HANDOFF_VARIANT=eco names the ECO stage's
-HANDOFF_VARIANT ?= base
+# The views come from the routed database that the level signs off, the ECO
+# stage's at puw and the flow's (base) at puw_vga, unless HANDOFF_VARIANT names another
+HANDOFF_VARIANT ?= $(SIGNOFF_VARIANT)
 HANDOFF_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(HANDOFF_VARIANT)
 
 # The timing models come from a copy of the final layout whose constraints
@@ -154,7 +154,7 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb
 	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/$(LEVEL)_func.sdc func $(FUNC_SDC)
 	tclsh scripts/handoff_sdc.tcl $(HANDOFF_DIR)/$(LEVEL)_shift.sdc shift $(SHIFT_SDC)
 	cp scripts/cell_list.tcl $(HANDOFF_DIR)/
-	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RUN) $(SLOW_LIB)
+	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(HANDOFF_RUN) $(SLOW_LIB) $(LEVEL)
 
 # The pin table from a routed DEF, release 3.0's (SO9's) in the committed file
 PIN_PLACES_DEF ?= $(LAYOUT_RESULTS)/6_final.def

@@ -1,9 +1,9 @@
 # Manifest of the hand-off folder
-#   tclsh scripts/handoff_manifest.tcl HANDOFF_DIR RUN_NAME CELL_LIBERTY
+#   tclsh scripts/handoff_manifest.tcl HANDOFF_DIR RUN_NAME CELL_LIBERTY LEVEL
 
-lassign $argv handoff_dir run_name cell_lib
-if {$handoff_dir eq "" || $run_name eq "" || $cell_lib eq ""} {
-  puts stderr "usage: tclsh scripts/handoff_manifest.tcl HANDOFF_DIR RUN_NAME CELL_LIBERTY"
+lassign $argv handoff_dir run_name cell_lib level
+if {$handoff_dir eq "" || $run_name eq "" || $cell_lib eq "" || $level eq ""} {
+  puts stderr "usage: tclsh scripts/handoff_manifest.tcl HANDOFF_DIR RUN_NAME CELL_LIBERTY LEVEL"
   exit 1
 }
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -26,12 +26,12 @@ proc model_corner {file} {
 
 # Corner of the kit's SRAM view that the flow reads with each model
 proc sram_corner {corner} {
-  set channel [open [file join $::root flow config.mk]]
+  set channel [open [file join $::root flow common.mk]]
   set text [read $channel]
   close $channel
   set key [string toupper $corner]
-  if {![regexp "ADDITIONAL_${key}_LIBS\\s*=\\s*\\S*_(\\d+)p(\\d+)V_(m?)(\\d+)C\\.lib" $text -> volts decimals minus degrees]} {
-    error "no $corner SRAM view in flow/config.mk"
+  if {![regexp -line "^export ${key}_LIB_FILES\\s*=.*\\$\\(SRAM\\)_\[a-z\]+_(\\d+)p(\\d+)V_(m?)(\\d+)C\\.lib\\s*$" $text -> volts decimals minus degrees]} {
+    error "no $corner SRAM view in flow/common.mk"
   }
   return "$volts.$decimals V, [expr {$minus eq "m" ? "-" : ""}]$degrees C"
 }
@@ -46,14 +46,14 @@ if {![regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)} $header -> cell_revision]
 set model "timing model from the routed layout and its parasitics, on revision $cell_revision of the standard-cell Liberty"
 
 set views [list \
-  puw.gds "layout, with the kit's SRAM and standard-cell layouts merged" "" \
-  puw.lef "abstract: pins and obstructions, the fuse keep-out open on Metal1 to Metal4" "" \
-  puw_slow.lib $model slow \
-  puw_fast.lib $model fast \
-  puw.v "routed netlist, without fill and antenna cells" "" \
-  puw.spef "parasitics of the routed layout" "one extraction, read at both corners" \
-  puw_func.sdc "stand-alone constraints of the functional mode" "" \
-  puw_shift.sdc "stand-alone constraints of the scan shift mode" "" \
+  $level.gds "layout, with the kit's SRAM and standard-cell layouts merged" "" \
+  $level.lef "abstract: pins and obstructions, the fuse keep-out open on Metal1 to Metal4" "" \
+  ${level}_slow.lib $model slow \
+  ${level}_fast.lib $model fast \
+  $level.v "routed netlist, without fill and antenna cells" "" \
+  $level.spef "parasitics of the routed layout" "one extraction, read at both corners" \
+  ${level}_func.sdc "stand-alone constraints of the functional mode" "" \
+  ${level}_shift.sdc "stand-alone constraints of the scan shift mode" "" \
   cell_list.tcl "derives the approved cell list from the installed Liberty and checks a netlist against it" ""]
 
 # Every listed view present, and nothing else
@@ -84,8 +84,9 @@ foreach {name content corner} $views {
 }
 
 set channel [open [file join $handoff_dir MANIFEST.rst] w]
-puts $channel "Hand-off views of puw"
-puts $channel "====================="
+set title "Hand-off views of $level"
+puts $channel $title
+puts $channel [string repeat = [string length $title]]
 puts $channel ""
 puts $channel "Built from commit ``$commit`` in run $run_name."
 puts $channel ""

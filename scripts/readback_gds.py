@@ -10,6 +10,7 @@ import klayout.db as kdb
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--lef", required=True)
+parser.add_argument("--top", required=True, help="the block's cell name")
 parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties (.lyp)")
 arguments = parser.parse_args()
 
@@ -88,11 +89,12 @@ dbu = layout.dbu
 
 # Top cell and outline
 tops = layout.top_cells()
-result("top_cell", len(tops) == 1 and tops[0].name == "puw",
+design = arguments.top
+result("top_cell", len(tops) == 1 and tops[0].name == design,
        f"{len(tops)} top cells: {', '.join(cell.name for cell in tops[:5])}")
-top = layout.cell("puw")
+top = layout.cell(design)
 if top is None:
-    print("GDS read-back failed: no cell puw")
+    print(f"GDS read-back failed: no cell {design}")
     sys.exit(1)
 
 box = top.bbox()
@@ -103,9 +105,9 @@ result("outline", max(offsets) <= 1,
        f"bounding box {box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f} um, "
        f"LEF size {size[0]:.3f} x {size[1]:.3f} um, largest offset {max(offsets)} units of {dbu} um")
 
-# Cells: every cell that puw places carries shapes or cells of its own. The
+# Cells: every cell that the block places carries shapes or cells of its own. The
 # kit's SRAM layout holds a few empty cells inside the macro, so only the
-# cells placed in puw itself are tested.
+# cells placed in the block itself are tested.
 placed = {}
 for instance in top.each_inst():
     name = instance.cell.name
@@ -116,13 +118,13 @@ for name, count in placed.items():
     kinds[kind] += count
 macros = [f"{count} {name}" for name, count in sorted(placed.items())
           if not name.startswith(("sg13g2_", "VIA_"))]
-print(f"INFO cells: {layout.cells()} in the file, {len(list(top.called_cells()))} under puw, "
-      f"{len(placed)} placed in puw: " + ", ".join(f"{count} {kind}" for kind, count in kinds.items()))
+print(f"INFO cells: {layout.cells()} in the file, {len(list(top.called_cells()))} under {design}, "
+      f"{len(placed)} placed in {design}: " + ", ".join(f"{count} {kind}" for kind, count in kinds.items()))
 print(f"INFO macros: {', '.join(macros) or 'none'}")
 empty = [name for name in sorted(placed) if layout.cell(name).is_empty()]
 result("cells_merged", not empty,
-       f"{len(empty)} empty cells placed in puw {', '.join(empty[:5])}" if empty
-       else "every cell placed in puw has its layout")
+       f"{len(empty)} empty cells placed in {design} {', '.join(empty[:5])}" if empty
+       else f"every cell placed in {design} has its layout")
 
 # Layers
 layers = []

@@ -6,9 +6,10 @@ read_lef $::env(BLOCK_LEF)
 set db [ord::get_db]
 set tech [$db getTech]
 set dbu [$tech getDbUnitsPerMicron]
-set master [$db findMaster puw]
+set design $::env(DESIGN)
+set master [$db findMaster $design]
 if {$master eq "NULL"} {
-  puts "FAIL macro: no macro puw in $::env(BLOCK_LEF)"
+  puts "FAIL macro: no macro $design in $::env(BLOCK_LEF)"
   exit 1
 }
 set failures 0

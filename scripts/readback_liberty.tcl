@@ -2,8 +2,9 @@
 
 set corner $::env(CORNER)
 set lib_file $::env(LIB_FILE)
+set design $::env(DESIGN)
 read_liberty $lib_file
-set cell [get_lib_cells puw/puw]
+set cell [get_lib_cells $design/$design]
 set failures 0
 
 proc result {name passed detail} {
@@ -61,7 +62,7 @@ close $channel
 # Ports of the model
 set model_ports [dict create]
 set clock_ports {}
-foreach port [get_lib_pins puw/puw/*] {
+foreach port [get_lib_pins $design/$design/*] {
   if {[$port is_bus] || [$port is_pwr_gnd]} continue
   dict set model_ports [$port name] [get_property $port direction]
   if {[get_property $port is_clock]} {
@@ -338,7 +339,7 @@ file mkdir $scratch
 set wrapper [file join $scratch readback_${corner}.v]
 set declarations {}
 set connections {}
-foreach port [get_lib_pins puw/puw/*] {
+foreach port [get_lib_pins $design/$design/*] {
   if {[$port is_bus_bit] || [$port is_pwr_gnd]} continue
   set name [$port name]
   set range ""
@@ -358,7 +359,7 @@ foreach port [get_lib_pins puw/puw/*] {
 set channel [open $wrapper w]
 puts $channel "module readback ([join $connections {, }]);"
 puts $channel [join $declarations "\n"]
-puts $channel "  puw u_puw ([join [lmap name $connections {format ".%s(%s)" $name $name}] {, }]);"
+puts $channel "  $design u_block ([join [lmap name $connections {format ".%s(%s)" $name $name}] {, }]);"
 puts $channel "endmodule"
 close $channel
 read_verilog $wrapper
@@ -429,11 +430,11 @@ dict for {group names} $members {
       set end [worst [get_ports $name] min]
       dict lappend buckets [list $clock early] [list [sta::time_sta_ui [$end data_arrival_time]] $name]
     } else {
-      set end [worst [get_pins u_puw/$name] max]
+      set end [worst [get_pins u_block/$name] max]
       if {$end ne ""} {
         dict lappend buckets [list $clock setup] [list [expr {$period - [sta::time_sta_ui [$end data_required_time]]}] $name]
       }
-      set end [worst [get_pins u_puw/$name] min]
+      set end [worst [get_pins u_block/$name] min]
       if {$end ne ""} {
         dict lappend buckets [list $clock hold] [list [sta::time_sta_ui [$end data_required_time]] $name]
       }

@@ -5,7 +5,7 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(NETLIST)
-link_design puw
+link_design $::env(DESIGN)
 foreach sdc $::env(SDC) {
   read_sdc $sdc
 }
