@@ -20,6 +20,12 @@ else
 $(error LEVEL is puw or puw_vga, not $(LEVEL))
 endif
 
+# Layout that a level signs off and hands off. The product closes with the
+# ECO stage (eco), and the derivative's first pass is the flow's own layout (base).
+SIGNOFF_VARIANT_puw := eco
+SIGNOFF_VARIANT_puw_vga := base
+SIGNOFF_VARIANT ?= $(SIGNOFF_VARIANT_$(LEVEL))
+
 # Kit views. The standard-cell Liberty of every step comes from flow/libraries.mk.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 include flow/libraries.mk
@@ -90,12 +96,7 @@ $(FLOW_SDC): $(CLOCKS_SDC) constraints/func.sdc constraints/flow_scan.sdc
 	cat $^ > $@
 
 # Whole sign-off of one level: the build to GDS, the sign-off command and
-# our own checks on the routed layout. The product closes with the ECO stage,
-# whose layout is signed off (eco); the derivative's first pass is the flow's
-# own layout (base).
-SIGNOFF_VARIANT_puw := eco
-SIGNOFF_VARIANT_puw_vga := base
-SIGNOFF_VARIANT ?= $(SIGNOFF_VARIANT_$(LEVEL))
+# our own checks on the routed layout
 FINAL = $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(SIGNOFF_VARIANT)/6_final
 SIGNOFF_FLAGS ?=
 

@@ -132,6 +132,7 @@ HANDOFF_DIR ?= $(LEVEL_BUILD)/handoff
 # stage's at puw and the flow's (base) at puw_vga, unless HANDOFF_VARIANT names another
 HANDOFF_VARIANT ?= $(SIGNOFF_VARIANT)
 HANDOFF_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(HANDOFF_VARIANT)
+HANDOFF_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/$(LEVEL)/$(HANDOFF_VARIANT)
 
 # The timing models come from a copy of the final layout whose constraints
 # drop set_driving_cell: those lines name the slow library, which a fast-corner
@@ -145,6 +146,7 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb
 	for corner in slow fast; do \
 	  $(LAYOUT_FLOW) FLOW_VARIANT=$(HANDOFF_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_handoff CORNERS=$$corner || exit 1; \
 	  cp $(HANDOFF_RESULTS)/$(LEVEL)_$$corner.lib $(HANDOFF_DIR)/; \
+	  cp $(HANDOFF_LOGS)/generate_abstract.log $(HANDOFF_LOGS)/generate_abstract_$$corner.log; \
 	done
 	tclsh flow/handoff_lef.tcl $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(LEVEL).gds

@@ -125,12 +125,27 @@ proc sdc_record {command args} {
   return ""
 }
 
+# A clock's period, from the create_clock already read in this mode
+proc sdc_property {object property} {
+  if {$property ne "period"} {
+    error "get_property $property is not read back"
+  }
+  foreach entry [expr {[dict exists $::constraints $::sdc_mode] ? [dict get $::constraints $::sdc_mode] : {}}] {
+    lassign $entry command flags options
+    if {$command eq "create_clock" && [dict exists $options -name] && [dict get $options -name] eq $object} {
+      return [dict get $options -period]
+    }
+  }
+  error "no period of clock $object before its get_property"
+}
+
 proc read_constraints {mode files} {
   set ::sdc_mode $mode
   set reader [interp create]
   $reader alias get_ports sdc_ports
   $reader alias all_inputs sdc_ports -filter "direction == input" *
   $reader alias all_outputs sdc_ports -filter "direction == output" *
+  $reader alias get_property sdc_property
   $reader eval {
     proc get_clocks {names} {return $names}
     proc at_mean_arrival {clock} {return [list -clock $clock]}
