@@ -402,6 +402,17 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0
      - 701,687
+   * - SO14
+     - 765b5d5
+     - both levels from an empty build on a new machine, whole sign-off and
+       own checks (``puw`` PASS, ``puw_vga`` OPEN: mutants), then hand-off
+       views of both at 8503ad6
+     - +0.268 / +0.618 (sign-off)
+     - 0.00
+     - +0.055 / +0.003 (sign-off)
+     - 0
+     - 0
+     - 657,081 / 701,687
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -421,8 +432,8 @@ written by ``make path-classes CLASS_LIBRARY=kit``), ``e2-e3-eco2.rst``,
 ``so12-release-4.1.rst`` (with its class tables in ``so12-classes.rst``,
 written by ``make eco-classes``), ``v1-trial-synthesis.rst``,
 ``v2-first-placement-vga.rst``, ``so13-first-pass-puw.rst``,
-``v3-first-pass-vga.rst``, ``m4-mutants-puw-vga.rst`` and
-``v4-pins-vga.rst``. ``signoff.csv``
+``v3-first-pass-vga.rst``, ``m4-mutants-puw-vga.rst``,
+``v4-pins-vga.rst`` and ``so14-both-levels-from-empty-build.rst``. ``signoff.csv``
 holds the figures of ``puw`` (SO11's and SO12's, release 4.0), of
 ``puw_eco2`` (SO12's, release 4.1, which no configuration at the head
 reads now), of ``puw_vga`` (V4's) and of ``puw_eco1``
