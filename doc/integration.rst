@@ -25,8 +25,9 @@ releases unless it names one.
 A derivative for a 640x480 sensor, ``puw_vga``, is being built from the
 same RTL at 120 MHz, with ten 1024x32 macros, the product's ports, register
 map and port budgets, and an outline of 3183.84 x 2124.36 um (section
-"Derivative puw_vga" of :doc:`spec`). It has no release and no hand-off views
-yet, and nothing on this page applies to it until it has.
+"Derivative puw_vga" of :doc:`spec`). It has no release yet. Its development
+views can be built and read back as the product's are (below), but nothing
+on this page applies to it until it has a release.
 
 Release 4.0 is the 144 MHz speed grade of release 3.0. Its ``clk`` runs at
 6.944 ns at the slow corner, so one depth pixel every two cycles carries a
