@@ -71,6 +71,13 @@ committed files.
 
 No endpoint fails at either level, so TNS is zero in every mode and corner.
 
+Every step's log at both levels, from synthesis to the final report, the ECO
+stage and the timing models, names ``sg13g2_stdcell_slow_1p08V_125C.lib`` and
+``sg13g2_stdcell_fast_1p32V_m40C.lib`` from
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib`` and no other
+standard-cell Liberty, and sign-off's timing scripts read the kit's three
+corners from the same folder.
+
 Placed timing
 -------------
 
