@@ -206,7 +206,9 @@ CI
 --
 
 ``.ci/run`` in a fresh clone at 765b5d5, with an empty ``HOME``, beside SO14:
-19 passed, 0 failed, in 13 min 19 s.
+19 passed, 0 failed, in 13 min 19 s. Again in a fresh clone at a163a08, after
+the hand-off fixes, with an empty build folder: 19 passed, 0 failed, in
+12 min 56 s.
 
 Not run or not checked
 ----------------------
