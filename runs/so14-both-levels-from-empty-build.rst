@@ -210,11 +210,56 @@ CI
 the hand-off fixes, with an empty build folder: 19 passed, 0 failed, in
 12 min 56 s.
 
+The kit's extra DRC rules
+-------------------------
+
+``make extra-drc`` (``scripts/extra_drc.sh``, the kit's maximal deck, deep
+mode) ran on both hand-off GDS files, side by side with 4 threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Exit
+     - Found
+   * - ``puw``, 4 threads, 05:24 to 06:29 UTC
+     - 292, report written
+     - signal 11 after the report, so the script failed it
+     - M2.c1: 4
+   * - ``puw``, 8 threads, 07:10 to 08:08 UTC
+     - 292, report written
+     - 0
+     - M2.c1: 4
+   * - ``puw_vga``, 4 threads, 05:24 to 07:01 UTC
+     - 292, report written
+     - 0
+     - M2.c1: 6
+
+The first run of ``puw`` finished every rule and wrote its report, then
+KLayout 0.30.8 crashed while freeing its deep shape store:
+
+.. code-block:: text
+
+   06:29:00 Number of DRC errors for maximum rule set: 4
+   06:29:00 ERROR: Signal number: 11
+   extra_drc: FAIL: the deck did not end (exit 11) after 292 rules
+
+The second run on the same GDS ended with exit 0 and the same markers, and
+it is the one we count. ``scripts/drc_markers.py`` places every marker in
+the kit's SRAM layout. At ``puw`` the four markers sit in the row-decoder
+cell ``RM_IHPSG13_2P_ROWDEC7`` at (9.51, 5.14) and (9.99, 5.14) um in that
+cell, 40 places over the ten macros, the same as on 2.0 to 4.1. At
+``puw_vga`` the six markers sit in the 1024x32 macro's
+``RM_IHPSG13_2P_ROWDEC8`` at the same two places in the cell, 40 places.
+Deep mode reports that cell in more than one variant. Nothing is found in
+our own logic or wiring. No waiver is written, and the markers stay open.
+
 Not run or not checked
 ----------------------
 
-- The kit's extra DRC rules on both hand-off GDS files were started after
-  the hand-off build; their result is not part of this record.
+- The crash of the first ``puw`` run is not explained. It came after the
+  report was complete, and a second run ended cleanly.
 - Power is sign-off's, at the typical corner, without glitch power.
 - These are development views, not a release. ``runs/signoff.csv`` was not
   rewritten.
