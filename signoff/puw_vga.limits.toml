@@ -105,3 +105,9 @@ max = 2000
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 8992
+
+# Outline fixed at the derivative's RTL freeze: 3183.84 x 2124.36 um (1.5:1),
+# from 52% starting utilization of its trial netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 6763623

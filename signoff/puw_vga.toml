@@ -31,12 +31,6 @@ sdc = ["constraints/shift.sdc"]
 [decks]
 extra_rules = false
 
-# The outline fixed at the derivative's RTL freeze: 3183.84 x 2124.36 um
-# (1.5:1), from 52% starting utilization of run V1's netlist
-[[goal]]
-figure = "die_area_um2"
-max = 6763623
-
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
