@@ -80,6 +80,12 @@ $(SYNTH)/inputs.sha256: $(CELLS)/dont_use.txt FORCE
 
 equiv: $(SYNTH)/equiv/report.json
 
+# Register bits behind clock gates and on the free clock, from the synthesized netlist
+.PHONY: gating
+gating: $(SYNTH)/$(LEVEL).v
+	python3 scripts/gating_bits.py $< --list > $(SYNTH)/gating.txt
+	head -n 6 $(SYNTH)/gating.txt
+
 equiv-place: $(EQUIV_PLACE)/report.json
 
 $(EQUIV_PLACE)/report.json: $(LAYOUT_RESULTS)/3_place.odb

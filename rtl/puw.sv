@@ -191,6 +191,7 @@ module puw #(
   puw_regs u_regs (
     .hclk            (hclk),
     .hresetn         (hresetn),
+    .scan_en         (scan_en),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -311,6 +312,7 @@ module puw #(
   ) u_f1_in (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .f1_valid        (f1_valid),
     .f1_phase        (f1_phase),
     .f1_amp          (f1_amp),

@@ -13,6 +13,7 @@ module puw_f1_in #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     f1_valid,
   input  logic [11:0]              f1_phase,
@@ -66,6 +67,8 @@ module puw_f1_in #(
   logic       head_valid;
   logic       push;
   logic       pop;
+  logic       push_clk;
+  logic [DEPTH-1:0] entry_clk;
 
   logic                  stage_active;
   logic                  stage_tag;
@@ -133,20 +136,46 @@ module puw_f1_in #(
   assign pop = take | drop;
   assign next_count = count_q + {2'b00, push} - {2'b00, pop};
 
+  // Each entry is clocked only by a push into it, and the write pointer only
+  // by a push, whatever the frame size
+  puw_icg u_push_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    puw_icg u_gate (
+      .clk         (clk),
+      .enable      (push && (write_ptr_q == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q[i] <= '0;
+      end else begin
+        entry_q[i] <= incoming;
+      end
+    end
+  end
+
+  always_ff @(posedge push_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+    end else begin
+      write_ptr_q <= write_ptr_q + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_q[i] <= '0;
-      end
       read_ptr_q <= '0;
-      write_ptr_q <= '0;
       count_q <= '0;
       ready_q <= 1'b0;
     end else begin
-      if (push) begin
-        entry_q[write_ptr_q] <= incoming;
-        write_ptr_q <= write_ptr_q + 2'd1;
-      end
       if (pop) begin
         a_pop_valid: assert (head_valid);
         read_ptr_q <= read_ptr_q + 2'd1;

@@ -8,6 +8,7 @@
 module puw_regs (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [11:0] haddr,
   // Only htrans[1] and hwdata[16:0] are read.
@@ -73,6 +74,7 @@ module puw_regs (
   logic [5:2]  flags_set;
   logic [5:2]  flags_clear;
   logic [15:0] frame_count_q;
+  logic        frame_count_clk;
   logic        irq_q;
 
   logic        apply_req_q;
@@ -267,15 +269,27 @@ module puw_regs (
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      flags_q       <= 4'd0;
-      frame_count_q <= 16'd0;
-      irq_q         <= 1'b0;
+      flags_q <= 4'd0;
+      irq_q   <= 1'b0;
     end else begin
       flags_q <= (flags_q & ~flags_clear) | flags_set;
-      if (event_rise[FRAME_DONE]) begin
-        frame_count_q <= frame_count_q + 16'd1;
-      end
-      irq_q <= |(flags_q & irq_enable_q);
+      irq_q   <= |(flags_q & irq_enable_q);
+    end
+  end
+
+  // Frame count, clocked only by a frame's end, whatever the frame size
+  puw_icg u_frame_count_gate (
+    .clk         (hclk),
+    .enable      (event_rise[FRAME_DONE]),
+    .test_enable (scan_en),
+    .gated_clk   (frame_count_clk)
+  );
+
+  always_ff @(posedge frame_count_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      frame_count_q <= 16'd0;
+    end else begin
+      frame_count_q <= frame_count_q + 16'd1;
     end
   end
 
