@@ -20,10 +20,9 @@ else
 $(error LEVEL is puw or puw_vga, not $(LEVEL))
 endif
 
-# Layout that a level signs off and hands off. The product closes with the
-# ECO stage (eco), and the derivative's first pass is the flow's own layout (base).
+# Layout that a level signs off and hands off: the ECO stage's at both levels
 SIGNOFF_VARIANT_puw := eco
-SIGNOFF_VARIANT_puw_vga := base
+SIGNOFF_VARIANT_puw_vga := eco
 SIGNOFF_VARIANT ?= $(SIGNOFF_VARIANT_$(LEVEL))
 
 # Kit views. The standard-cell Liberty of every step comes from flow/libraries.mk.

@@ -13,3 +13,10 @@ set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clo
 # Sign-off holds test_mode in both modes (0 in func, 1 in shift), so the flow holds it at the
 # functional value; the reset bypass and the macro enables are then timed as in func.
 set_case_analysis 0 [get_ports test_mode]
+
+# Crossings with hold, as in shift
+# In shift the tester drives clk and hclk from one source, so the synchronizers' first stages and
+# the holding set are timed for hold between the two trees. The functional constraints set those
+# checks false, so we restore them here and the flow repairs them with the rest.
+set_multicycle_path 0 -hold -reset_path -to [get_pins -hierarchical *stage1_q*/D]
+set_multicycle_path 0 -hold -reset_path -from [get_cells *u_regs.hold_*] -to [get_clocks clk]
