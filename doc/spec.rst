@@ -141,8 +141,10 @@ Registers that load in one cycle of a slot sit behind clock gates
 (``puw_icg`` on ``sg13g2_slgcp_1``) that open in that cycle only: each lane's
 running sum while it steps and each of its banks when it files a block, the
 tree's group registers, level stages, slot count and vector store in the
-slots that load them, the macro pin registers when they capture, and the
-unwrapper's and vote's pipeline in cycle B. The unwrapper's residual
+slots that load them, the macro pin registers when they capture, the
+unwrapper's and vote's pipeline in cycle B, and each entry of the
+first-frequency input buffer, its write pointer and the frame count when
+they load. The unwrapper's residual
 registers, where the retry decision starts, and the controller stay on the
 free clock. Each gate's test enable is ``scan_en``, so every register shifts
 in scan.
@@ -2063,8 +2065,8 @@ RTL freeze
 The derivative's RTL is frozen at commit 018e7c6, after the first full pass
 of both levels (runs SO13 and V3), and with it the outline of ``puw_vga``.
 The outline comes from run V1's netlist by the product's search at 52%, and
-it joins the derivative's limits as a goal on die area (6,763,623 um2 in
-``signoff/puw_vga.toml``). After freeze an RTL change needs a reason from a
+it joins the derivative's limits as a goal on die area (6,763,623 um2, now
+in the locked ``signoff/puw_vga.limits.toml``). After freeze an RTL change needs a reason from a
 report, a review or a failing test, and the floorplan script takes the
 outline as given (``FROZEN_DIE_WIDTH`` in the level's flow settings) and
 only reports the utilization that the netlist then gives.
@@ -2087,3 +2089,77 @@ only reports the utilization that the netlist then gives.
 
 The keep-out is a quarter of the width by a third of the height (795.96 by
 708.12 um), rounded out to the sites and rows as in the product.
+
+Release 5.0: closing both levels
+--------------------------------
+
+Release 5.0 releases ``puw`` and ``puw_vga`` together from one RTL. Two
+changes come from the first full pass of the derivative.
+
+Clock gates at either frame size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run V1 showed that synthesis gated the four entries of the first-frequency
+input buffer (92 bits), its write pointer and the frame count by inference
+at 320x240 but left them on the free clock at 640x480, 110 bits in all. Its
+note gives the reason: at 640x480 it judged those sets too small to pay for
+their gates. That is a cost rule of synthesis, not a change of function, so
+we put the registers behind wrapped gates (``puw_icg``) in the RTL: one gate
+for each entry, opened by a push into it, one for the write pointer, opened
+by any push, and one for the frame count, opened by a frame's end. The
+register file's writable fields, which synthesis gates by inference at both
+sizes, stay as they are. ``make gating`` counts the register bits of a
+synthesized netlist.
+
+.. list-table:: Register bits by clock, synthesized netlists
+   :header-rows: 1
+
+   * - Level
+     - Clock gates
+     - Gated bits
+     - Load-enable bits on the free clock
+     - Bits that load every cycle
+   * - ``puw``, before
+     - 159
+     - 4,018
+     - 1,362
+     - 65
+   * - ``puw``, after
+     - 146
+     - 4,018
+     - 1,362
+     - 65
+   * - ``puw_vga``, before
+     - 140
+     - 4,411
+     - 1,502
+     - 65
+   * - ``puw_vga``, after
+     - 146
+     - 4,521
+     - 1,392
+     - 65
+
+The product gates the same bits as before with fewer gates, because one
+wrapped gate serves a whole entry where each inferred gate served six bits.
+Its RTL is still equivalent to release 4.1's synthesized netlist (``make
+equiv-release``). The load-enable bits left on the free clock are the same
+at both levels: the unwrapper's residual registers and the controller, which
+this plan keeps there, and pipeline registers whose enable synthesis keeps as
+a multiplexer.
+
+Hold between the two clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift the tester drives ``clk`` and ``hclk`` from one source, so the shift
+mode times the synchronizers' first stages and the holding set for hold
+between the two trees. The functional constraints set those checks false,
+and the flow repairs against the functional constraints, so nothing repaired
+them. At ``puw_vga`` the event request into its synchronizer ended at
++0.003 ns at the fast corner. The ``hclk`` tree's root delay matches the
+mean register arrival of ``clk`` at the slow corner, but this
+synchronizer's leaf is clocked 0.19 ns after the launching register at the
+fast corner, and the path is a single register output. The flow's
+constraints (``constraints/flow_scan.sdc``) now restore hold on those paths,
+so the clock tree stage and global routing repair them with the rest. The
+ECO stage then closes both levels, as it closed release 4.1.
