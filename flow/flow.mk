@@ -129,7 +129,7 @@ check-floorplan-bad:
 HANDOFF_DIR ?= $(LEVEL_BUILD)/handoff
 
 # The views come from the routed database that the level signs off, the ECO
-# stage's at puw and the flow's (base) at puw_vga, unless HANDOFF_VARIANT names another
+# stage's at both levels, unless HANDOFF_VARIANT names another
 HANDOFF_VARIANT ?= $(SIGNOFF_VARIANT)
 HANDOFF_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(HANDOFF_VARIANT)
 HANDOFF_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/$(LEVEL)/$(HANDOFF_VARIANT)
