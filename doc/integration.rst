@@ -5,8 +5,21 @@ The depth processor carries one Rembang-PUW. This page is for the chip team
 that places it: what the hand-off contains, how the block is clocked, reset,
 powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
-:doc:`spec`. Figures come from the release build SO12 of release 4.1
-(``runs/so12-release-4.1.rst``) unless they name another run.
+:doc:`spec`.
+
+Release 5.0 releases the block at two levels built from one RTL: the product
+``puw`` for a 320x240 sensor at 144 MHz, and for the first time its
+derivative ``puw_vga`` for a 640x480 sensor at 120 MHz, with ten 1024x32
+macros (section "Derivative puw_vga" of :doc:`spec`). Both levels have the
+same ports, register map, modes and port budgets in nanoseconds. The
+sections Hand-off views, What the chip provides, Software sequence, Scan and
+Later changes therefore hold for both levels, and the derivative's own
+figures for them are in its section. The sections Port budgets, Clock
+grades, Outline and keep-out, Power and Known limits describe the product.
+Their figures come from the release build SO12 of release 4.1
+(``runs/so12-release-4.1.rst``) unless they name another run. The section
+Derivative puw_vga at the end of this page gives the derivative's outline,
+pins, macros, supplies, clocks and power.
 
 Release 4.1 is release 4.0 timed and closed on the kit's own standard-cell
 Liberty, revision 0.1.4, where 4.0 was signed off on the flow platform's
@@ -19,15 +32,8 @@ database resized 13 cells and added 5 hold buffers, so 4.1 meets setup by
 +0.053 ns and hold by +0.033 ns on 0.1.4. Its function, netlist, pins, LEF
 and outline are 4.0's, and the chip sees no change but new timing models
 and a layout with 18 changed cells. A chip that times the block with the
-kit's current library takes 4.1's views. Everything below holds for both
-releases unless it names one.
-
-A derivative for a 640x480 sensor, ``puw_vga``, is being built from the
-same RTL at 120 MHz, with ten 1024x32 macros, the product's ports, register
-map and port budgets, and an outline of 3183.84 x 2124.36 um (section
-"Derivative puw_vga" of :doc:`spec`). It has no release yet. Its development
-views can be built and read back as the product's are (below), but nothing
-on this page applies to it until it has a release.
+kit's current library takes 4.1's views. The product's sections hold for
+both releases unless they name one.
 
 Release 4.0 is the 144 MHz speed grade of release 3.0. Its ``clk`` runs at
 6.944 ns at the slow corner, so one depth pixel every two cycles carries a
@@ -53,9 +59,7 @@ database of the build SO12, with models on revision 0.1.4, and release
 HANDOFF_VARIANT=base`` writes those). ``make handoff-readback`` then reads
 every view back with open tools only, as SO12 did
 (``runs/so12-release-4.1.rst``). With ``LEVEL=puw_vga`` both targets do
-the same for the derivative, from the flow's routed database, into
-``build/puw_vga/handoff``, and its files are named ``puw_vga`` in place of
-``puw``.
+the same for the derivative, whose views differ as its section says.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +206,8 @@ revision (143.6 uJ for 4.0 on the platform's) against 3.0's 142.3 uJ.
 What the chip provides
 ----------------------
 
-- Two clock networks, one to ``clk`` (144 MHz, or 120 MHz for that grade)
-  and one to ``hclk`` (60 MHz),
+- Two clock networks, one to ``clk`` (144 MHz, or 120 MHz for that grade
+  and for the derivative) and one to ``hclk`` (60 MHz),
   asynchronous to each other in normal operation. In scan test both come
   from one tester source at 25 MHz. The shift mode times the paths between
   the two trees (the synchronizers' first stages) as if both pins were
@@ -219,8 +223,8 @@ What the chip provides
   Activ 28%, Metal1 24%, Metal2 to Metal4 17 to 19%, Metal5 7% and TopMetal1
   6%, below the minimums of 35% (25% on TopMetal1), so fill must be added
   over the block on the chip's merged layout. These figures were measured
-  on 1.1's layout (``runs/so4-release.rst``). The deck was not run on 2.0 or
-  3.0.
+  on 1.1's layout (``runs/so4-release.rst``). The deck was not run on 2.0,
+  3.0 or the derivative.
 - A reading of the kit's extra DRC rules on the merged layout. In their
   deep (hierarchical) mode they report four markers of M2.c1 (Metal2 endcap
   enclosure of Via1) in the SRAM's row-decoder cell ``RM_IHPSG13_2P_ROWDEC7``,
@@ -298,3 +302,291 @@ weakness of the testbench at ``SEARCH_X`` = 3 are listed in
 ``signoff/pending``. The smallest margins on the kit's revision are setup
 +0.053 ns into the lanes and hold +0.033 ns at the fast corner, on
 ``scan_in[2]`` into a macro pin register.
+
+Derivative puw_vga
+------------------
+
+``puw_vga`` is the block for a 640x480 sensor, built from the product's RTL
+with the frame size as a parameter. It runs ``clk`` at 120 MHz, where one
+depth pixel every two cycles carries the sensor's 60 Mpixel/s burst, and its
+ten SRAMs are ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` macros of 685.49 x
+385.37 um. The ports, register map, modes, clock names and cell list are the
+product's, and :doc:`interface` gives the few figures that follow the frame
+size. Its figures on this page come from run SO14
+(``runs/so14-both-levels-from-empty-build.rst``), which built and signed off
+both levels from an empty build folder, and from runs V3 and V4
+(``runs/v3-first-pass-vga.rst``, ``runs/v4-pins-vga.rst``) where only they
+give one.
+
+Outline and fuse keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is 3183.84 x 2124.36 um, fixed at the derivative's RTL freeze. As
+at the product, the southwest corner belongs to the chip's calibration fuse
+bank. The keep-out is a quarter of the width by a third of the height, from
+(0, 0) to (795.96, 708.12) um. The floorplan rounds it out to whole sites
+and rows, with room for the rails of the row above, so the block has no
+cells and no shapes on Metal1 to Metal4 up to (796.32, 710.64) um, and its
+abstract leaves the corner open on those layers up to the same point. On
+Metal1 the opening ends at 710.42 um, because the filler cells of the row
+above reach 0.22 um below it with their rails. The abstract opens only
+Metal1 to Metal4 there, and the block's TopMetal1 stripes cross the corner,
+so the fuse bank must route below Metal5.
+
+Macro rows
+~~~~~~~~~~
+
+Four rows of the taller 1024x32 macro would leave too little height for the
+logic between them, so the derivative places its ten macros in three rows.
+No macro is rotated, and each has its signal pins on Metal2 along one long
+edge, which faces the logic. ``flow/macros_puw_vga.tcl`` computes the places
+from the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros, west to east
+     - Lower-left corners (um)
+     - Orientation
+   * - N1, at the top of the core
+     - window macros 3, 4 and 5 (phase), then the vote macro
+     - (7.68, 1731.24), (835.20, 1731.24), (1662.72, 1731.24),
+       (2490.24, 1731.24)
+     - R0, pins facing south
+   * - N2, below the north channel
+     - window macros 0, 1 and 2 (intensity)
+     - (7.68, 1224.72), (835.20, 1224.72), (1662.72, 1224.72)
+     - R0, pins facing south
+   * - S1, at the bottom of the core east of the keep-out
+     - first-frequency macros F0, F1 and F2
+     - (878.40, 7.56), (1684.32, 7.56), (2490.24, 7.56)
+     - MX (mirrored, FS in DEF), pins facing north
+
+The instances are ``u_puw.u_win_store.g_ram[i].u_ram.g_macro.u_macro`` for
+window macro i, ``u_puw.u_f1_store.g_ram[i].u_ram.g_macro.u_macro`` for
+F0 to F2 and ``u_puw.u_vote.u_ram.g_macro.u_macro``. The columns of N1 and
+N2 line up, so the gaps between them, 142.03 um each, run straight through
+both rows. Between N2 and N1 lies the north channel, 121.15 um high, which
+holds N1's pin registers and write drivers. N2 leaves its east column open
+under the vote macro. The main band between S1 and N2 is about 832 um high
+and holds the logic, from west to east the input and control, the SAD
+lanes, the tree, warp and unwrapper, and the vote and output. The gaps in
+S1 are 120.43 um wide, and F0 stands about 82 um east of the keep-out.
+Every macro has a 40 um halo without cells.
+
+Pins
+~~~~
+
+The pins sit on the edges that face their neighbours, as at the product.
+The layout scripts (``flow/pins.tcl``) derive each group's span from the
+outline and the macro rows, and the pin placer puts each pin on a place
+inside its span. Pins on the west and east edges are on Metal3 at places
+0.84 um apart, and pins on the north and south edges on Metal4 at places
+0.96 um apart. The derivative has no table of fixed pin places, as the
+product has, so a pin can move inside its span from one build to the next.
+The abstract of the release gives each pin's place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and span
+     - Ports
+     - Pins
+     - Layer
+     - Budget
+   * - west, y from 956.42 to 976.42 um, the middle of the main band at
+       the root of the clock tree
+     - ``clk``
+     - 1
+     - Metal3
+     -
+   * - west, y from 748.12 to 1184.72 um, the main band above the keep-out
+     - ``rst_n``, ``f2_*``
+     - 28
+     - Metal3
+     - 3.3 ns (``rst_n`` within one ``clk`` period)
+   * - east, y from 432.93 to 1184.72 um, the main band
+     - ``depth_*``
+     - 28
+     - Metal3
+     - 3.8 ns
+   * - north, x from 703.17 to 825.20 um, N1's west gap
+     - ``f1_*``
+     - 27
+     - Metal4
+     - 4.2 ns
+   * - north, x from 2358.21 to 2480.24 um, N1's east gap beside the
+       register file
+     - ``hclk``, ``hresetn``, the other ``h*`` ports, ``irq``
+     - 89
+     - Metal4
+     - 7.5 ns on ``hclk``
+   * - south, x from 1573.89 to 1674.32 um, between F0 and F1
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - Metal4
+     - 40% of the clock's period (3.333 ns, or 6.667 ns on ``hclk`` for
+       chain 7)
+
+In the scan shift mode every port has 16 ns, 40% of the shift period. The
+north spans keep 10 um of clearance at each macro, and so does the south
+span at F0 and F1. The bus pins all sit in N1's east gap because the
+register file is placed there. In run V3 two ``hwdata`` pins in the middle
+gap had their input buffers at the register file, and their Metal5 wires
+across window macro 5 broke the antenna rule (V4 moved them).
+
+Supplies
+~~~~~~~~
+
+The grid is the product's. The block's supply pins ``VDD`` and ``VSS`` are
+TopMetal1 stripes, 2.2 um wide, that run north to south over the whole
+height of the block. ``VDD`` and ``VSS`` alternate every 37.8 um, so each
+net has 42 stripes at a pitch of 75.6 um. The chip connects them from
+TopMetal2, which the block leaves free. Inside the block, the rows' Metal1
+rails connect to the TopMetal1 stripes, and Metal5 straps of both nets every
+40 um over each macro connect its Metal4 supply pins to them. The macros'
+``VDD!`` and ``VDDARRAY!`` pins are both joined to ``VDD`` inside, so the
+block has one supply pair.
+
+The static drop inside the block is 0.087% of the supply (1.04 mV in V4, the
+same percentage in SO14), computed as at the product, so the chip's grid,
+bumps and package may take up to 2.9% of the 3% limit.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+``clk`` runs at 120 MHz (8.333 ns) and ``hclk`` at 60 MHz, asynchronous to
+``clk``, in the functional mode. In scan shift both come from one tester
+source at 25 MHz, as at the product. ``constraints/puw_vga_clocks.sdc``
+creates ``clk`` with 0.25 ns of setup uncertainty, and the rest of the
+constraints are the product's files, which take their bounds from that
+period.
+
+The crossings are those of the product. Every path into a synchronizer's
+first stage, from the register file's holding set into the ``clk`` domain,
+and from ``rst_n`` is bounded to one ``clk`` period, 8.333 ns, without clock
+latency, and is not checked for hold in the functional mode. In the shift
+mode the paths between the two trees, into the synchronizers and from the
+holding set, are timed for setup and hold as if both clock pins were driven
+together. In SO14 the smallest hold margin of the shift mode was
++0.003 ns at the fast corner, on the event request into its synchronizer.
+The flow now repairs those paths for hold, and the ECO stage closes the
+derivative as it closes the product (section "Release 5.0: closing both
+levels" of :doc:`spec`). A chip that skews the two clock pins further in
+test must keep the capture pulses of the two clocks apart.
+
+The macro clock pins lead the ``clk`` registers, as at the product. In SO14
+the lead was 1.181 to 1.225 ns at the slow corner and 0.462 to 0.485 ns at
+the fast corner, inside the window of 0.90 to 1.50 ns at the slow corner
+that the flow checks.
+
+Port budgets and register arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are the product's in nanoseconds (see the pin table above), and
+our constraints count them from the mean clock arrival at the block's
+registers, as at the product. The hand-off SDC files write them against the
+clock ports with ideal clocks. SO14's record does not give the mean arrival,
+so we give it as sign-off's timing check measures it on the ECO stage's
+layout of commit edb1927 (setup +0.697 ns, hold +0.050 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk`` registers
+     - 2.732 ns
+     - 1.141 ns
+   * - ``hclk`` registers
+     - 2.793 ns
+     - 1.176 ns
+
+So an input budget of 3.3 ns on ``f2_*`` lets the data arrive
+3.3 + 2.732 = 6.032 ns after the edge at the ``clk`` pin at the slow corner.
+At 120 MHz the block keeps 8.333 - 3.8 = 4.533 ns for each path behind the
+depth outputs. A chip that times the block by its Liberty models needs no
+adjustment, because the models contain the insertion delay. A chip that
+budgets from the SDC files alone must add the table's arrival to each input
+delay and subtract it from each output delay at that corner.
+
+Timing in SO14
+~~~~~~~~~~~~~~
+
+.. list-table:: Worst slack with sign-off's extraction, SO14
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - functional, slow
+     - +0.618 ns
+     - +0.191 ns
+   * - functional, fast
+     - +2.730 ns
+     - +0.021 ns
+   * - scan shift, slow
+     - +16.032 ns
+     - +0.100 ns
+   * - scan shift, fast
+     - +20.162 ns
+     - +0.003 ns
+
+No endpoint fails. The retry decision closes in one cycle with +1.187 ns at
+the slow corner, and the layout has 212 hold buffers (1,588 um2).
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative draws 65.0 mW on its workload at 120 MHz (SO14, as in V4):
+38.1 mW in the ten SRAMs, 7.3 mW in the clock network, 13.9 mW in the
+registers and 5.7 mW in the logic (V4). Sign-off computes it as at the
+product, at the typical corner (1.20 V, 25 C) from the routed netlist and
+its extracted parasitics. The derivative's workload run is a strip of 144
+rows at full rate, since whole frames take too long for the bench. Against
+the product at 144 MHz, the SRAMs take more and the clock network, registers
+and logic less. SO14's netlist predates the clock gates that release 5.0
+adds for the first-frequency input buffer and the frame count, which
+synthesis had left on the free clock at this frame size (110 register
+bits).
+
+Views and timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff LEVEL=puw_vga HANDOFF_RUN=NAME`` writes the views of the
+table in Hand-off views into ``build/puw_vga/handoff``, with ``puw_vga`` in
+place of ``puw`` in every file name (``puw_vga.gds``, ``puw_vga.lef``,
+``puw_vga_slow.lib``, ``puw_vga_fast.lib``, ``puw_vga.v``,
+``puw_vga.spef``, ``puw_vga_func.sdc`` and ``puw_vga_shift.sdc``), beside
+``cell_list.tcl`` and the manifest. Both levels now take their views from
+the ECO stage's routed database, which is the layout that each level signs
+off. SO14's derivative views came from the flow's own routed database,
+because the ECO stage closed only the product then. ``make handoff-readback
+LEVEL=puw_vga`` reads them back, and it passed on SO14's views. The timing
+models read the 1024x32 macro's views at 1.08 V, 125 C and at 1.32 V,
+-55 C, and ``puw_vga_func.sdc`` starts with the derivative's 8.333 ns clock.
+
+The timing models are written as at the product. Each corner is written in
+a session of its own, from the routed layout with its extracted parasitics
+and the flow's functional constraints without the ports' driving cell, so
+the chip's own drivers count once and the fast model carries only
+fast-corner delays. The models time the functional mode with ``test_mode``
+at 0. They leave out the scan shift mode, which only ``puw_vga_shift.sdc``
+describes, and the typical corner, at which sign-off computes power.
+
+Test and known limits
+~~~~~~~~~~~~~~~~~~~~~
+
+Scan is the product's with longer chains. Chains 0 to 6 hold 839 or 840
+``clk`` flops each and chain 7 the 99 ``hclk`` flops (SO14). The kit's
+extra DRC rules on SO14's GDS find six M2.c1 markers in the 1024x32 macro's
+row-decoder cell ``RM_IHPSG13_2P_ROWDEC8``, at the same two places in the
+cell as at the product, so 40 places over the ten macros, and nothing in
+our own logic or wiring. No waiver is written.
+
+The derivative has 30,938 synthesized cells (run V3). In SO14 it passed
+every sign-off check but the testbench's mutant bar, which caught 23 of 30
+mutants against 26. The miss stands in ``signoff/pending`` with the reason
+that each of the seven survivors changes no output.
