@@ -31,7 +31,9 @@ steps, and R41-3 by the plan of the derivative's bench runs. V-1 to V-7 come
 from the review of that section, which worked the floorplan's area and pin
 counts, the window bus across the gaps, the macro timing at both corners,
 the counts at the frame wrap, the latency bound and the bench time through
-it.
+it. R5-1 to R5-4 come from the review of that first full pass of both
+levels (run SO14) and are covered by release 5.0 (section "Release 5.0:
+closing both levels" of :doc:`spec`, and ``runs/r5-closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +389,41 @@ it.
      - minor
      - The table gives the setup uncertainty of each clock in each mode.
      - Sign-off's ``sdc`` check against ``puw_vga``'s limits.
+   * - R5-1
+     - Sign-off's mutant check at ``puw_vga`` caught 23 of 30 against the
+       bar of 26 in SO14 (control 17 of 20, met). The seven survivors were
+       argued to change no output by reasoning alone.
+     - serious
+     - MUTANTS_FIX
+     - MUTANTS_COVER
+   * - R5-2
+     - Hold at the fast corner of ``puw_vga`` was +0.003 ns in ``shift`` and
+       +0.021 ns in ``func`` on the flow's layout, and the ECO stage had not
+       run at that level. The thinnest path was not the reset's removal but
+       the event request into its synchronizer, a crossing from ``clk`` to
+       ``hclk`` that only the shift mode times for hold.
+     - serious
+     - The flow's constraints restore hold on the crossings, so the clock
+       tree stage and global routing repair them, and the ECO stage closes
+       ``puw_vga`` as it closes ``puw``.
+     - Sign-off's ``slack`` and our hold-buffer check on both levels'
+       layouts in the release build of 5.0.
+   * - R5-3
+     - Synthesis left 110 register bits of ``puw_vga`` on the free clock
+       (the first-frequency input entries, their write pointer and the frame
+       count), which it gated at 320x240, 19 gates fewer than the product.
+     - minor
+     - Those registers sit behind wrapped clock gates in the RTL at both
+       levels. The product's RTL stays equivalent to release 4.1's netlist.
+     - ``make gating`` at both levels (4,521 gated bits at ``puw_vga``,
+       4,411 before, and 4,018 at ``puw`` as before) and ``make
+       equiv-release``.
+   * - R5-4
+     - The README's table of ``puw_vga`` called the locked 62,000 cells the
+       planned size, which is about 30,500.
+     - minor
+     - The table gives the planned size and the limit apart.
+     - The README of release 5.0.
 
 Known blemishes
 ---------------

@@ -9,16 +9,40 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Pin registers freed for legalization: $freed"
 
-# Port buffers
-# Later timing repair may take a port's buffer out and hang logic on the
-# port's net, which leaves the port unbuffered. Each port net with a single
-# buffer or inverter is held with that cell from here on.
+# Inputs that buffer_ports passed over
+# At puw_vga buffer_ports leaves f1_valid on its logic gate, which sign-off's
+# port check fails, so every input with logic on its net gets a buffer here.
+set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1} {
+    set lib_cell [lindex [get_lib_cells [[[[lindex $loads 0] getInst] getMaster] getName]] 0]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} continue
+  }
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [$net getName]] -location $location \
+    -buffer_name "port_input_buffer_$added" -net_name "port_input_net_$added"
+  puts "Input buffer added at [$bterm getName]"
+  incr added
+}
+puts "Input buffers added: $added"
+
+# Port buffers
+# Later timing repair may take a port's buffer out and hang logic on the
+# port's net, which leaves the port unbuffered. Each port net with a single
+# buffer or inverter is held with that cell from here on.
 set held 0
 set unbuffered {}
 foreach bterm [[ord::get_db_block] getBTerms] {
