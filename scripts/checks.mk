@@ -164,10 +164,10 @@ check-search-x6:
 	  grep -H 'FIGURE latency_max_cycles\|BENCH PASS' $$test.log; \
 	done
 
-# Worst slack by path class in each mode and corner, on the routed layout and
-# the parasitics that a sign-off run extracted from it
+# Worst slack by path class in each mode and corner, on the routed layout that
+# the level signs off and the parasitics that a sign-off run extracted from it
 CLASS_RUN ?= $(BUILD)/signoff/$(LEVEL)
-CLASS_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+CLASS_DEF ?= $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(SIGNOFF_VARIANT)/6_final.def
 CLASS_OUT ?= $(LEVEL_BUILD)/path-classes
 CLASS_TITLE ?= Worst slack by path class
 
