@@ -187,6 +187,36 @@ module puw_tb;
       fail("irq high while hresetn is low");
   end
 
+  // Registered outputs change only at an edge of their clock, or as their
+  // reset begins.
+  realtime clk_edge_time = -1;
+  realtime hclk_edge_time = -1;
+  realtime core_reset_time = -1;
+  realtime bus_reset_time = -1;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge hclk)
+    hclk_edge_time = $realtime;
+
+  always @(negedge rst_n)
+    core_reset_time = $realtime;
+
+  always @(negedge hresetn)
+    bus_reset_time = $realtime;
+
+  always @(f2_ready, f1_ready, depth_valid, depth_dist, depth_conf, depth_sof, depth_eol) begin
+    if (cycle >= 2 && $realtime != clk_edge_time && $realtime != core_reset_time)
+      fail($sformatf("stream output changed between clk edges: f2_ready %0b f1_ready %0b depth_valid %0b",
+                     f2_ready, f1_ready, depth_valid));
+  end
+
+  always @(irq) begin
+    if (cycle >= 2 && $realtime != hclk_edge_time && $realtime != bus_reset_time)
+      fail($sformatf("irq changed to %0b between hclk edges", irq));
+  end
+
   // A core reset clears the depth word at once, even a pulse between two edges.
   always @(negedge rst_n)
     resets_begun++;

@@ -90,15 +90,37 @@ module puw_tb_ahb (
     sampled_error = hresp;
   end
 
-  // hrdata reads 0 outside the data phase of an OKAY read, checked at every edge
+  // Slave outputs at every edge: hrdata reads 0 outside the data phase of an
+  // OKAY read, and every cycle outside the two of an ERROR response is OKAY
+  // with no wait state, idle cycles and the bus reset included.
   bit read_data_phase = 0;
+  int error_cycle = 0;
 
   always @(posedge hclk) begin
+    bit access;
+    bit legal;
+
+    if (!hresetn) begin
+      read_data_phase = 0;
+      error_cycle = 0;
+    end
     if (!read_data_phase && hrdata != 0)
       fail($sformatf("hrdata 0x%08h outside a read's data phase", hrdata));
-    if (hreadyout)
-      read_data_phase = hresetn && hsel && htrans[1] && !hwrite && hsize == WORD && haddr[1:0] == 2'b00 &&
-                        haddr <= REG_FRAME_COUNT;
+    if (error_cycle == 0 && (hresp || !hreadyout))
+      fail($sformatf("hresp %0b hreadyout %0b outside an ERROR response", hresp, hreadyout));
+    if (error_cycle == 1 && (!hresp || hreadyout))
+      fail($sformatf("hresp %0b hreadyout %0b in the first cycle of an ERROR response", hresp, hreadyout));
+    if (error_cycle == 2 && (!hresp || !hreadyout))
+      fail($sformatf("hresp %0b hreadyout %0b in the second cycle of an ERROR response", hresp, hreadyout));
+
+    if (hreadyout) begin
+      access = hresetn && hsel && htrans[1];
+      legal = hsize == WORD && haddr[1:0] == 2'b00 && haddr <= REG_FRAME_COUNT;
+      read_data_phase = access && legal && !hwrite;
+      error_cycle = (access && !legal) ? 1 : 0;
+    end
+    else
+      error_cycle = 2;
   end
 
   // The master drives 1 ns after the hclk edge. At the edge itself the
