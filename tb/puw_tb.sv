@@ -61,6 +61,23 @@ module puw_tb;
   logic        depth_sof;
   logic        depth_eol;
 
+  // Valid pulses between two clk edges while a stream offers nothing. The
+  // block samples valid only at the edge, and its readies are registered, so
+  // neither the handshake nor the readies may follow a pulse. One cycle in
+  // seven keeps the run time down and still meets both cycles of a slot.
+  logic f2_valid_pulse = 0;
+  logic f1_valid_pulse = 0;
+
+  always @(negedge clk) begin
+    if (cycle >= 2 && cycle % 7 == 3) begin
+      f2_valid_pulse = !f2_valid;
+      f1_valid_pulse = !f1_valid;
+      #(period_ns * 0.2);
+      f2_valid_pulse = 0;
+      f1_valid_pulse = 0;
+    end
+  end
+
 `ifdef PUW_VGA
   puw_vga dut (
 `else
@@ -68,14 +85,14 @@ module puw_tb;
 `endif
     .clk         (clk),
     .rst_n       (rst_n),
-    .f2_valid    (f2_valid),
+    .f2_valid    (f2_valid | f2_valid_pulse),
     .f2_ready    (f2_ready),
     .f2_phase    (f2_phase),
     .f2_amp      (f2_amp),
     .f2_sof      (f2_sof),
     .f2_eol      (f2_eol),
     .f2_fid      (f2_fid),
-    .f1_valid    (f1_valid),
+    .f1_valid    (f1_valid | f1_valid_pulse),
     .f1_ready    (f1_ready),
     .f1_phase    (f1_phase),
     .f1_amp      (f1_amp),
