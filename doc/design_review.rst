@@ -394,8 +394,14 @@ closing both levels" of :doc:`spec`, and ``runs/r5-closure.rst``).
        bar of 26 in SO14 (control 17 of 20, met). The seven survivors were
        argued to change no output by reasoning alone.
      - serious
-     - MUTANTS_FIX
-     - MUTANTS_COVER
+     - None in the design. Four different attempts: bench runs aimed at each
+       survivor, checks of every output in cycles without valid, sign-off's
+       proofs at three patience settings, and our own 30-minute proofs. None
+       caught or proved a survivor, and each survivor's reason why no port
+       shows it is in ``signoff/pending``, so the level is not signed off.
+     - Sign-off's ``mutants`` check of the release build of 5.0, and
+       ``runs/r5-closure.rst`` and ``runs/m5-mutant-proofs-vga.rst`` for the
+       attempts.
    * - R5-2
      - Hold at the fast corner of ``puw_vga`` was +0.003 ns in ``shift`` and
        +0.021 ns in ``func`` on the flow's layout, and the ECO stage had not

@@ -163,3 +163,86 @@ The release run records the new figures. Every own check passes at both
 levels, among them the shift through every chain, the four-state reset run
 and the retry path in one cycle (+1.140 ns at ``puw``, +1.362 ns at
 ``puw_vga``).
+
+R5-1: the mutant bar at puw_vga
+-------------------------------
+
+SO16's draw at ``puw_vga`` is M4's: 23 of 30 caught against 26, and 17 of
+20 in control logic. The survivors are 3, 8, 11, 16, 21, 23 and 24 (and 102,
+103 and 108 in the control draw, whose bar is met). We made four attempts,
+each different, and none moved the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Attempt
+     - What it tried
+     - Result
+   * - 1. Bench runs aimed at each survivor's effect
+     - A scratch run of 24 core resets at shifting offsets over both cycles
+       of a slot, with valid pixels in the unwrapper and the threshold
+       changed between resets, each followed by APPLY and a checked strip
+       (8, 11, 23). 3,000 cycles of ``test_mode`` in mid-traffic, then
+       functional traffic with and without a reset between (16, and 21 and
+       102). Both whole 640x480 frames of ``workload`` and ``stalls`` at two
+       more seeds (3, 21, 24). Each ran against sign-off's own mutated
+       build.
+     - All passed, so nothing was caught. The scratch runs were not kept,
+       because they catch nothing and the bench is near its time advice.
+   * - 2. The bench checks what the outputs do in cycles without valid
+     - The bench already checked the depth outputs and ``hrdata`` in every
+       cycle. It now also checks ``hresp`` and ``hreadyout`` at every
+       ``hclk`` edge outside an ERROR response, that the readies,
+       ``depth_valid`` and the depth outputs change only at a ``clk`` edge or
+       as ``rst_n`` falls and ``irq`` only at an ``hclk`` edge or as
+       ``hresetn`` falls, and pulses ``f2_valid`` and ``f1_valid`` between
+       edges to see that no ready follows them (commits 2ae74ec, 713dfa7).
+       Each new check failed on a scratch copy of the RTL with one fault.
+     - No survivor caught. ``puw`` still passes (26 of 30, 17 of 20).
+   * - 3. Sign-off's own proofs with more patience
+     - ``patience`` = 1, 3 and 12 in copies of ``signoff/puw_vga.toml``,
+       ``--only mutants``.
+     - 23 of 30 at each. Every proof and set-aside analysis ran under the
+       same 20 s CPU limit (``prlimit --cpu=20`` in each proof's command
+       file), whatever the patience, and all ten survivors ended undecided.
+   * - 4. Our own proofs, 30 minutes each
+     - A miter of the RTL and a mutated copy with every input free and the
+       macros as a shared behavioural memory (``scripts/mutant_proof``,
+       ``runs/m5-mutant-proofs-vga.rst``). It finds the lost reset of
+       ``irq_q`` unequal in 15 steps.
+     - All seven undecided at 30 minutes. 16 is proved equal only with
+       ``test_mode`` held at 0.
+
+Why no port shows them, from the schedule and the interface:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Reason
+   * - 3, 24
+     - At ``SEARCH_X`` = 3 the tree reads bank (b mod 2) at column 8b+11,
+       while the lane sums block b+1 into the other bank, and a bank takes
+       partial values only in its own last-column slot, which the true sum
+       replaces before the tree reads it. Only a wider search range shows it,
+       and the bench may not override parameters (``make check-search-x6``
+       runs outside sign-off at the product).
+   * - 8, 11, 23
+     - Each register is loaded before any valid pixel reads it after a
+       reset: a context's threshold in the slot that starts its frame, the
+       phase select with the pin register that it selects, and the residual
+       difference with its pixel, whose valid bit is reset.
+   * - 16
+     - Port B of the window store never writes, and the interface leaves
+       depth words formed from test-mode reads undefined.
+   * - 21
+     - The capture mask is unchanged, so the extra read is never captured
+       or selected, and the address-only write swap never meets it.
+
+The miss stays in ``signoff/pending`` with these reasons, and ``puw_vga`` is
+not signed off. Sign-off's documentation says that patience multiplies every
+tool's time-out, while its mutant proofs kept a fixed limit. We note that
+here, but it is not why the bar is missed: our own proofs with 90 times the
+time did not decide either.
