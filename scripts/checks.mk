@@ -219,3 +219,20 @@ path-classes-120:
 	  CLASS_TITLE="$(CLASS_TITLE) against 3.0's 120 MHz constraints" \
 	  FUNC_SDC="$(addprefix $(GRADE_120_SDC)/,$(notdir $(GRADE_120_FUNC)))" \
 	  SHIFT_SDC="$(GRADE_120_SDC)/$(notdir $(SHIFT_SDC))"
+
+# Longer proofs of puw_vga's mutant survivors than sign-off gives them, one
+# miter per survivor (make -j4 mutant-proofs). The bad input is the lost
+# reset of irq_q, which the bench catches, so its miter must fail.
+MUTANT_SURVIVORS := 3 8 11 16 21 23 24
+MUTANT_PROOF_MINUTES ?= 30
+MUTANT_PROOF := BUILD=$(abspath $(BUILD)) scripts/mutant_proof/run.sh
+
+.PHONY: mutant-proofs mutant-proof-bad
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_SURVIVORS))
+
+mutant-proof-%:
+	$(MUTANT_PROOF) $* $(MUTANT_PROOF_MINUTES)
+
+mutant-proof-bad:
+	$(MUTANT_PROOF) 97 20 | tee $(BUILD)/mutant_proof/bad.log
+	grep -q ' FAIL ' $(BUILD)/mutant_proof/bad.log
