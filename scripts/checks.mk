@@ -234,5 +234,6 @@ mutant-proof-%:
 	$(MUTANT_PROOF) $* $(MUTANT_PROOF_MINUTES)
 
 mutant-proof-bad:
+	mkdir -p $(BUILD)/mutant_proof
 	$(MUTANT_PROOF) 97 20 | tee $(BUILD)/mutant_proof/bad.log
 	grep -q ' FAIL ' $(BUILD)/mutant_proof/bad.log

@@ -66,7 +66,7 @@ run(f"read_verilog -sv -formal {os.environ['PAIR']}")
 run("proc")
 
 miter = design.module(name("miter"))
-clock = key(ys.SigSpec(ys.SigSpec(miter.wire(name("in_clk")))))
+clock = key(ys.SigSpec(miter.wire(name("in_clk"))))
 bus_clock = key(ys.SigSpec(miter.wire(name("in_hclk"))))
 
 # Inputs held low, as the interface allows in normal operation

@@ -14,7 +14,10 @@ root=$(cd "$here/../.." && pwd)
 variant=m$number${HOLD_LOW:+-low-${HOLD_LOW// /-}}
 build=${BUILD:-$root/build}
 work=$build/mutant_proof/$variant
-export TMPDIR=/tmp HOLD_LOW=${HOLD_LOW:-}
+export HOLD_LOW=${HOLD_LOW:-}
+
+# ABC can hang under a long TMPDIR
+export TMPDIR=/tmp
 
 mkdir -p "$work"
 cd "$work"
