@@ -413,6 +413,16 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0
      - 657,081 / 701,687
+   * - M5
+     - fdbe3c1
+     - ``puw_vga`` survivors' own proofs, 30 min each: none proved with every
+       input free, 16 proved equal with ``test_mode`` at 0
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -433,7 +443,8 @@ written by ``make path-classes CLASS_LIBRARY=kit``), ``e2-e3-eco2.rst``,
 written by ``make eco-classes``), ``v1-trial-synthesis.rst``,
 ``v2-first-placement-vga.rst``, ``so13-first-pass-puw.rst``,
 ``v3-first-pass-vga.rst``, ``m4-mutants-puw-vga.rst``,
-``v4-pins-vga.rst`` and ``so14-both-levels-from-empty-build.rst``. ``signoff.csv``
+``v4-pins-vga.rst``, ``so14-both-levels-from-empty-build.rst`` and
+``m5-mutant-proofs-vga.rst``. ``signoff.csv``
 holds the figures of ``puw`` (SO11's and SO12's, release 4.0), of
 ``puw_eco2`` (SO12's, release 4.1, which no configuration at the head
 reads now), of ``puw_vga`` (V4's) and of ``puw_eco1``
