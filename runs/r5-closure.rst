@@ -212,7 +212,8 @@ each different, and none moved the figure.
        ``runs/m5-mutant-proofs-vga.rst``). It finds the lost reset of
        ``irq_q`` unequal in 15 steps.
      - All seven undecided at 30 minutes. 16 is proved equal only with
-       ``test_mode`` held at 0.
+       ``test_mode`` held at 0, where the change vanishes, so that proof
+       says nothing about test mode.
 
 Why no port shows them, from the schedule and the interface:
 
