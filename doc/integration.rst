@@ -17,9 +17,49 @@ Later changes therefore hold for both levels, and the derivative's own
 figures for them are in its section. The sections Port budgets, Clock
 grades, Outline and keep-out, Power and Known limits describe the product.
 Their figures come from the release build SO12 of release 4.1
-(``runs/so12-release-4.1.rst``) unless they name another run. The section
-Derivative puw_vga at the end of this page gives the derivative's outline,
-pins, macros, supplies, clocks and power.
+(``runs/so12-release-4.1.rst``) unless they name another run, and the
+product's figures in 5.0 follow below. The section Derivative puw_vga at the
+end of this page gives the derivative's outline, pins, macros, supplies,
+clocks and power.
+
+In release 5.0 the product keeps 4.1's function, ports, register map,
+outline, pin places and port budgets, and is laid out anew from the
+parameterized RTL (build SO17, ``runs/so17-release-5.0.rst``). Its RTL
+gates the first-frequency input buffer and the frame count with wrapped
+clock gates, where 4.1's synthesis inferred them, and is proved equal to
+4.1's netlist. The chip takes 5.0's views, whose figures differ from 4.1's
+as follows.
+
+.. list-table:: ``puw`` in release 5.0 against 4.1
+   :header-rows: 1
+
+   * - Figure
+     - 4.1 (SO12)
+     - 5.0 (SO17)
+   * - setup, ``func``, slow and fast
+     - +0.053 ns, +1.624 ns
+     - +0.179 ns, +1.648 ns
+   * - hold, ``func`` and ``shift``, fast
+     - +0.033 ns
+     - +0.034 ns
+   * - 120 MHz grade (3.0's constraints), setup and hold
+     - +1.401 ns, +0.033 ns
+     - +1.527 ns, +0.034 ns
+   * - mean ``clk`` register arrival, slow and fast (flow report)
+     - 2.474 ns, 1.065 ns (sign-off)
+     - 2.384 ns, 1.064 ns
+   * - mean ``hclk`` register arrival, slow and fast (flow report)
+     - 2.575 ns, 1.087 ns (sign-off)
+     - 2.557 ns, 1.091 ns
+   * - macro clock lead, slow and fast
+     - 1.255 to 1.320 ns, 0.468 to 0.516 ns
+     - 1.242 to 1.294 ns, 0.472 to 0.511 ns
+   * - power on the workload
+     - 66.9 mW
+     - 66.5 mW
+   * - static IR drop
+     - 0.115%
+     - 0.094%
 
 Release 4.1 is release 4.0 timed and closed on the kit's own standard-cell
 Liberty, revision 0.1.4, where 4.0 was signed off on the flow platform's
@@ -312,11 +352,8 @@ depth pixel every two cycles carries the sensor's 60 Mpixel/s burst, and its
 ten SRAMs are ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` macros of 685.49 x
 385.37 um. The ports, register map, modes, clock names and cell list are the
 product's, and :doc:`interface` gives the few figures that follow the frame
-size. Its figures on this page come from run SO14
-(``runs/so14-both-levels-from-empty-build.rst``), which built and signed off
-both levels from an empty build folder, and from runs V3 and V4
-(``runs/v3-first-pass-vga.rst``, ``runs/v4-pins-vga.rst``) where only they
-give one.
+size. Its figures on this page come from release 5.0's build SO17
+(``runs/so17-release-5.0.rst``) unless they name another run.
 
 Outline and fuse keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,9 +486,9 @@ rails connect to the TopMetal1 stripes, and Metal5 straps of both nets every
 ``VDD!`` and ``VDDARRAY!`` pins are both joined to ``VDD`` inside, so the
 block has one supply pair.
 
-The static drop inside the block is 0.087% of the supply (1.04 mV in V4, the
-same percentage in SO14), computed as at the product, so the chip's grid,
-bumps and package may take up to 2.9% of the 3% limit.
+The static drop inside the block is 0.085% of the supply (1.02 mV),
+computed as at the product, so the chip's grid, bumps and package may take
+up to 2.9% of the 3% limit.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -469,15 +506,15 @@ and from ``rst_n`` is bounded to one ``clk`` period, 8.333 ns, without clock
 latency, and is not checked for hold in the functional mode. In the shift
 mode the paths between the two trees, into the synchronizers and from the
 holding set, are timed for setup and hold as if both clock pins were driven
-together. In SO14 the smallest hold margin of the shift mode was
-+0.003 ns at the fast corner, on the event request into its synchronizer.
-The flow now repairs those paths for hold, and the ECO stage closes the
-derivative as it closes the product (section "Release 5.0: closing both
-levels" of :doc:`spec`). A chip that skews the two clock pins further in
+together. The flow repairs those paths for hold, and the ECO stage closes
+the derivative as it closes the product (section "Release 5.0: closing both
+levels" of :doc:`spec`). In the first full pass (SO14) the event request
+into its synchronizer had only +0.003 ns of hold at the fast corner, and in
+SO17 every such path has more than +0.1 ns. A chip that skews the two clock pins further in
 test must keep the capture pulses of the two clocks apart.
 
-The macro clock pins lead the ``clk`` registers, as at the product. In SO14
-the lead was 1.181 to 1.225 ns at the slow corner and 0.462 to 0.485 ns at
+The macro clock pins lead the ``clk`` registers, as at the product. In SO17
+the lead is 1.240 to 1.269 ns at the slow corner and 0.528 to 0.549 ns at
 the fast corner, inside the window of 0.90 to 1.50 ns at the slow corner
 that the flow checks.
 
@@ -487,9 +524,8 @@ Port budgets and register arrival
 The budgets are the product's in nanoseconds (see the pin table above), and
 our constraints count them from the mean clock arrival at the block's
 registers, as at the product. The hand-off SDC files write them against the
-clock ports with ideal clocks. SO14's record does not give the mean arrival,
-so we give it as sign-off's timing check measures it on the ECO stage's
-layout of commit edb1927 (setup +0.697 ns, hold +0.050 ns):
+clock ports with ideal clocks. The mean register arrival after the clock
+port, as the flow's final report of SO17 measures it, is:
 
 .. list-table::
    :header-rows: 1
@@ -498,59 +534,59 @@ layout of commit edb1927 (setup +0.697 ns, hold +0.050 ns):
      - Slow corner
      - Fast corner
    * - ``clk`` registers
-     - 2.732 ns
-     - 1.141 ns
+     - 2.288 ns
+     - 1.028 ns
    * - ``hclk`` registers
-     - 2.793 ns
-     - 1.176 ns
+     - 2.438 ns
+     - 1.038 ns
 
 So an input budget of 3.3 ns on ``f2_*`` lets the data arrive
-3.3 + 2.732 = 6.032 ns after the edge at the ``clk`` pin at the slow corner.
+3.3 + 2.288 = 5.588 ns after the edge at the ``clk`` pin at the slow corner.
 At 120 MHz the block keeps 8.333 - 3.8 = 4.533 ns for each path behind the
 depth outputs. A chip that times the block by its Liberty models needs no
 adjustment, because the models contain the insertion delay. A chip that
 budgets from the SDC files alone must add the table's arrival to each input
 delay and subtract it from each output delay at that corner.
 
-Timing in SO14
+Timing in SO17
 ~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack with sign-off's extraction, SO14
+.. list-table:: Worst slack with sign-off's extraction, SO17
    :header-rows: 1
 
    * - Mode and corner
      - Setup
      - Hold
    * - functional, slow
-     - +0.618 ns
-     - +0.191 ns
+     - +0.621 ns
+     - +0.272 ns
+   * - functional, typical
+     - +2.244 ns
+     - +0.120 ns
    * - functional, fast
-     - +2.730 ns
-     - +0.021 ns
+     - +2.801 ns
+     - +0.038 ns
    * - scan shift, slow
-     - +16.032 ns
-     - +0.100 ns
+     - +16.697 ns
+     - +0.272 ns
    * - scan shift, fast
-     - +20.162 ns
-     - +0.003 ns
+     - +20.383 ns
+     - +0.038 ns
 
-No endpoint fails. The retry decision closes in one cycle with +1.187 ns at
-the slow corner, and the layout has 212 hold buffers (1,588 um2).
+No endpoint fails. The retry decision closes in one cycle with +1.362 ns at
+the slow corner, and the layout has 731 hold buffers (5,552 um2).
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The derivative draws 65.0 mW on its workload at 120 MHz (SO14, as in V4):
-38.1 mW in the ten SRAMs, 7.3 mW in the clock network, 13.9 mW in the
-registers and 5.7 mW in the logic (V4). Sign-off computes it as at the
+The derivative draws 65.7 mW on its workload at 120 MHz (SO17): 38.1 mW in
+the ten SRAMs, 8.3 mW in the clock network, 13.6 mW in the registers and
+5.7 mW in the logic. Sign-off computes it as at the
 product, at the typical corner (1.20 V, 25 C) from the routed netlist and
 its extracted parasitics. The derivative's workload run is a strip of 144
 rows at full rate, since whole frames take too long for the bench. Against
 the product at 144 MHz, the SRAMs take more and the clock network, registers
-and logic less. SO14's netlist predates the clock gates that release 5.0
-adds for the first-frequency input buffer and the frame count, which
-synthesis had left on the free clock at this frame size (110 register
-bits).
+and logic less.
 
 Views and timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,9 +598,8 @@ place of ``puw`` in every file name (``puw_vga.gds``, ``puw_vga.lef``,
 ``puw_vga.spef``, ``puw_vga_func.sdc`` and ``puw_vga_shift.sdc``), beside
 ``cell_list.tcl`` and the manifest. Both levels now take their views from
 the ECO stage's routed database, which is the layout that each level signs
-off. SO14's derivative views came from the flow's own routed database,
-because the ECO stage closed only the product then. ``make handoff-readback
-LEVEL=puw_vga`` reads them back, and it passed on SO14's views. The timing
+off. ``make handoff-readback LEVEL=puw_vga`` reads them back, and it passed
+on release 5.0's views. The timing
 models read the 1024x32 macro's views at 1.08 V, 125 C and at 1.32 V,
 -55 C, and ``puw_vga_func.sdc`` starts with the derivative's 8.333 ns clock.
 
@@ -580,13 +615,14 @@ Test and known limits
 ~~~~~~~~~~~~~~~~~~~~~
 
 Scan is the product's with longer chains. Chains 0 to 6 hold 839 or 840
-``clk`` flops each and chain 7 the 99 ``hclk`` flops (SO14). The kit's
-extra DRC rules on SO14's GDS find six M2.c1 markers in the 1024x32 macro's
+``clk`` flops each and chain 7 the 99 ``hclk`` flops (SO17). The kit's
+extra DRC rules on SO14's GDS found six M2.c1 markers in the 1024x32 macro's
 row-decoder cell ``RM_IHPSG13_2P_ROWDEC8``, at the same two places in the
 cell as at the product, so 40 places over the ten macros, and nothing in
 our own logic or wiring. No waiver is written.
 
-The derivative has 30,938 synthesized cells (run V3). In SO14 it passed
-every sign-off check but the testbench's mutant bar, which caught 23 of 30
-mutants against 26. The miss stands in ``signoff/pending`` with the reason
-that each of the seven survivors changes no output.
+The derivative has 30,972 synthesized cells (SO17). In release 5.0 it
+passes every sign-off check but the testbench's mutant bar, which catches 23
+of 30 mutants against 26, so it is not signed off. The miss stands in
+``signoff/pending`` with the reason that each of the seven survivors changes
+no output and the four attempts made on them.

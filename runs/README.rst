@@ -423,6 +423,38 @@ clocks and estimated wires. Each run has a record beside this file.
      -
      -
      -
+   * - SO15
+     - edb1927
+     - both levels after the gating RTL and the crossing hold repair, whole
+       sign-off (``puw`` FAIL: record, ``puw_vga`` FAIL: electrical, the
+       unbuffered ``f1_valid``)
+     - +0.179 / +0.697 (sign-off)
+     - 0.00
+     - +0.034 / +0.050 (sign-off)
+     - 0
+     - 0
+     - 655,160 / not kept
+   * - SO16
+     - 0501c19
+     - the same with the port buffer, whole sign-off (``puw`` FAIL: record,
+       ``puw_vga`` OPEN: mutants)
+     - +0.179 / +0.621 (sign-off)
+     - 0.00
+     - +0.034 / +0.038 (sign-off)
+     - 0
+     - 0
+     - 655,160 / 708,959
+   * - SO17
+     - 31b7cec, views and release runs at 40f3423
+     - release build of 5.0 from a fresh clone, ``make signoff`` with
+       ``--record`` (``puw`` PASS, ``puw_vga`` OPEN: mutants), hand-off
+       views, release runs, extra DRC
+     - +0.179 / +0.621 (sign-off)
+     - 0.00
+     - +0.034 / +0.038 (sign-off)
+     - 0
+     - 0
+     - 655,160 / 708,959
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -443,11 +475,12 @@ written by ``make path-classes CLASS_LIBRARY=kit``), ``e2-e3-eco2.rst``,
 written by ``make eco-classes``), ``v1-trial-synthesis.rst``,
 ``v2-first-placement-vga.rst``, ``so13-first-pass-puw.rst``,
 ``v3-first-pass-vga.rst``, ``m4-mutants-puw-vga.rst``,
-``v4-pins-vga.rst``, ``so14-both-levels-from-empty-build.rst`` and
-``m5-mutant-proofs-vga.rst``. ``signoff.csv``
-holds the figures of ``puw`` (SO11's and SO12's, release 4.0), of
+``v4-pins-vga.rst``, ``so14-both-levels-from-empty-build.rst``,
+``m5-mutant-proofs-vga.rst``, ``r5-closure.rst`` (SO15 and SO16) and
+``so17-release-5.0.rst``. ``signoff.csv``
+holds the figures of ``puw`` and ``puw_vga`` from SO17 (release 5.0), of
 ``puw_eco2`` (SO12's, release 4.1, which no configuration at the head
-reads now), of ``puw_vga`` (V4's) and of ``puw_eco1``
+reads now) and of ``puw_eco1``
 (SO8's, release 2.1, which no configuration reads now), written by
 sign-off's record, which its record check compares with later runs. SO3 to
 SO5 had written 1.1's. In SO8's row, the first figure is 2.0's level and the
@@ -469,4 +502,6 @@ drawn by ``make eco-picture``. ``place-vga.png`` and ``congestion-vga.png``
 are V2's placement of ``puw_vga`` and its estimated congestion, drawn and
 reduced the same way, and ``final-vga.png`` is V4's routed layout of
 ``puw_vga``, drawn by ``scripts/layout_picture.tcl`` from V4's DEF and
-scaled to 700 pixels.
+scaled to 700 pixels. ``final-5.0-puw.png`` and ``final-5.0-vga.png``
+are the routed layouts of release 5.0's build SO17 at both levels, drawn the
+same way from the ECO stage's DEF.
