@@ -311,8 +311,8 @@ closing both levels" of :doc:`spec`, and ``runs/r5-closure.rst``).
      - The release steps write the hand-off views before sign-off's record
        rewrites ``runs/signoff.csv``, so the manifest names the commit that
        the views were built from, without local changes.
-     - The release build of release 5.0, whose manifest must name its commit
-       without ``-dirty``.
+     - The release build of release 5.0 (SO17), whose manifests name commit
+       ``40f3423`` without local changes.
    * - R41-3
      - The product's bench runs took 43 s and 47 s together at its two
        levels in SO12, against sign-off's advice of 40 s. A 640x480 row
