@@ -71,7 +71,8 @@
       "+test=core_reset",
       "+test=ahb",
       "+test=short_reset",
-      "+test=ahb +period_ns=8.333"
+      "+test=ahb +period_ns=8.333",
+      "+test=events"
     ],
     "timescale": "1ns/1ps"
   },

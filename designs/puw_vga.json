@@ -73,7 +73,8 @@
       "+test=stalls +seed=1 +rows=48",
       "+test=framing +rows=24",
       "+test=core_reset +rows=24",
-      "+test=ahb +rows=24"
+      "+test=ahb +rows=24",
+      "+test=events"
     ],
     "timescale": "1ns/1ps"
   },

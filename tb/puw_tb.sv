@@ -770,6 +770,135 @@ module puw_tb;
     wait_drained();
   endtask
 
+  // Events raised just after a W1C of their bit. A pixel without sof taken
+  // between frames is dropped and raises F2_FRAMING (F1_FRAMING on the first
+  // frequency). A W1C of that bit, with no read before it, ends its data phase
+  // at the second to seventh hclk edge after the clk cycle in which the pixel
+  // was taken, so before, at and after the moment the event reaches STATUS,
+  // and a second such pixel is taken in the first clk cycles after the clear
+  // (each of the first three clk edges after it must occur). The second event then
+  // comes after the clear, so the bit must read 1 again within
+  // EVENT_LIMIT_NS of that pixel's transfer. Each case ends with a clear and
+  // a read of 0.
+  localparam real EVENT_LIMIT_NS = 200.0;
+
+  realtime taken_time [2];
+
+  always @(posedge clk) begin
+    if (f1_valid && f1_ready)
+      taken_time[0] = $realtime;
+    if (f2_valid && f2_ready)
+      taken_time[1] = $realtime;
+  end
+
+  task automatic stray_pixel(bit second);
+    if (second)
+      f2.push(junk_job(1, 1));
+    else
+      f1.push(junk_job(1, 1));
+  endtask
+
+  task automatic wait_stream_idle(bit second);
+    do
+      @(negedge clk);
+    while (second ? !f2.idle() : !f1.idle());
+  endtask
+
+  task automatic test_events();
+    int checked;
+    int cleared_first;
+    int after_clear [4];
+    real worst_ns;
+
+    checked = 0;
+    cleared_first = 0;
+    after_clear = '{0, 0, 0, 0};
+    worst_ns = 0;
+    configure(CFGA, 1);
+    wait_configured();
+    ahb.write(REG_STATUS, STATUS_MASK);
+    expect_status(CFG_VALID);
+
+    for (int round = 0; round < 2; round++)
+      for (int second = 1; second >= 0; second--)
+        for (int clear_edge = 2; clear_edge < 8; clear_edge++)
+          for (int delay = 0; delay < 4; delay++) begin
+            logic [31:0] flag;
+            logic [31:0] data;
+            realtime first_taken;
+            realtime clear_end;
+            realtime second_taken;
+            realtime seen;
+
+            flag = second ? F2_FRAMING : F1_FRAMING;
+            // a different phase between the clocks in each case
+            repeat (1 + (clear_edge + delay + round) % 5)
+              @(posedge clk);
+            stray_pixel(1'(second));
+            wait_stream_idle(1'(second));
+            first_taken = taken_time[second];
+
+            if (clear_edge > 2) begin
+              repeat (clear_edge - 2)
+                @(posedge hclk);
+              #1;
+            end
+            else
+              #0.5;
+            fork
+              begin
+                ahb.write(REG_STATUS, flag, 1);
+                clear_end = hclk_edge_time;
+              end
+              begin
+                @(posedge hclk);
+                repeat (delay)
+                  @(posedge clk);
+                #0.1;
+                stray_pixel(1'(second));
+              end
+            join
+            wait_stream_idle(1'(second));
+            second_taken = taken_time[second];
+
+            if (second_taken > clear_end) begin
+              int edges;
+              edges = int'($ceil((second_taken - clear_end) / period_ns - 0.001));
+              if (edges >= 1 && edges <= 4)
+                after_clear[edges - 1]++;
+              checked++;
+              seen = 0;
+              while (seen == 0 && $realtime < second_taken + EVENT_LIMIT_NS) begin
+                ahb.read(REG_STATUS, data);
+                if (data & flag)
+                  seen = hclk_edge_time;
+              end
+              if (seen == 0)
+                fail($sformatf("%s: pixel taken %0.1f ns after a W1C of the bit (data phase ended %0.1f ns after the first pixel), bit still 0 after %0.0f ns",
+                               second ? "F2_FRAMING" : "F1_FRAMING", second_taken - clear_end,
+                               clear_end - first_taken, EVENT_LIMIT_NS));
+              else if (seen - second_taken > worst_ns)
+                worst_ns = seen - second_taken;
+            end
+            else
+              cleared_first++;
+
+            repeat (12)
+              @(posedge hclk);
+            ahb.write(REG_STATUS, flag);
+            repeat (12)
+              @(posedge hclk);
+            expect_status(CFG_VALID);
+          end
+
+    ahb.expect_read(REG_FRAME_COUNT, 0);
+    $display("events: %0d second events after the clear, at clk edge 1 to 4 after it: %0d %0d %0d %0d; %0d taken before the clear; worst time to STATUS %0.1f ns",
+             checked, after_clear[0], after_clear[1], after_clear[2], after_clear[3], cleared_first, worst_ns);
+    for (int i = 0; i < 3; i++)
+      if (after_clear[i] == 0)
+        fail($sformatf("no second event taken at clk edge %0d after a clear", i + 1));
+  endtask
+
   // Register file: reset values, every RW register, W1C, IRQ_EN, errors and
   // back-to-back transfers, then one uniform frame and part of a bright one
   task automatic test_ahb();
@@ -968,6 +1097,7 @@ module puw_tb;
       "core_reset": test_core_reset();
       "ahb": test_ahb();
       "short_reset": test_short_reset();
+      "events": test_events();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
