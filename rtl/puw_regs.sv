@@ -91,6 +91,9 @@ module puw_regs (
 
   logic [4:2]  event_pulse;
   logic [4:2]  event_req_q;
+  logic [4:2]  event_more_q;
+  logic [4:2]  event_idle;
+  logic [4:2]  event_launch;
   logic [4:2]  event_ack_clk;
   logic [4:2]  event_req_hclk;
   logic [4:2]  event_seen_q;
@@ -221,15 +224,27 @@ module puw_regs (
   assign core_reset_seen = cfg_valid_seen_q & ~cfg_valid_hclk;
 
   // Event requests, core side
-  // An event that comes while its handshake is still busy merges with the
-  // one before it.
-  assign event_pulse = {ev_frame_done, ev_f1_framing, ev_f2_framing};
+  // Each event kind has a four-phase handshake. An event that comes while its
+  // request is up and not yet acknowledged merges into that request. One that
+  // comes while the acknowledge is up, so after the AHB side has taken the
+  // request into STATUS, is held in event_more_q and raises a request of its
+  // own once the handshake is idle again, so that it sets the bit again after
+  // any clear. The acknowledge reaches the core at most three clk cycles after
+  // the request reaches the AHB side, and a W1C can clear the bit that the
+  // request sets two hclk cycles after that at the earliest, later than three
+  // clk cycles at the block's clock rates, so a merged event always comes
+  // before any clear of its bit.
+  assign event_pulse  = {ev_frame_done, ev_f1_framing, ev_f2_framing};
+  assign event_idle   = ~event_req_q & ~event_ack_clk;
+  assign event_launch = event_idle & (event_pulse | event_more_q);
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      event_req_q <= 3'd0;
+      event_req_q  <= 3'd0;
+      event_more_q <= 3'd0;
     end else begin
-      event_req_q <= (event_req_q | event_pulse) & ~event_ack_clk;
+      event_req_q  <= event_launch | (event_req_q & ~event_ack_clk);
+      event_more_q <= (event_more_q | (event_pulse & event_ack_clk)) & ~event_launch;
     end
   end
 
