@@ -101,9 +101,15 @@ $(FLOW_SDC): $(CLOCKS_SDC) constraints/func.sdc constraints/flow_scan.sdc
 	cat $^ > $@
 
 # Whole sign-off of one level: the build to GDS, the sign-off command and
-# our own checks on the routed layout
+# our own checks on the routed layout. Each own check adds a line to
+# OWN_CHECKS with its result and the netlist, layout or RTL that it ran on.
 FINAL = $(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(SIGNOFF_VARIANT)/6_final
 SIGNOFF_FLAGS ?=
+OWN_CHECKS = $(BUILD)/signoff/$(LEVEL).own-checks.txt
+
+# $(call own_check,NAME,INPUT,COMMAND) runs a check and records it
+own_check = if $(3); then result=PASS; else result=FAIL; status=1; fi; \
+	printf '%-22s %-4s %s\n' '$(1)' $$result '$(2)' >> $(OWN_CHECKS)
 
 # The floorplan targets are read from the routed layout, because the final
 # report removes the keep-out's routing blockages before the GDS is written.
@@ -111,11 +117,16 @@ SIGNOFF_FLAGS ?=
 signoff-level: $(FINAL).odb
 	status=0; \
 	signoff run signoff/$(LEVEL).toml -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LEVEL) || status=1; \
-	tclsh scripts/cell_list.tcl check $(FINAL).v $(CELLS)/allowed.txt || status=1; \
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(LAYOUT_DIR)/results/ihp-sg13g2/$(LEVEL)/$(SIGNOFF_VARIANT)/5_route.def || status=1; \
-	$(MAKE) --no-print-directory check-lead-bad || status=1; \
-	$(MAKE) --no-print-directory checks SHIFT_NETLIST=$(FINAL).v HOLD_DEF=$(FINAL).def \
-	  RETRY_DEF=$(FINAL).def RETRY_SPEF=$(FINAL).spef || status=1; \
+	printf '%-22s %-4s %s\n' check result input > $(OWN_CHECKS); \
+	$(call own_check,cell-list,$(FINAL).v,tclsh scripts/cell_list.tcl check $(FINAL).v $(CELLS)/allowed.txt); \
+	$(call own_check,floorplan,$(dir $(FINAL))5_route.def,$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(dir $(FINAL))5_route.def); \
+	$(call own_check,clock-lead-bad,bad case on $(LAYOUT_RESULTS)/6_final.odb,$(MAKE) --no-print-directory check-lead-bad); \
+	$(call own_check,xprop,RTL rtl/*.sv,$(MAKE) --no-print-directory check-xprop); \
+	$(call own_check,xprop-netlist,$(FINAL).v,$(MAKE) --no-print-directory check-xprop-netlist XPROP_NETLIST=$(FINAL).v); \
+	$(call own_check,scan-shift,$(FINAL).v,$(MAKE) --no-print-directory check-shift SHIFT_NETLIST=$(FINAL).v); \
+	$(call own_check,hold-buffers,$(FINAL).def,$(MAKE) --no-print-directory check-hold-buffers HOLD_DEF=$(FINAL).def); \
+	$(call own_check,retry-path,$(FINAL).def $(FINAL).spef,$(MAKE) --no-print-directory check-retry RETRY_DEF=$(FINAL).def RETRY_SPEF=$(FINAL).spef); \
+	cat $(OWN_CHECKS); \
 	exit $$status
 
 # Both levels, one after the other

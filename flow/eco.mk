@@ -54,21 +54,7 @@ $(ECO_FINAL).odb: $(ECO_RESULTS)/5_route.odb
 $(ECO_RESULTS)/5_route.def: $(ECO_RESULTS)/5_route.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init -threads 4 flow/write_def.tcl
 
-# Own checks on the ECO's routed layout: the cell list, the floorplan and
-# scan targets, the four-state reset run on its netlist, the scan shift
-# through every chain, the hold-buffer share and the retry path
-ECO_CHECKS := $(LEVEL_BUILD)/checks-$(ECO_VARIANT)
-
-.PHONY: eco-checks eco-picture eco-classes
-
-eco-checks: $(ECO_FINAL).odb $(ECO_RESULTS)/5_route.def $(CELLS)/allowed.txt
-	tclsh scripts/cell_list.tcl check $(ECO_FINAL).v $(CELLS)/allowed.txt
-	LEF_FILES="$(LAYOUT_LEFS)" PLACED_DEF=$(ECO_RESULTS)/5_route.def SYNTH_NETLIST=$(LAYOUT_NETLIST) \
-	FLOW_CONFIG="$(LAYOUT_SETTINGS)" openroad -exit -no_init scripts/check_floorplan.tcl
-	$(MAKE) --no-print-directory check-xprop-netlist CHECKS=$(ECO_CHECKS) XPROP_NETLIST=$(ECO_FINAL).v
-	$(MAKE) --no-print-directory check-shift check-hold-buffers check-retry CHECKS=$(ECO_CHECKS) \
-	  SHIFT_NETLIST=$(ECO_FINAL).v HOLD_DEF=$(ECO_FINAL).def \
-	  RETRY_DEF=$(ECO_FINAL).def RETRY_SPEF=$(ECO_FINAL).spef
+.PHONY: eco-picture eco-classes
 
 # Where the changed cells are
 eco-picture: $(ECO_FINAL).odb

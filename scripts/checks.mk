@@ -14,7 +14,7 @@ PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 .PHONY: checks checks-bad check-xprop check-xprop-bad check-win-store-bad check-xprop-netlist check-xprop-netlist-bad check-shift check-shift-bad check-search-x6 \
 	check-hold-buffers check-hold-buffers-bad check-retry check-retry-bad
 
-checks: check-xprop check-shift check-hold-buffers check-retry
+checks: check-xprop check-xprop-netlist check-shift check-hold-buffers check-retry
 checks-bad: check-xprop-bad check-win-store-bad check-xprop-netlist-bad check-shift-bad check-hold-buffers-bad check-retry-bad
 
 # Four-state RTL run, no control output unknown after the resets
