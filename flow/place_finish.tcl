@@ -42,7 +42,38 @@ puts "Input buffers added: $added"
 # Port buffers
 # Later timing repair may take a port's buffer out and hang logic on the
 # port's net, which leaves the port unbuffered. Each port net with a single
-# buffer or inverter is held with that cell from here on.
+# buffer or inverter is held with that cell from here on. Global placement
+# pulls an input's buffer toward its loads, up to 1.4 mm from the pin at
+# puw_vga, and the held net from the pin to the buffer's gate then cannot
+# take an antenna diode (f1_valid broke the Metal5 rule at puw_vga). Each
+# input's cell therefore moves to the row site nearest its pin, where
+# detailed placement legalizes it, and the long wire is the buffer's own
+# output net, which repair and the router treat as any other.
+set rows_near {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set site_width [[$row getSite] getWidth]
+  lappend rows_near [list $x [expr {$x + [$row getSiteCount] * $site_width}] $y $site_width]
+}
+proc site_near_pin {rows bterm inst} {
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach row $rows {
+    lassign $row low high y site_width
+    if {$high - $low < $width} continue
+    set x [expr {$low + max(0, ($pin_x - $width / 2 - $low) / $site_width) * $site_width}]
+    set x [expr {min($x, $low + ($high - $width - $low) / $site_width * $site_width)}]
+    set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+  }
+  return $best
+}
+set moved 0
 set held 0
 set unbuffered {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -62,10 +93,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend unbuffered [$bterm getName]
     continue
   }
+  set cell [lindex $cells 0]
+  if {[$bterm getIoType] eq "INPUT"} {
+    lassign [site_near_pin $rows_near $bterm $cell] distance x y
+    if {$distance ne ""} {
+      $cell setLocation $x $y
+      incr moved
+    }
+  }
   $net setDoNotTouch 1
-  [lindex $cells 0] setDoNotTouch 1
+  $cell setDoNotTouch 1
   incr held
 }
 puts "Port buffers held: $held, ports without one: [llength $unbuffered] [lrange $unbuffered 0 9]"
+puts "Input port buffers moved to their pins: $moved"
 
 source [file join [file dirname [info script]] check_design.tcl]
