@@ -4,19 +4,19 @@ puw,bench_latency_max_cycles,3913
 puw,bench_pixel_interval_x1000,2000
 puw,bench_strip_end_ns,667384
 puw,bench_strip_start_ns,454079
-puw,cell_area_um2,655160
+puw,cell_area_um2,650916
 puw,core_area_um2,4.20149e+06
 puw,die_area_um2,4.26541e+06
 puw,excepted_endpoints,180
 puw,exceptions,9
-puw,hold_slack_ns,0.034234
+puw,hold_slack_ns,0.052847
 puw,max_delays_ns,6.944
 puw,period_ns,6.944
-puw,power_mw,66.4511
-puw,setup_slack_ns,0.178544
-puw,synth_cells,29135
-puw,timed_endpoints,38612
-puw,wire_length_um,2.44499e+06
+puw,power_mw,65.6386
+puw,setup_slack_ns,0.305579
+puw,synth_cells,29155
+puw,timed_endpoints,38645
+puw,wire_length_um,2.43352e+06
 puw_eco1,bench_cycles,311203
 puw_eco1,bench_latency_max_cycles,3913
 puw_eco1,bench_pixel_interval_x1000,2000
@@ -58,16 +58,16 @@ puw_vga,bench_latency_max_cycles,7753
 puw_vga,bench_pixel_interval_x1000,2000
 puw_vga,bench_strip_end_ns,1.60106e+06
 puw_vga,bench_strip_start_ns,1.08903e+06
-puw_vga,cell_area_um2,708959
+puw_vga,cell_area_um2,707357
 puw_vga,core_area_um2,6.68308e+06
 puw_vga,die_area_um2,6.76362e+06
 puw_vga,excepted_endpoints,180
 puw_vga,exceptions,9
-puw_vga,hold_slack_ns,0.038279
+puw_vga,hold_slack_ns,0.038683
 puw_vga,max_delays_ns,8.333
 puw_vga,period_ns,8.333
-puw_vga,power_mw,65.7147
-puw_vga,setup_slack_ns,0.620883
-puw_vga,synth_cells,30972
-puw_vga,timed_endpoints,42363
-puw_vga,wire_length_um,2.65226e+06
+puw_vga,power_mw,65.9254
+puw_vga,setup_slack_ns,0.628464
+puw_vga,synth_cells,30945
+puw_vga,timed_endpoints,42396
+puw_vga,wire_length_um,2.68514e+06
