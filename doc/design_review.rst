@@ -33,7 +33,11 @@ counts, the window bus across the gaps, the macro timing at both corners,
 the counts at the frame wrap, the latency bound and the bench time through
 it. R5-1 to R5-4 come from the review of that first full pass of both
 levels (run SO14) and are covered by release 5.0 (section "Release 5.0:
-closing both levels" of :doc:`spec`, and ``runs/r5-closure.rst``).
+closing both levels" of :doc:`spec`, and ``runs/r5-closure.rst``). R51-1
+and R51-2 come from the verification of release 5.0, and R51-3 from the
+first layout of its repair (SO18); release 5.1 covers them (section
+"Release 5.1: events after a clear" of :doc:`spec`, and
+``runs/so19-release-5.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +424,8 @@ closing both levels" of :doc:`spec`, and ``runs/r5-closure.rst``).
        count), which it gated at 320x240, 19 gates fewer than the product.
      - minor
      - Those registers sit behind wrapped clock gates in the RTL at both
-       levels. The product's RTL stays equivalent to release 4.1's netlist.
+       levels. The product's RTL stayed equivalent to release 4.1's netlist
+       in 5.0.
      - ``make gating`` at both levels (4,521 gated bits at ``puw_vga``,
        4,411 before, and 4,018 at ``puw`` as before) and ``make
        equiv-release``.
@@ -430,6 +435,33 @@ closing both levels" of :doc:`spec`, and ``runs/r5-closure.rst``).
      - minor
      - The table gives the planned size and the limit apart.
      - The README of release 5.0.
+   * - R51-1
+     - A framing event or FRAME_DONE that the core raised while its
+       handshake's acknowledge was high was dropped, though the AHB side had
+       already set the bit, which software may have cleared: the event came
+       after the W1C and the bit stayed 0.
+     - serious
+     - Such an event is held in a pending bit and raises a request of its
+       own once the handshake is idle.
+     - The bench's ``events`` run at both levels (it fails on 9d69731) in
+       sign-off's ``bench`` check.
+   * - R51-2
+     - ``make signoff`` ran the four-state reset run on the RTL alone; the
+       run on the routed netlist stood only in a target that nothing called,
+       and the release 5.0 record claimed it for both layouts.
+     - serious
+     - ``signoff-level`` runs it on each level's final routed netlist and
+       writes what each own check ran on.
+     - ``check-xprop-netlist`` in the release build of 5.1 at both levels.
+   * - R51-3
+     - At ``puw_vga`` the held net from ``f1_valid`` to its input buffer,
+       1,335 um away, broke the Metal5 antenna rule, and a held net takes no
+       diode.
+     - serious
+     - Each input port's buffer moves to the row site nearest its pin
+       before detailed placement.
+     - Sign-off's ``antenna`` check in the release build of 5.1 at both
+       levels.
 
 Known blemishes
 ---------------

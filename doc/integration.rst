@@ -7,7 +7,7 @@ powered and tested, and what the chip must provide around it. The ports and
 registers are in :doc:`interface`, and the floorplan and clocking in
 :doc:`spec`.
 
-Release 5.0 releases the block at two levels built from one RTL: the product
+Release 5.0 released the block at two levels built from one RTL: the product
 ``puw`` for a 320x240 sensor at 144 MHz, and for the first time its
 derivative ``puw_vga`` for a 640x480 sensor at 120 MHz, with ten 1024x32
 macros (section "Derivative puw_vga" of :doc:`spec`). Both levels have the
@@ -18,7 +18,7 @@ figures for them are in its section. The sections Port budgets, Clock
 grades, Outline and keep-out, Power and Known limits describe the product.
 Their figures come from the release build SO12 of release 4.1
 (``runs/so12-release-4.1.rst``) unless they name another run, and the
-product's figures in 5.0 follow below. The section Derivative puw_vga at the
+product's figures in 5.0 and 5.1 follow below. The section Derivative puw_vga at the
 end of this page gives the derivative's outline, pins, macros, supplies,
 clocks and power.
 
@@ -27,39 +27,58 @@ outline, pin places and port budgets, and is laid out anew from the
 parameterized RTL (build SO17, ``runs/so17-release-5.0.rst``). Its RTL
 gates the first-frequency input buffer and the frame count with wrapped
 clock gates, where 4.1's synthesis inferred them, and is proved equal to
-4.1's netlist. The chip takes 5.0's views, whose figures differ from 4.1's
-as follows.
+4.1's netlist.
 
-.. list-table:: ``puw`` in release 5.0 against 4.1
+Release 5.1 repairs the register file's event handshake: an event that the
+core raises after a W1C of its STATUS bit has completed sets the bit again
+(:doc:`interface`, Registers), where 5.0 could lose it about 50 ns after
+the event before it reached STATUS. The rest of the RTL is 5.0's, which
+``make equiv-release`` proves equal to 4.1's netlist with 5.0's register
+file in place of the repaired one. Both levels are laid out anew (build
+SO19, ``runs/so19-release-5.1.rst``), with each input port's buffer next to
+its pin. Ports, register map, outline, pin places and port budgets are
+unchanged. The chip takes 5.1's views, whose figures differ from 4.1's as
+follows.
+
+.. list-table:: ``puw`` in releases 5.0 and 5.1 against 4.1
    :header-rows: 1
 
    * - Figure
      - 4.1 (SO12)
      - 5.0 (SO17)
+     - 5.1 (SO19)
    * - setup, ``func``, slow and fast
      - +0.053 ns, +1.624 ns
      - +0.179 ns, +1.648 ns
+     - +0.306 ns, +1.579 ns
    * - hold, ``func`` and ``shift``, fast
      - +0.033 ns
      - +0.034 ns
+     - +0.057 ns, +0.053 ns
    * - 120 MHz grade (3.0's constraints), setup and hold
      - +1.401 ns, +0.033 ns
      - +1.527 ns, +0.034 ns
+     - +1.654 ns, +0.053 ns
    * - mean ``clk`` register arrival, slow and fast (flow report)
      - 2.474 ns, 1.065 ns (sign-off)
      - 2.384 ns, 1.064 ns
+     - 2.320 ns, 1.012 ns
    * - mean ``hclk`` register arrival, slow and fast (flow report)
      - 2.575 ns, 1.087 ns (sign-off)
      - 2.557 ns, 1.091 ns
+     - 2.509 ns, 1.066 ns
    * - macro clock lead, slow and fast
      - 1.255 to 1.320 ns, 0.468 to 0.516 ns
      - 1.242 to 1.294 ns, 0.472 to 0.511 ns
+     - 1.175 to 1.213 ns, 0.476 to 0.492 ns
    * - power on the workload
      - 66.9 mW
      - 66.5 mW
+     - 65.6 mW
    * - static IR drop
      - 0.115%
      - 0.094%
+     - 0.099%
 
 Release 4.1 is release 4.0 timed and closed on the kit's own standard-cell
 Liberty, revision 0.1.4, where 4.0 was signed off on the flow platform's
@@ -306,8 +325,8 @@ Scan shift runs at 25 MHz with ``test_mode`` at 1 and ``scan_en`` at 1, from
 one tester source for both clocks. While ``test_mode`` is high, ``rst_n``
 reaches the registers directly and the SRAMs are idle. Every clock gate
 opens while ``scan_en`` is high, so every register shifts. There are eight
-chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold the 5,346
-``clk`` flops (763 or 764 each) and chain 7 the 99 ``hclk`` flops, so no
+chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold the 5,349
+``clk`` flops (764 or 765 each, SO19) and chain 7 the 99 ``hclk`` flops, so no
 chain crosses between the two clock trees. There are no lockup latches.
 
 Later changes
@@ -316,7 +335,8 @@ Later changes
 Release 4.1 is itself an ECO on 4.0's routed database: ``flow/eco_timing.tcl``
 resizes cells and adds hold buffers on the kit's revision, with every other
 cell locked, and routes only the changed nets (``make eco-route eco-final``).
-A later timing change runs the same way.
+A later timing change runs the same way. Both levels of release 5.1 pass
+through this stage, which changed no cell in SO19.
 
 A later change of the function can be made as an ECO on this build's routed
 database. ``flow/eco_cone.tcl`` takes the netlist that synthesis makes from
@@ -325,23 +345,27 @@ the changed RTL and the names of the changed registers (``ECO_NETLIST`` and
 then exchanges the cones in a copy of the routed database (``5_route.odb``),
 places the new cells and routes their nets with every other wire held, before
 the flow's final stage. The two scripts stay as the block's ECO stage for
-the next functional ECO, which would run on release 4.1's routed database
-with a make stage written for it. Both ran this way for ECO 1 on release
-2.0, and neither has been run on release 3.0's, 4.0's or 4.1's database.
+the next functional ECO, which would run on the routed database of the
+release that it changes, with a make stage written for it. Both ran this way for ECO 1 on release
+2.0, at commit 34ee5bd, whose ``make signoff`` runs them, and neither has
+been run on a later release's database. No build or CI step at the head
+runs them.
 
 Known limits
 ------------
 
-The block has 29,690 synthesized cells at the smallest legal search range
-(``SEARCH_X`` = 3), against 28,888 in release 3.0 (synthesized for 120 MHz),
-34,124 in release 2.1 and 41,739 in release 1.1. The first estimate was
-31,000 cells. Release 4.1 adds 5 hold buffers in layout. The block is
-signed off: the release build SO12 and its release run ended SIGNOFF PASS.
-Three survivors of the mutant draw, which the check's bars allow, and a
-weakness of the testbench at ``SEARCH_X`` = 3 are listed in
-``signoff/pending``. The smallest margins on the kit's revision are setup
-+0.053 ns into the lanes and hold +0.033 ns at the fast corner, on
-``scan_in[2]`` into a macro pin register.
+The block has 29,155 synthesized cells in release 5.1 at the smallest legal
+search range (``SEARCH_X`` = 3), against 29,135 in release 5.0, 29,690 in
+release 4.1, 28,888 in release 3.0 (synthesized for 120 MHz), 34,124 in
+release 2.1 and 41,739 in release 1.1. The first estimate was 31,000 cells.
+The block is signed off: the release build SO19 and its release run ended
+SIGNOFF PASS. Four survivors of the mutant draw, three of them in control
+logic, which the check's bars allow, and a weakness of the testbench at
+``SEARCH_X`` = 3 are listed in ``signoff/pending``. The smallest margins in
+SO19 are setup +0.306 ns at the slow corner, from the core's reset
+synchronizer into the minimum tree's runner store, and hold +0.053 ns at
+the fast corner in the shift mode, on ``rst_n`` into the reset
+synchronizer.
 
 Derivative puw_vga
 ------------------
@@ -352,8 +376,8 @@ depth pixel every two cycles carries the sensor's 60 Mpixel/s burst, and its
 ten SRAMs are ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` macros of 685.49 x
 385.37 um. The ports, register map, modes, clock names and cell list are the
 product's, and :doc:`interface` gives the few figures that follow the frame
-size. Its figures on this page come from release 5.0's build SO17
-(``runs/so17-release-5.0.rst``) unless they name another run.
+size. Its figures on this page come from release 5.1's build SO19
+(``runs/so19-release-5.1.rst``) unless they name another run.
 
 Outline and fuse keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -486,7 +510,7 @@ rails connect to the TopMetal1 stripes, and Metal5 straps of both nets every
 ``VDD!`` and ``VDDARRAY!`` pins are both joined to ``VDD`` inside, so the
 block has one supply pair.
 
-The static drop inside the block is 0.085% of the supply (1.02 mV),
+The static drop inside the block is 0.079% of the supply (0.95 mV),
 computed as at the product, so the chip's grid, bumps and package may take
 up to 2.9% of the 3% limit.
 
@@ -510,11 +534,11 @@ together. The flow repairs those paths for hold, and the ECO stage closes
 the derivative as it closes the product (section "Release 5.0: closing both
 levels" of :doc:`spec`). In the first full pass (SO14) the event request
 into its synchronizer had only +0.003 ns of hold at the fast corner, and in
-SO17 every such path has more than +0.1 ns. A chip that skews the two clock pins further in
+release 5.0's SO17 every such path had more than +0.1 ns. A chip that skews the two clock pins further in
 test must keep the capture pulses of the two clocks apart.
 
-The macro clock pins lead the ``clk`` registers, as at the product. In SO17
-the lead is 1.240 to 1.269 ns at the slow corner and 0.528 to 0.549 ns at
+The macro clock pins lead the ``clk`` registers, as at the product. In SO19
+the lead is 1.149 to 1.185 ns at the slow corner and 0.473 to 0.491 ns at
 the fast corner, inside the window of 0.90 to 1.50 ns at the slow corner
 that the flow checks.
 
@@ -525,7 +549,7 @@ The budgets are the product's in nanoseconds (see the pin table above), and
 our constraints count them from the mean clock arrival at the block's
 registers, as at the product. The hand-off SDC files write them against the
 clock ports with ideal clocks. The mean register arrival after the clock
-port, as the flow's final report of SO17 measures it, is:
+port, as the flow's final report of SO19 measures it, is:
 
 .. list-table::
    :header-rows: 1
@@ -534,53 +558,53 @@ port, as the flow's final report of SO17 measures it, is:
      - Slow corner
      - Fast corner
    * - ``clk`` registers
-     - 2.288 ns
-     - 1.028 ns
+     - 2.209 ns
+     - 0.975 ns
    * - ``hclk`` registers
-     - 2.438 ns
-     - 1.038 ns
+     - 2.444 ns
+     - 1.042 ns
 
 So an input budget of 3.3 ns on ``f2_*`` lets the data arrive
-3.3 + 2.288 = 5.588 ns after the edge at the ``clk`` pin at the slow corner.
+3.3 + 2.209 = 5.509 ns after the edge at the ``clk`` pin at the slow corner.
 At 120 MHz the block keeps 8.333 - 3.8 = 4.533 ns for each path behind the
 depth outputs. A chip that times the block by its Liberty models needs no
 adjustment, because the models contain the insertion delay. A chip that
 budgets from the SDC files alone must add the table's arrival to each input
 delay and subtract it from each output delay at that corner.
 
-Timing in SO17
+Timing in SO19
 ~~~~~~~~~~~~~~
 
-.. list-table:: Worst slack with sign-off's extraction, SO17
+.. list-table:: Worst slack with sign-off's extraction, SO19
    :header-rows: 1
 
    * - Mode and corner
      - Setup
      - Hold
    * - functional, slow
-     - +0.621 ns
-     - +0.272 ns
+     - +0.628 ns
+     - +0.287 ns
    * - functional, typical
-     - +2.244 ns
-     - +0.120 ns
+     - +2.155 ns
+     - +0.122 ns
    * - functional, fast
-     - +2.801 ns
-     - +0.038 ns
+     - +2.719 ns
+     - +0.039 ns
    * - scan shift, slow
-     - +16.697 ns
-     - +0.272 ns
+     - +16.499 ns
+     - +0.287 ns
    * - scan shift, fast
-     - +20.383 ns
-     - +0.038 ns
+     - +20.277 ns
+     - +0.039 ns
 
-No endpoint fails. The retry decision closes in one cycle with +1.362 ns at
-the slow corner, and the layout has 731 hold buffers (5,552 um2).
+No endpoint fails. The retry decision closes in one cycle with +1.910 ns at
+the slow corner, and the layout has 404 hold buffers (2,974 um2).
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The derivative draws 65.7 mW on its workload at 120 MHz (SO17): 38.1 mW in
-the ten SRAMs, 8.3 mW in the clock network, 13.6 mW in the registers and
+The derivative draws 65.9 mW on its workload at 120 MHz (SO19): 38.1 mW in
+the ten SRAMs, 8.5 mW in the clock network, 13.6 mW in the registers and
 5.7 mW in the logic. Sign-off computes it as at the
 product, at the typical corner (1.20 V, 25 C) from the routed netlist and
 its extracted parasitics. The derivative's workload run is a strip of 144
@@ -599,7 +623,7 @@ place of ``puw`` in every file name (``puw_vga.gds``, ``puw_vga.lef``,
 ``cell_list.tcl`` and the manifest. Both levels now take their views from
 the ECO stage's routed database, which is the layout that each level signs
 off. ``make handoff-readback LEVEL=puw_vga`` reads them back, and it passed
-on release 5.0's views. The timing
+on release 5.1's views. The timing
 models read the 1024x32 macro's views at 1.08 V, 125 C and at 1.32 V,
 -55 C, and ``puw_vga_func.sdc`` starts with the derivative's 8.333 ns clock.
 
@@ -614,14 +638,14 @@ describes, and the typical corner, at which sign-off computes power.
 Test and known limits
 ~~~~~~~~~~~~~~~~~~~~~
 
-Scan is the product's with longer chains. Chains 0 to 6 hold 839 or 840
-``clk`` flops each and chain 7 the 99 ``hclk`` flops (SO17). The kit's
+Scan is the product's with longer chains. Chains 0 to 6 hold 840 or 841
+``clk`` flops each and chain 7 the 99 ``hclk`` flops (SO19). The kit's
 extra DRC rules on release 5.0's GDS (SO17) find six M2.c1 markers in the 1024x32 macro's
 row-decoder cell ``RM_IHPSG13_2P_ROWDEC8``, at the same two places in the
 cell as at the product, so 40 places over the ten macros, and nothing in
 our own logic or wiring. No waiver is written.
 
-The derivative has 30,972 synthesized cells (SO17). In release 5.0 it
+The derivative has 30,945 synthesized cells (SO19). In release 5.1 it
 passes every sign-off check but the testbench's mutant bar, which catches 23
 of 30 mutants against 26, so it is not signed off. The miss stands in
 ``signoff/pending`` with the reason that each of the seven survivors changes

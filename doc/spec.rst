@@ -2142,8 +2142,9 @@ synthesized netlist.
 
 The product gates the same bits as before with fewer gates, because one
 wrapped gate serves a whole entry where each inferred gate served six bits.
-Its RTL is still equivalent to release 4.1's synthesized netlist (``make
-equiv-release``). The load-enable bits left on the free clock are the same
+Its RTL was still equivalent to release 4.1's synthesized netlist (``make
+equiv-release``), and is so from 5.1 on apart from the register file's
+event handshake (Release 5.1). The load-enable bits left on the free clock are the same
 at both levels: the unwrapper's residual registers and the controller, which
 this plan keeps there, and pipeline registers whose enable synthesis keeps as
 a multiplexer.
@@ -2163,3 +2164,28 @@ fast corner, and the path is a single register output. The flow's
 constraints (``constraints/flow_scan.sdc``) now restore hold on those paths,
 so the clock tree stage and global routing repair them with the rest. The
 ECO stage then closes both levels, as it closed release 4.1.
+
+Release 5.1: events after a clear
+---------------------------------
+
+Release 5.1 changes the core side of the register file's event handshake
+and the place of the input port buffers; the rest of the RTL, the ports, the
+register map and the floorplan are 5.0's.
+
+Each event kind (F2_FRAMING, F1_FRAMING, FRAME_DONE) crosses into ``hclk``
+by a four-phase handshake. In 5.0 an event raised while the acknowledge was
+high was dropped, though the AHB side had by then set the bit, which
+software may have cleared. Now such an event is held in a pending bit and
+raises a request of its own once the handshake is idle, so an event after a
+W1C of its bit always sets the bit again. An event while the request is up
+and not yet acknowledged still merges into it: the acknowledge reaches the
+core at most three ``clk`` cycles after the request reaches the AHB side,
+and a W1C can clear the bit two ``hclk`` cycles after that at the earliest,
+so a merged event always comes before any clear. FRAME_COUNT counts each
+request once, and frames are far apart. ``make equiv-release`` compares
+4.1's netlist with the RTL that has 5.0's register file.
+
+Global placement pulled input port buffers up to 1.4 mm from their pins,
+and a held port net cannot take an antenna diode, so ``f1_valid`` broke the
+Metal5 antenna rule at ``puw_vga`` (SO18). The flow now moves each input's
+buffer to the row site nearest its pin before detailed placement.

@@ -455,6 +455,28 @@ clocks and estimated wires. Each run has a record beside this file.
      - 0
      - 0
      - 655,160 / 708,959
+   * - SO18
+     - 33fa8df
+     - the event repair laid out, whole sign-off in the working tree
+       (``puw`` PASS; ``puw_vga`` FAIL: antenna on ``f1_valid``, OPEN:
+       mutants, stopped after LVS)
+     - +0.071 (sign-off, ``puw``)
+     - 0.00
+     - +0.065 (sign-off, ``puw``)
+     - 0
+     - 0 (``puw``)
+     - 649,746 (``puw``)
+   * - SO19
+     - e2a9cfb, views and release runs at 30db95c
+     - release build of 5.1 from a fresh clone with the input buffers at
+       their pins, ``make signoff`` with ``--record`` (``puw`` PASS,
+       ``puw_vga`` OPEN: mutants), hand-off views, release runs, extra DRC
+     - +0.306 / +0.628 (sign-off)
+     - 0.00
+     - +0.053 / +0.039 (sign-off)
+     - 0
+     - 0
+     - 650,916 / 707,357
 
 Records: ``s1-first-synthesis.rst``, ``p1-p2-first-placement.rst``,
 ``c1-c3-clock-tree-and-route.rst``, ``so1-first-signoff.rst``,
@@ -476,9 +498,10 @@ written by ``make eco-classes``), ``v1-trial-synthesis.rst``,
 ``v2-first-placement-vga.rst``, ``so13-first-pass-puw.rst``,
 ``v3-first-pass-vga.rst``, ``m4-mutants-puw-vga.rst``,
 ``v4-pins-vga.rst``, ``so14-both-levels-from-empty-build.rst``,
-``m5-mutant-proofs-vga.rst``, ``r5-closure.rst`` (SO15 and SO16) and
-``so17-release-5.0.rst``. ``signoff.csv``
-holds the figures of ``puw`` and ``puw_vga`` from SO17 (release 5.0), of
+``m5-mutant-proofs-vga.rst``, ``r5-closure.rst`` (SO15 and SO16),
+``so17-release-5.0.rst`` and ``so19-release-5.1.rst`` (SO18 and SO19).
+``signoff.csv``
+holds the figures of ``puw`` and ``puw_vga`` from SO19 (release 5.1), of
 ``puw_eco2`` (SO12's, release 4.1, which no configuration at the head
 reads now) and of ``puw_eco1``
 (SO8's, release 2.1, which no configuration reads now), written by
@@ -504,4 +527,5 @@ reduced the same way, and ``final-vga.png`` is V4's routed layout of
 ``puw_vga``, drawn by ``scripts/layout_picture.tcl`` from V4's DEF and
 scaled to 700 pixels. ``final-5.0-puw.png`` and ``final-5.0-vga.png``
 are the routed layouts of release 5.0's build SO17 at both levels, drawn the
-same way from the ECO stage's DEF.
+same way from the ECO stage's DEF, and ``final-5.1-puw.png`` and
+``final-5.1-vga.png`` those of release 5.1's build SO19.
