@@ -161,8 +161,9 @@ first layout of its repair (SO18); release 5.1 covers them (section
      - After a core reset alone the core ran with reset values while the
        registers showed the applied ones.
      - serious
-     - A core reset clears CFG_VALID, sets CORE_RESET and closes both streams
-       until software applies a configuration, which the core takes at once.
+     - A core reset clears CFG_VALID, which sets CORE_RESET if it was 1, and
+       closes both streams until software applies a configuration, which the
+       core takes at once.
      - ``core_reset``.
    * - SR-5
      - The core copied live AHB registers, which could change while sampled.

@@ -304,8 +304,8 @@ Software sequence
 
 After power-up, after a core reset and after an AHB reset:
 
-1. Read STATUS. CORE_RESET is set after a core reset alone. Write it back to
-   clear it.
+1. Read STATUS. CORE_RESET is set after a core reset alone of a configured
+   core. Write it back to clear it.
 2. Write RATIO, RES_THRESH and AMP_MIN. An AHB reset returns them to their
    reset values, and a core reset alone leaves them as they were.
 3. Write APPLY (CTRL bit 0). The core holds no configuration after power-up

@@ -276,9 +276,19 @@ OKAY read, including both cycles of an ERROR response.
 
 FRAME_DONE is set, and FRAME_COUNT counts the frame, once the core has formed
 the frame's last depth word, one cycle before that word can first be offered
-on ``depth_valid``. A core reset that begins before the word is first offered
-drops the word and the event together. One that begins later may still drop
-the event, because the core's side of the event handshake is cleared with it.
+on ``depth_valid``. While ``depth_ready`` holds the output, that can be up to
+three words before the word's first offer. A core reset that begins before
+the word could first be offered drops the word and the event together. One
+that begins later drops the words not yet taken and may still drop the event
+until it has reached STATUS, because the core's side of the event handshake
+is cleared with it.
+
+An event reaches its STATUS bit, and FRAME_DONE reaches FRAME_COUNT, at most
+one ``clk`` cycle plus three ``hclk`` cycles after the core raises it
+(FRAME_DONE when the frame's last word enters the output buffer, a framing
+flag when its pixel is used or dropped), or at most four ``clk`` cycles plus
+five ``hclk`` cycles when the event before it of the same kind is still being
+acknowledged. Each synchronizer on the way may take one cycle more.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -286,8 +296,11 @@ Configuration
 Writes to RATIO, RES_THRESH and AMP_MIN change only the register file. An
 APPLY copies the three, as the last completed write left them, into a holding
 set, and the core takes the holding set in the first slot of the next frame
-(when the next ``f2_sof`` pixel is taken), or at once when it holds no
-configuration. APPLY_PENDING falls a few cycles after the core has taken it.
+(in the slot that accepts the next ``f2_sof`` pixel, which can come later
+than that pixel's transfer), or at once when it holds no configuration.
+APPLY_PENDING falls at most three ``clk`` cycles plus five ``hclk`` cycles
+after the core has taken it, and each synchronizer on the way may take one
+cycle more.
 Frames that started earlier keep their own configuration to their last
 pixel.
 
@@ -308,21 +321,27 @@ the reset. While the core is in reset, ``f2_ready``, ``f1_ready`` and
 ``depth_valid`` are 0, and register accesses complete as usual.
 
 A core reset alone abandons the frames in flight (their remaining pixels never
-leave), clears CFG_VALID and sets CORE_RESET. After it the core waits for an
-APPLY, then for a second-frequency sof pixel (dropping the rest of the
-interrupted frame), and pairs the first frequency by parity as above.
+leave) and clears CFG_VALID, which sets CORE_RESET if it was 1. After it the
+core waits for an APPLY, then for a second-frequency sof pixel (dropping the
+rest of the interrupted frame), and pairs the first frequency by parity as
+above.
 
 While ``test_mode`` is high, ``rst_n`` reaches the core's registers directly,
 without the synchronizer. The core is then in reset exactly while ``rst_n`` is
 low, so a pulse of 1 ns or more between two ``clk`` edges resets it, and it
 leaves reset as ``rst_n`` rises. The SRAMs are idle while ``test_mode`` is
-high, so depth words formed from their reads are undefined, while the streams'
-handshakes, the registers and the events work as in normal operation.
+high, so ``depth_dist`` and ``depth_conf`` are undefined, while ``depth_sof``,
+``depth_eol``, the streams' handshakes, the registers and the events work as
+in normal operation.
 
 ``hresetn`` is used directly, so a transfer whose address phase falls in the
 first ``hclk`` cycle after ``hresetn`` rises is served. An AHB reset alone
 clears the registers and any request that the core has not yet taken, and
-leaves the core's configuration and the traffic alone.
+leaves the core's configuration and the traffic alone. CFG_VALID shows the
+core's state throughout, and APPLY_PENDING reads 1 after the reset while the
+core still acknowledges a request that it took before the withdrawal reached
+it. An event that is crossing when the reset begins can set its STATUS bit,
+and count in FRAME_COUNT, after it.
 
 Requests that meet
 ------------------
@@ -343,9 +362,10 @@ Requests that meet
      - The new frame uses the holding set. The frames already started keep
        theirs.
    * - An AHB reset while APPLY is pending
-     - If the core has already taken the holding set, the new frame uses it;
+     - If the core takes the holding set before the withdrawal reaches it, up
+       to two ``clk`` cycles after the reset falls, the new frame uses it;
        otherwise the request is withdrawn and the core keeps its previous
-       configuration. Both are possible, depending on when the reset falls.
+       configuration.
    * - A W1C write to STATUS in the same transfer as an event that sets the bit
      - The event wins: the bit stays set.
    * - A read of STATUS and an event in the same cycle

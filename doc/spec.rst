@@ -68,7 +68,7 @@ There are 12 pairs at 4:3 and 20 at 5:4. The best pair has the smallest
 residual is at most ``RES_THRESH``. Its candidate distances are the best
 pair's ``s`` (A) and the second pair's ``s`` (B).
 
-The distance unit is the unambiguous range divided by 512 M N, so full scale
+The distance unit is the unambiguous range divided by 2,048 M N, so full scale
 is 24,576 at 4:3 and 40,960 at 5:4. For example, at 4:3 a target at 0.3 of
 the range gives ``p1 = 4915`` mod 4096 = 819 with ``n1 = 1`` and
 ``p2 = 3686`` with ``n2 = 0``; the pair (1, 0) has ``e = |3 x 4915 - 4 x 3686| = 1``
