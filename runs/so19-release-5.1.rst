@@ -202,7 +202,10 @@ path is ``rst_n`` into the reset synchronizer at ``puw`` (shift) and
 The bench runs exceed sign-off's advice of 40 s at both levels. The ten runs
 of ``puw``, run one after the other from sign-off's bench build on this
 machine with nothing beside them, took 35.9 s; inside sign-off they run
-beside its other checks. The ``events`` run takes 0.5 s.
+beside its other checks. Later, with the extra DRC of ``puw_vga`` running
+beside them, the ten runs of ``puw`` took 45.1 s and the eight of
+``puw_vga`` 45.5 s. SO17 measured 33.2 s and 25.8 s on an earlier machine.
+The ``events`` run takes 0.5 s.
 
 Our own checks
 --------------
@@ -272,9 +275,29 @@ handoff-readback`` passes at both levels:
 The kit's extra DRC rules
 -------------------------
 
-``make extra-drc EXTRA_DRC_THREADS=4`` (the kit's maximal deck, deep mode)
-started on both hand-off GDS files side by side at 07:19 UTC and was still
-running when this record was written.
+``make extra-drc EXTRA_DRC_THREADS=4`` (``scripts/extra_drc.sh``, the kit's
+maximal deck, deep mode) started on both hand-off GDS files side by side at
+07:19 UTC, while the release runs and CI ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Exit
+     - Found
+   * - ``puw``, 07:19 to 09:06 UTC (GDS ed02ed87...)
+     - 0
+     - M2.c1: 4
+   * - ``puw_vga``, from 07:19 UTC
+     - running
+     - not yet
+
+``scripts/drc_markers.py`` places every marker of ``puw`` in the kit's SRAM
+layout, as in SO17: in the row-decoder cell ``RM_IHPSG13_2P_ROWDEC7`` at
+(9.51, 5.14) and (9.99, 5.14) um in that cell, 40 places over the ten
+macros. Nothing is found in our own logic or wiring. No waiver is written,
+and the markers stay open.
+The run on ``puw_vga`` was still going when this was written.
 
 CI
 --
