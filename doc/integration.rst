@@ -640,7 +640,7 @@ Test and known limits
 
 Scan is the product's with longer chains. Chains 0 to 6 hold 840 or 841
 ``clk`` flops each and chain 7 the 99 ``hclk`` flops (SO19). The kit's
-extra DRC rules on release 5.0's GDS (SO17) find six M2.c1 markers in the 1024x32 macro's
+extra DRC rules on release 5.1's GDS (SO19) find six M2.c1 markers in the 1024x32 macro's
 row-decoder cell ``RM_IHPSG13_2P_ROWDEC8``, at the same two places in the
 cell as at the product, so 40 places over the ten macros, and nothing in
 our own logic or wiring. No waiver is written.

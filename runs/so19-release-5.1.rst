@@ -288,16 +288,18 @@ maximal deck, deep mode) started on both hand-off GDS files side by side at
    * - ``puw``, 07:19 to 09:06 UTC (GDS ed02ed87...)
      - 0
      - M2.c1: 4
-   * - ``puw_vga``, from 07:19 UTC
-     - running
-     - not yet
+   * - ``puw_vga``, 07:19 to 10:08 UTC (GDS 008efb9f...)
+     - 0
+     - M2.c1: 6
 
 ``scripts/drc_markers.py`` places every marker of ``puw`` in the kit's SRAM
 layout, as in SO17: in the row-decoder cell ``RM_IHPSG13_2P_ROWDEC7`` at
 (9.51, 5.14) and (9.99, 5.14) um in that cell, 40 places over the ten
 macros. Nothing is found in our own logic or wiring. No waiver is written,
 and the markers stay open.
-The run on ``puw_vga`` was still going when this was written.
+At ``puw_vga`` the six markers lie in the 1024x32 macro's
+``RM_IHPSG13_2P_ROWDEC8`` at the same two places in the cell, also 40
+places over the ten macros.
 
 CI
 --
